@@ -4,8 +4,10 @@
 BUILD := build
 
 include flow/flow.mk
+include flow/top.mk
 include tb/tb.mk
 include model/model.mk
+include ci.mk
 
 .PHONY: all
 all: place

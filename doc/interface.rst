@@ -292,9 +292,10 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` and ``apb_presetn`` are synchronized inside the block. The core
-leaves reset three cycles after ``rst_n`` rises, and all four partitions leave
-it in the same cycle.
+``rst_n`` and ``apb_presetn`` are synchronized inside the block. Each must be
+held low for at least two cycles of its own clock, with the clock running. The
+core leaves reset three cycles after ``rst_n`` rises, and all four partitions
+leave it in the same cycle.
 
 While the core is in reset: ``cmd_ready``, every ``engN_prim_ready``,
 ``engN_bat_valid`` and ``rast_valid`` are low, credit pulses are ignored, and

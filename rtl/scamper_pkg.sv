@@ -21,8 +21,10 @@ package scamper_pkg;
   localparam int MACRO_ADDR_WIDTH = 7;
   localparam int MACRO_BITS = 64;
 
-  // Batch-table entries in each partition, accepted range 32 to 60
-  localparam int BATCH_TABLE_DEPTH = 48;
+  // Batch-table entries in each partition, accepted range 32 to 60. The
+  // deepest table comes nearest the planned partition size, since the
+  // partition synthesizes well under it at every depth.
+  localparam int BATCH_TABLE_DEPTH = 60;
 
   // State-bundle FIFO
   localparam int STATE_FIFO_ENTRIES = 256;

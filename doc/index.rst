@@ -1,0 +1,15 @@
+Scamper-PD
+==========
+
+Scamper-PD is the draw-order primitive distributor of a four-engine GPU,
+built in ASAP7 at 1.0 GHz as four reorder partitions under one top level.
+
+- `Plan <plan.rst>`_
+- `Interface <interface.rst>`_
+- `Control <control.rst>`_
+- `Protocol models <models.rst>`_
+- `Constraints <constraints.rst>`_
+- `Flow <flow.rst>`_
+- `Verification <verification.rst>`_
+- `Design review <design_review.rst>`_
+- `Integration notes <integration.rst>`_

@@ -1,0 +1,138 @@
+Scamper-PD integration notes
+============================
+
+Scamper-PD sits between the command front end, the four geometry engines and
+the rasterizer, with an APB port for configuration. It is delivered as one
+hardened top level, ``scamper_top``, which holds four copies of the hardened
+partition ``reorder_part``. The ports and registers are specified in the
+Scamper-PD interface and the design in the Scamper-PD plan. This page lists
+what the chip around the block must provide.
+
+Reset
+-----
+
+``rst_n`` is shared with the command front end and the four engines, and all
+of them must be reset in the same cycle. After ``rst_n`` the block restarts
+at sequence number 0 with 4 credits on every link and empty batch tables.
+An engine that kept its state would still hold queued descriptors and
+half-returned batches. It would then return old primitives into an empty
+table and overrun its queue with new descriptors, while the credits it
+returned during the reset are lost because the block ignores credit pulses
+in reset. A front end that kept its state would resume in the middle of a
+stream whose earlier part the block has dropped.
+
+``rst_n`` is sampled by a synchronizer on ``clk`` and every register resets
+synchronously, so ``clk`` must run while ``rst_n`` is low. The core leaves
+reset three cycles after ``rst_n`` rises, and ``cmd_ready`` then stays low
+until the APB side has reloaded the configuration into the core.
+``apb_presetn`` can be asserted on its own. The core then keeps running on
+its last committed configuration.
+
+Engine links
+------------
+
+Each engine must have a descriptor queue 4 entries deep. The ``bat_`` link
+has no ready signal, so the engine must take every ``engN_bat_valid`` pulse.
+The block holds 4 credits per link after reset and spends one on each
+descriptor it issues. The engine returns a credit, as one ``engN_bat_credit``
+pulse, only when it takes a descriptor out of its queue. It must never send a
+credit as initialization, since that would give the block a fifth credit and
+overrun the queue.
+
+Primitives come back on ``engN_prim_`` in issue order, each beat with its
+batch's sequence number and the last beat flagged. A batch that the engine
+culls completely still returns one beat, with ``last`` and ``empty`` set,
+because the block can't retire the batch without it. A beat with the wrong
+sequence number is dropped and sets ``SEQ_ERROR``. The return is an ordinary
+valid/ready link, and ``engN_prim_ready`` falls whenever the partition's
+reorder buffer is full.
+
+Clocks
+------
+
+==============  ==============  ============================================
+Clock           Frequency       Notes
+==============  ==============  ============================================
+``clk``         1.0 GHz         Core, engine links, command and rasterizer
+                                ports. 100 MHz during scan shift.
+``apb_pclk``    100 MHz         APB only, asynchronous to ``clk``
+==============  ==============  ============================================
+
+The block has its own synchronizers for every crossing and needs no phase
+relation between the two clocks.
+
+Supply and bumps
+----------------
+
+VDD and VSS come in through bumps in a 50 um array over the whole block,
+alternating in a checkerboard. At the first die estimate of about
+347 x 174 um this is seven columns by three rows. The bump sites will be
+taken from the routed top level. The block uses M8 and M9 for its power grid
+and every layer below for signals, so no chip wiring may cross it. The
+specification's IR-drop limit is counted from the bumps inward, and the drop
+in the package and the bumps themselves belongs to the chip.
+
+Port edges
+----------
+
+=====  ===================================================================
+Edge   Ports
+=====  ===================================================================
+north  ``eng0_`` to ``eng3_``, each above its own partition, west to east
+west   ``cmd_`` and ``apb_``
+east   ``rast_``
+south  ``test_``, ``clk``, ``rst_n``
+=====  ===================================================================
+
+The engines should therefore sit north of the block, in order, with the
+command front end and the APB master to the west and the rasterizer to the
+east.
+
+Test access
+-----------
+
+Memory BIST is started by a write of ``BIST_START`` in ``CONTROL`` or by
+``test_bist_start``. A tester can also hold ``test_bist_mode`` high for the
+whole session to hand every macro to its BIST muxes, and it must be low in
+function. The BIST waits until the block has drained, then runs March C- at
+speed on all 36 macros at once and reports through ``STATUS``, ``BIST_FAIL0``,
+``BIST_FAIL1``, ``test_bist_done`` and ``test_bist_fail``. The BIST
+overwrites every macro, so a core reset must follow it before any traffic.
+The block accepts no command until then.
+
+Scan has 17 chains. Chains 0 to 15 are on ``clk`` and chain 16 is on
+``apb_pclk``. Shift runs at 100 MHz on both clocks with ``test_mode`` and
+``test_scan_en`` high. In ``test_mode`` the reset pins reach the registers
+without synchronizers, so the tester controls both resets.
+
+Hand-off views
+--------------
+
+The Makefile will build the following views for each level, ``reorder_part``
+and ``scamper_top``.
+
+=========  ================================================================
+View       Contents
+=========  ================================================================
+GDS        Layout. The kit ships no macro layout, so the macros are black
+           boxes in DRC and LVS.
+LEF        Abstract with pins and blockages
+Liberty    Timing model at the slow, typical and fast corners
+Netlist    Verilog gate-level netlist with scan
+SPEF       Parasitics of the routed level
+SDC        Constraints for the ``func``, ``shift`` and ``bist`` modes
+=========  ================================================================
+
+The partition's Liberty models are written one corner per session, with only
+that corner's libraries and parasitics loaded, so no model mixes corners.
+Timing through the macros rests on their typical-only Liberty with a 10%
+derate, so every view's macro timing is an estimate.
+
+Not yet measured
+----------------
+
+No synthesis, layout or sign-off run has been made yet. Cell counts, die
+size, timing at both corners, IR drop, throughput, the BIST simulation on the
+final netlist and the scan shift simulation are all planned. The minimum
+width of ``rst_n`` is not yet given in the Scamper-PD interface. These
+figures will be added here from the runs.

@@ -1,0 +1,86 @@
+# reorder_part global placement and placed timing at the slow corner
+source flow/scripts/platform.tcl
+set part_dir $::env(PART_DIR)
+set report_dir $part_dir/place
+file mkdir $report_dir
+read_db $part_dir/pdn.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Constraints must reach every endpoint before anything is placed. Scan-in
+# pins stay open until the chains are stitched, and only those are let pass.
+tee -quiet -variable setup_report {check_setup -verbose -unconstrained_endpoints -loops -generated_clocks}
+set open_scan_inputs 0
+foreach line [split $setup_report \n] {
+    if {[regexp {^\s+(\S+)$} $line -> pin_name]} {
+        set inst_name [string map {\[ \\[ \] \\]} [file dirname $pin_name]]
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {[file tail $pin_name] eq "SI" && $inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+            incr open_scan_inputs
+            continue
+        }
+        error "place: check_setup reports $pin_name"
+    } elseif {[regexp {^Warning: (.*)} $line -> message] && ![string match "*unconstrained endpoints*" $message]} {
+        error "place: check_setup: $message"
+    }
+}
+puts "place: $open_scan_inputs scan inputs wait for stitching"
+
+# Cells first, pins then follow them within their sides
+set density 0.60
+global_placement -skip_io -density $density
+source flow/scripts/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+global_placement -timing_driven -density $density
+
+# Electrical repair and legal positions
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+tee -file $report_dir/timing.txt {report_worst_slack -max -digits 1}
+tee -append -file $report_dir/timing.txt {report_tns -digits 1}
+tee -append -file $report_dir/timing.txt {report_worst_slack -min -digits 1}
+tee -quiet -file $report_dir/setup_paths.txt {report_checks -path_delay max -group_path_count 20 \
+    -endpoint_path_count 1 -fields {fanout cap slew} -digits 1}
+tee -file $report_dir/area.txt {report_design_area}
+tee -quiet -file $report_dir/cells.txt {report_cell_usage -verbose}
+
+# Worst endpoints with their logic depth (cells between the launching and capturing registers)
+set file [open $report_dir/worst_paths.txt w]
+puts $file [format "%-9s %-6s %-60s %s" slack depth startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1] {
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    set depth [expr {[llength [lsort -unique $cells]] - 1}]
+    puts $file [format "%-9.1f %-6d %-60s %s" [get_property $path_end slack] $depth \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+close $file
+
+# Vt mix, counted over standard cells without taps
+set counts [dict create L 0 SL 0 R 0]
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {
+        dict incr counts $flavour
+        incr total
+    }
+}
+set file [open $report_dir/vt_mix.txt w]
+dict for {flavour count} $counts {
+    puts $file [format "%-3s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+close $file
+
+write_db $part_dir/place.odb

@@ -1,0 +1,106 @@
+# reorder_part views for the top: abstract LEF, or Liberty at one corner
+#   VIEW=lef|slow|typical|fast  PART_DB=placed database  VIEW_DIR=output folder
+
+set view $::env(VIEW)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
+# Liberty first, one corner per session. With several corners loaded, every
+# view gets the slow corner's clock to output and hides hold at the top.
+if {$view ne "lef"} {
+    foreach lib $::env(VIEW_LIBS) {
+        read_liberty $lib
+    }
+}
+read_db $::env(PART_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set signal_pins 0
+set input_pins 0
+set output_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    switch [$bterm getIoType] {
+        INPUT { incr input_pins }
+        OUTPUT { incr output_pins }
+    }
+}
+
+if {$view eq "lef"} {
+    # Every layer that the partition uses (M1 to M6) is obstructed whole, pins aside
+    set lef_file $view_dir/reorder_part.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file.tmp
+
+    set file [open $lef_file.tmp r]
+    set text [read $file]
+    close $file
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> lef_width lef_height]
+        || abs($lef_width - $width) > 0.001 || abs($lef_height - $height) > 0.001} {
+        error "part_views: abstract does not give the outline ($width by $height um)"
+    }
+    if {![regexp {OBS(.*?)END} $text -> obstructions]} {
+        error "part_views: abstract has no obstructions"
+    }
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        if {![regexp "LAYER $layer ;" $obstructions]} {
+            error "part_views: abstract leaves $layer unobstructed"
+        }
+    }
+    foreach layer {M7 M8 M9} {
+        if {[regexp "LAYER $layer ;" $obstructions]} {
+            error "part_views: abstract obstructs $layer, which the top needs"
+        }
+    }
+    set lef_pins [regexp -all {\n\s*PIN } $text]
+    if {$lef_pins != $signal_pins + 2} {
+        error "part_views: abstract has $lef_pins pins, the partition $signal_pins and two supplies"
+    }
+    foreach supply {VDD VSS} {
+        if {![regexp "PIN $supply\\s.*?LAYER M6 ;.*?END $supply" $text]} {
+            error "part_views: abstract has no M6 shape on $supply"
+        }
+    }
+    file rename -force $lef_file.tmp $lef_file
+    puts "part_views: $lef_file, $width by $height um, $signal_pins signal pins"
+} else {
+    # View constraints. No driving cell (it would count into every arc), no
+    # uncertainty and no case analysis, so that the top adds its own in each mode.
+    # The partition's own derates stay, because the top can't reach inside the model.
+    create_clock -name clk -period 1000 [get_ports clk]
+    set_timing_derate -early -cell_delay 0.95
+    set_timing_derate -late -cell_delay 1.05
+    set_timing_derate -early -net_delay 0.95
+    set_timing_derate -late -net_delay 1.05
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
+    # Placed wires only, and an ideal clock
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+
+    set lib_file $view_dir/reorder_part_$view.lib
+    write_timing_model -library_name reorder_part_$view -cell_name reorder_part $lib_file.tmp
+
+    set file [open $lib_file.tmp r]
+    set text [read $file]
+    close $file
+    if {![regexp {cell\s*\(\s*"?reorder_part"?\s*\)} $text]} {
+        error "part_views: $lib_file has no reorder_part cell"
+    }
+    set arcs [regexp -all {timing\s*\(\s*\)} $text]
+    set setup_arcs [regexp -all {timing_type\s*:\s*setup_rising} $text]
+    set output_arcs [regexp -all {timing_type\s*:\s*rising_edge} $text]
+    # Nearly every port is registered inside, so nearly every one has an arc
+    if {$setup_arcs < 0.9 * $input_pins || $output_arcs < 0.9 * $output_pins} {
+        error "part_views: $lib_file has $setup_arcs setup and $output_arcs clock-to-output arcs\
+            for $input_pins inputs and $output_pins outputs"
+    }
+    file rename -force $lib_file.tmp $lib_file
+    puts "part_views: $lib_file, $arcs arcs ($setup_arcs setup, $output_arcs clock to output)"
+}

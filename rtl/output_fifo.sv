@@ -1,0 +1,120 @@
+// Output skid FIFO: the output register in front of a small ring of entries
+module output_fifo #(
+  parameter int WIDTH = 8,
+  parameter int ENTRIES = 6,
+  parameter int RESET_WIDTH = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_scan_en,
+
+  input  logic              push,
+  input  logic [WIDTH-1:0]  push_data,
+
+  output logic              out_valid,
+  input  logic              out_ready,
+  output logic [WIDTH-1:0]  out_data,
+  output logic              pop
+);
+
+  localparam int RING = ENTRIES - 1;
+  localparam int PTR_WIDTH = $clog2(RING);
+  localparam int COUNT_WIDTH = $clog2(RING + 1);
+
+  logic [WIDTH-1:0]           ring [RING];
+  logic [PTR_WIDTH-1:0]    write_ptr;
+  logic [PTR_WIDTH-1:0]    read_ptr;
+  logic [COUNT_WIDTH-1:0]  stored;
+  logic                    out_load;
+  logic                    from_ring;
+  logic                    bypass;
+  logic                    to_ring;
+  logic                    data_clk;
+  logic [RESET_WIDTH-1:0]     out_sideband;
+  logic [WIDTH-1:RESET_WIDTH] out_payload;
+  logic [RING-1:0]         ring_clk;
+
+  assign pop = out_valid & out_ready;
+  assign out_load = ~out_valid | out_ready;
+  assign from_ring = out_load & (stored != '0);
+  assign bypass = out_load & (stored == '0) & push;
+  assign to_ring = push & ~bypass;
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= from_ring | push;
+    end
+  end
+
+  // Only the sideband in the low bits is reset, so that no control output is
+  // unknown after reset while the data bits stay plain registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_sideband <= '0;
+    end else if (from_ring) begin
+      out_sideband <= ring[read_ptr][RESET_WIDTH-1:0];
+    end else if (bypass) begin
+      out_sideband <= push_data[RESET_WIDTH-1:0];
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (from_ring | bypass),
+    .test_enable (test_scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_payload <= from_ring ? ring[read_ptr][WIDTH-1:RESET_WIDTH] : push_data[WIDTH-1:RESET_WIDTH];
+  end
+
+  assign out_data = {out_payload, out_sideband};
+
+  // Ring
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      stored <= '0;
+    end else begin
+      if (to_ring) begin
+        write_ptr <= (write_ptr == PTR_WIDTH'(RING - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (from_ring) begin
+        read_ptr <= (read_ptr == PTR_WIDTH'(RING - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      stored <= stored + COUNT_WIDTH'(to_ring) - COUNT_WIDTH'(from_ring);
+    end
+  end
+
+  // One clock gate per entry, in place of an enable mux on every bit
+  for (genvar i = 0; i < RING; i++) begin : gen_ring
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (to_ring && write_ptr == PTR_WIDTH'(i)),
+      .test_enable (test_scan_en),
+      .gated_clk   (ring_clk[i])
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge ring_clk[i]) begin
+      entry <= push_data;
+    end
+
+    assign ring[i] = entry;
+  end
+
+  // The merge reserves a slot for every beat it starts, so a push never finds
+  // the FIFO full.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(to_ring && stored == COUNT_WIDTH'(RING) && !from_ring));
+    end
+  end
+
+endmodule
