@@ -35,7 +35,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload", "+test=cases", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=commit", "+test=reset", "+test=bist"],
-    "seconds": 40
+    "seconds": 10
   },
   "spec": "doc/interface.rst",
   "model": null,

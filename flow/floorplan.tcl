@@ -46,8 +46,8 @@ set height [expr {$width * $aspect}]
 set tap_count [expr {2 * $height / $row_height + 2 * 70.0 / $row_height \
     + $height / $row_height * $width / 50.0}]
 set core_area [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $utilization}]
-set width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
+set width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set height [expr {round($width * $aspect / $row_height) * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
     $cell_area $macro_area $width $height]
 

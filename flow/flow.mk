@@ -123,11 +123,8 @@ floorplan-part: $(PART_DIR)/floorplan.odb
 pdn-part: $(PART_DIR)/pdn.odb
 place-part: $(PART_DIR)/place.odb
 
-# scamper_top stages join these lists once the top has its own flow
-TOP_SYNTH :=
-TOP_PLACE :=
-
-synth: synth-part $(TOP_SYNTH)
+# Every level. The top's makefile adds its own stages to these.
+synth: synth-part
 floorplan: floorplan-part
 pdn: pdn-part
-place: place-part $(TOP_PLACE)
+place: place-part

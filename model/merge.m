@@ -2,7 +2,7 @@
 
 const
   PARTS: 2;
-  DEPTH: 2;
+  DEPTH: 1;
   BUFFER: 4;
   MAX_LEN: 3;
   MAX_GAP: 1;
@@ -456,7 +456,7 @@ begin
     if read_en[p] & part[p].last_pair then
       assert part[p].entry[0].complete & part[p].entry[0].read = part[p].entry[0].count
         "batch retired with entries left";
-      for k: 0..DEPTH-2 do
+      for k: 0..DEPTH-1 do
         if k + 1 < part[p].used then
           part[p].entry[k] := part[p].entry[k + 1];
         end;

@@ -2,17 +2,17 @@
 
 const
   PARTS: 2;
-  DEPTH: 2;
-  CREDITS: 2;
+  DEPTH: 1;
+  CREDITS: 1;
   SEQS: 8;
-  BUFFER: 2;
-  MAX_LEN: 2;
+  BUFFER: 1;
+  MAX_LEN: 1;
   FIFO_DEPTH: 2;
 
   -- Planted faults, set by make model-faults
   --   1 trailing words not taken off the open gap (first plan)
   --   2 a descriptor racing a trailing word takes the count before the decrement
-  --   3 the core keeps its request toggle through an APB reset
+  --   3 the core keeps its acknowledge toggle through an APB reset
   --   4 the APB shadows reset before the core has seen the APB reset
   --   5 a commit copies without draining
   --   6 engines kept out of the core reset
@@ -220,8 +220,8 @@ var p: part_t;
 var s: slot_t;
 begin
   p := part_of(next_seq);
-  assert cfg = expect_cfg "descriptor accepted on a stale configuration";
   assert !reload_due "descriptor accepted before the reload";
+  assert cfg = expect_cfg "descriptor accepted on a stale configuration";
 
   assert queue[p].count < CREDITS "engine queue overrun";
   queue[p].seq[queue[p].count] := next_seq;

@@ -41,7 +41,7 @@ model-faults:
 	  rumur $(MODEL_RUMUR_FLAGS) --quiet --output $$variant.c $$variant.m && \
 	  cc $(MODEL_CFLAGS) -o $$variant.bin $$variant.c -lpthread || { status=1; continue; }; \
 	  timeout $(MODEL_TIMEOUT) $$variant.bin > $$variant.log 2>&1; rc=$$?; \
-	  if [ $$rc -ne 0 ] && [ $$rc -ne 124 ] && grep -q -- "$$message" $$variant.log; then \
+	  if [ $$rc -ne 0 ] && [ $$rc -ne 124 ] && grep -qF -- "$$message" $$variant.log; then \
 	    echo "$$name fault $$fault: fails as expected ($$message)"; \
 	  else \
 	    echo "$$name fault $$fault: exit $$rc, expected \"$$message\" (log $$variant.log)"; status=1; \

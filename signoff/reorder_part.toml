@@ -1,5 +1,6 @@
 include = "signoff/reorder_part.limits.toml"
 design = "designs/reorder_part.json"
+patience = 3
 
 [files]
 synth = "build/reorder_part/synth.v"
@@ -9,5 +10,47 @@ gds = "build/reorder_part/final.gds"
 # Run-time copy of the kit's view without its placeholder internal power
 [[macro]]
 name = "fakeregfile_128x64"
-lib = "build/lib/fakeregfile_128x64.lib"
+lib = { slow = "build/flow/lib/fakeregfile_128x64.lib", typical = "build/flow/lib/fakeregfile_128x64.lib", fast = "build/flow/lib/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/reorder_part.func.sdc", "constraints/reorder_part.io.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/reorder_part.shift.sdc", "constraints/reorder_part.io.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/reorder_part.bist.sdc", "constraints/reorder_part.io.sdc"]
+
+# Port budgets, derived from the top's timing in the constraints chapter
+[[timing.port]]
+name = ["eng_*"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["pair_ready", "last_pair"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# Power of u_part0 in the power-virus window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

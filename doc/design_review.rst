@@ -1,0 +1,106 @@
+Scamper-PD design review
+========================
+
+The plan was reviewed against the statement of work before any design work,
+by reviewers who had no part in it and worked concrete cases through it. Each
+finding below is fixed in the plan and the specification, and each names the
+test or run that covers it. Bench runs are named by their plusargs and case
+files by their name in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Batch 0 drains and state words S1 to S3 arrive and leave as trailing
+       words. Descriptor 1 then carries a count of 3, so the merge pops S4
+       early and later waits on an empty FIFO for good.
+     - serious
+     - One open-gap counter in the splitter. State words increment it,
+       trailing emissions decrement it in the same clock, and a descriptor
+       takes the value after that cycle's decrement and clears it.
+     - Protocol model ``messages.m``; case ``r1_trailing_words``; random
+       runs with state words after the last batch and more than 256 in one
+       gap
+   * - R2
+     - An engine culls batch 5 completely. Its entry has count 0, so
+       ``pair_ready`` never rises and the head never moves. The same occurs
+       when a batch's last primitives are culled after the rest were read.
+     - serious
+     - A complete head batch with nothing left raises ``pair_ready`` and
+       ``last_pair`` with both lanes empty. The merge rotates on it and
+       drops the beat.
+     - Protocol model ``merge.m``; case ``r2_empty_batches``; random runs
+       with empty and culled-tail batches
+   * - R3
+     - After one configuration write both toggles are 1. An APB reset alone
+       clears the APB toggle, and the core copies the defaults in
+       mid-traffic. A core reset alone has the mirror fault.
+     - serious
+     - The core aligns its end of the handshake while it sees the APB reset,
+       and copies nothing. After a core reset the APB side reloads the whole
+       configuration before any command is accepted.
+     - Case ``r3_reset_parity``; run ``+test=reset``
+   * - R4
+     - Engine 2 holds half of batch 6 when ``rst_n`` pulses. Afterwards the
+       splitter restarts at sequence 0 with full credits while the engine
+       still returns batch 6.
+     - serious
+     - ``rst_n`` resets the front end and the engines in the same cycle
+       (integration notes), and credit pulses are ignored in reset.
+     - Case ``r4_core_reset_engines``; run ``+test=reset``
+   * - R5
+     - The plan invented a 20.52 x 24.30 um two-port macro, though the kit
+       ships ``fakeregfile_128x64`` (8.36 x 33.6 um). Each partition came
+       out about 24% too large.
+     - serious
+     - All 36 macros are ``fakeregfile_128x64`` with the project's own
+       model. The partition and die outlines were derived again.
+     - Placement of both levels and their utilization figures (run table)
+   * - R6
+     - A new scissor is loaded into all partitions in one cycle while
+       partition 1 still receives batch 5 and partition 2 already holds part
+       of batch 10, so the output switches old, new, old, new.
+     - moderate
+     - A commit is a fence. The splitter stops, the block drains, the values
+       are copied, and the splitter resumes.
+     - Protocol model ``messages.m``; case ``r6_commit_midtraffic``; run
+       ``+test=commit``
+   * - R7
+     - The descriptor broadcast had 139 bits, too few for the descriptor,
+       the sequence number and the nine-bit state-word count.
+     - moderate
+     - The broadcast is 147 bits with a valid for each partition.
+     - Partition port list (interface specification, Partition ports); the
+       top's placement congestion map
+   * - R8
+     - Batch 8 starts at entry 33, so its first pair is entry 33 in bank 1
+       and entry 34 in bank 0, and the pair leaves reversed.
+     - moderate
+     - A 2:1 lane swap on a registered select in front of the partition's
+       data register.
+     - Protocol model ``merge.m``; case ``r8_odd_starts``; random runs with
+       odd lengths and culled primitives
+   * - R9
+     - With a balanced clock at the fast corner, a scan flop and the BIST
+       mux deliver new data 39 to 52 ps after the edge, while the macro
+       needs 50 ps of hold plus 8 ps of uncertainty.
+     - moderate
+     - The macro clock pins hang about 30 ps early on the register tree, and
+       the remaining hold is fixed with delay cells beside the pins.
+     - Fast-corner hold after the clock tree at both levels, and flat timing
+       (clock tree stage, not yet run)
+   * - R10
+     - ``u_part0`` reads two entries a cycle and gains one, so it empties
+       within 256 cycles and a longer window falls to one read a cycle.
+     - moderate
+     - The power-virus window is preloaded, at most about 250 cycles long,
+       and checked in every cycle.
+     - Run ``+test=workload`` (its window checks and the
+       ``virus_start_ns`` and ``virus_end_ns`` figures); the IR report
+       quotes the window's length

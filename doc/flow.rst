@@ -1,0 +1,235 @@
+Implementation flow
+===================
+
+The reorder partition is built by our own Yosys and OpenROAD scripts in
+``flow/``, one script a stage, driven by ``flow/flow.mk``. Each OpenROAD stage
+starts from the database of the stage before and writes its own, so a stage
+can be rerun or inspected alone. The ASAP7 views are read where the ORFS
+platform keeps them (``$FLOW_HOME/platforms/asap7``). Only run-time copies go
+under ``build/``.
+
+Running it
+----------
+
+From the top of the checkout::
+
+    make place                  # the partition through global placement
+    make place-part THREADS=8   # the same, naming the level and thread count
+
+``synth-part``, ``floorplan-part`` and ``pdn-part`` stop after their stage.
+The targets without a suffix (``synth``, ``floorplan``, ``pdn``, ``place``)
+take every level, and the top level adds its own stages to them. OpenROAD is
+started with ``THREADS`` threads, 8 by default.
+
+The source list comes from ``designs/reorder_part.json``. Each stage has a
+stamp in ``build/reorder_part/stamps/`` that holds a hash of its scripts,
+inputs and settings, and the stamp is rewritten only when that hash changes.
+A fresh checkout over an old ``build/`` therefore reruns only the stages whose
+inputs differ, whatever the file times say.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Saves
+     - Reports
+   * - synthesis
+     - ``flow/synth.tcl``
+     - ``synth.v``
+     - ``synth/stat.txt``, ``synth/stat_no_buffers.txt``, ``synth/check.txt``
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - ``floorplan.odb``
+     - ``floorplan/design_area.txt``
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``pdn.odb``
+     - the grid check in ``logs/pdn.log``
+   * - placement
+     - ``flow/place.tcl``
+     - ``place.odb``
+     - ``place/timing.txt``, ``place/worst_paths.txt``,
+       ``place/setup_paths.txt``, ``place/area.txt``, ``place/cells.txt``,
+       ``place/vt_mix.txt``
+
+All paths are under ``build/reorder_part/``, and each stage's log is in
+``build/reorder_part/logs/``. ``place.odb`` is the database for the early
+sign-off run (``signoff run signoff/reorder_part.toml --early
+build/reorder_part/place.odb``).
+
+Synthesis
+~~~~~~~~~
+
+Synthesis runs at the slow corner (SS, 0.63 V, 100 C) and is flat. It reads
+the RTL with ``read_slang`` and the cells and the register file as black boxes
+from their Liberty. The stock adder map is left out, and ABC runs a
+delay-oriented script with buffering and sizing against the 1,000 ps period.
+Logic is mapped to LVT only, so SLVT stays well under the specification's 32%
+of cells and is left to timing repair. RVT is read because the RTL's clock
+gate (``clock_gate``) instantiates ``ICGx1_ASAP7_75t_R``. No clock gates are
+inferred, since the RTL places its own.
+
+Register names are kept for equivalence by ``splitnets`` and ``rename -wire``
+on the flops before ``dfflibmap``. ``DFFHQx4`` has no scan twin, so it is a
+``dont_use`` cell, and every flop comes out as a ``DFFHQNx1`` to ``DFFHQNx3``.
+
+Yosys caches merged Liberty under ``TMPDIR``. The flow gives it a private
+folder in ``build/flow/tmp``, because a half-written cache in the shared
+``/tmp`` once made ABC fail with status B.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan stage first swaps every ``DFFHQNxN`` for ``SDFHxN`` with the same
+D, CLK and QN, connects SE to ``test_scan_en`` and leaves SI open for the
+stitching after placement (``flow/scripts/scan_swap.tcl``). The scan flops
+have only QN, like the flops they replace, so no inverter is added. The stage
+fails if any flop is left without a scan twin.
+
+The core is then sized from the scan netlist. The standard cells, the eight
+macros and an estimate of the taps are divided by the 56% utilization, and
+the result is given the plan's 81 by 124 um proportion. The die adds two rows
+(0.54 um) on every side, which keeps the vias of the outermost rails inside
+it. For the first full synthesis this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells after scan swap
+     - 1,987 um2
+   * - macros
+     - 8 x 280.9 um2
+   * - core
+     - 70.74 x 108.27 um
+   * - die
+     - 71.82 x 109.35 um
+   * - utilization at the floorplan
+     - 56%
+
+The partition is smaller than planned (about 12,000 cells against 20,000),
+so the outline is too, and the top's partition slots should follow it.
+
+The macros are found by master (``fakeregfile_128x64``) and by name
+(``u_buffer.u_bank<b>_slice<s>``) and placed in four columns of two across the
+southern half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Macros
+     - Orientation
+     - Pins face
+   * - west edge
+     - bank 0, slices 0 and 1
+     - MY
+     - east, the west band
+   * - middle, west
+     - bank 0, slices 2 and 3
+     - R0
+     - west, the west band
+   * - middle, east
+     - bank 1, slices 0 and 1
+     - MY
+     - east, the east band
+   * - east edge
+     - bank 1, slices 2 and 3
+     - R0
+     - west, the east band
+
+The two logic bands take the width left between the columns. Macro origins
+lie on the site grid and on the 2.16 um grid that rows and M4 tracks share,
+so every macro pin meets an M4 track. The lower macro of each column stands
+one grid step (2.16 um) above the core's south edge. The pin placer takes no
+slot where a macro touches the edge, and the south edge needs all of its
+slots, about 770 pins on 71 um. Rows are cut 1.08 um around the macros, which
+keeps their pin edges clear, and tap cells are placed every 25 um.
+
+Pins are placed on M5 along the north and south edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``eng_*``
+     - north
+   * - ``rd_data[255:0]`` (lane 0)
+     - south, centred under the west band
+   * - ``rd_data[511:256]`` (lane 1)
+     - south, centred under the east band
+   * - everything else
+     - south
+
+Each lane's 256 pins need about 27 um of edge at every other M5 track, which
+is more than a band is wide. Their span is centred on the band and reaches
+under the macro columns beside it, which block only M1 to M4. The floorplan
+places the pins once to fix the sides, and placement places them again once
+the cells have positions. Routing is on M1 to M6.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails on every row, M5 stripes (0.12 um, 5.4 um pitch)
+and M6 stripes (0.288 um, 5.4 um pitch), with vias M1 to M2, M2 to M5 and M5
+to M6. The M6 stripes are the partition's VDD and VSS pins, where the top's M7
+straps land. The macros' supplies are M4 stripes across their bodies, met by
+the M5 stripes above them through a macro grid. When the top connects M7 to
+these M6 stripes it needs ``add_pdn_connect -cut_pitch``, because pdngen's
+default via arrays between M6 and M7 break the deck's V6 spacing. The stage
+fails if any instance has a supply pin on no net or either grid has an
+unconnected shape.
+
+Placement
+~~~~~~~~~
+
+Placement reads the functional mode's SDC and stops if ``check_setup`` finds
+an unconstrained endpoint, a loop or a broken generated clock. The open SI
+pins of the unstitched scan flops are the one exception. Any warning while the
+SDC is read, such as a name that matches nothing, also stops the stage.
+
+Global placement runs once without the pins, the pins are placed beside their
+cells, and global placement runs again, timing driven, at a target density of
+0.60. ``repair_design`` then fixes slew and capacitance, ``detailed_placement``
+legalizes the cells, and timing is reported with placement parasitics at the
+slow corner, with ideal clocks, the 5% derate and 30 ps of uncertainty.
+
+Placed results
+--------------
+
+First placement of the partition's RTL, at the slow corner with ideal clocks.
+Figures that involve the macros rest on their typical-only view and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells (no taps or macros)
+     - 11,694
+   * - design area (cells, taps and macros)
+     - 4,261 um2
+   * - utilization
+     - 56%
+   * - worst setup slack
+     - +99.8 ps
+   * - total negative slack
+     - 0 ps
+   * - Vt mix
+     - LVT 99.6%, RVT 0.4%, SLVT 0%
+
+The worst paths all start at ``rd_en`` and end at a macro read enable or at
+the batch table's counters, with up to eleven cells of logic. They are the
+handoff loop of the constraints, and they meet its budget with about 100 ps
+to spare. Hold is not judged here, because the clocks are still ideal and
+the fast corner is not loaded.
+
+Not covered yet: scan stitching, clock tree synthesis, timing repair at both
+corners and hold fixing, routing, and the top level.

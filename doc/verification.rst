@@ -1,0 +1,309 @@
+Scamper-PD verification
+=======================
+
+The top-level testbench ``scamper_tb`` (``tb/``) surrounds ``scamper_top``
+with models of its neighbours and checks every beat that leaves on ``rast_``
+against a reference model written from the Scamper-PD interface, not from the
+RTL. The reference model predicts the whole output stream from the accepted
+commands, the engines' primitives and the configuration in force when each
+batch was accepted, so the bench needs no knowledge of the block's timing.
+The same bench also checks the engine links, the register map, the resets
+and the memory BIST.
+
+Testbench
+---------
+
+The bench contains these parts:
+
+- A command front end, which offers queued descriptors and state words on
+  ``cmd_`` with optional idle cycles, holding each until it is accepted.
+- Four engine models (``tb/engine_model.sv``). Each keeps a queue of four
+  descriptors, takes one out when it has finished the previous batch and
+  pulses its credit only then, and returns the batch's primitives in order
+  with the batch's sequence number and the last beat flagged. A batch of
+  length zero comes back as one beat with ``last`` and ``empty`` set. The
+  rate (one beat every N cycles), random extra delays, a pause and a hold
+  on taking descriptors out are set per engine.
+- A rasterizer, which drives ``rast_ready`` from a percentage and from timed
+  stalls.
+- An APB master on its own 10 ns clock, whose edges never meet ``clk``
+  edges.
+- A case-file interpreter for ``tests/cases``.
+
+``rst_n`` resets the front end and the engine models in the same instant as
+the core, as the integration notes require. ``rast_ready`` is held low from
+the fall of ``rst_n`` until the core is out of reset, so that no beat is
+judged while the core may hold random state (gate-level runs start from
+random values).
+
+Descriptors
+~~~~~~~~~~~
+
+The 128 descriptor bits mean nothing to the block, so the bench uses them to
+tell the engine model what to return. The primitives themselves are made by a
+hash of the tag, the seed and the primitive's index, so the engine model and
+the reference model produce the same ones independently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - 11:0
+     - Primitives in the batch (0 to 4095)
+   * - 12
+     - The engine culls the whole batch and returns one empty beat
+   * - 23:16
+     - The last N primitives are placed wholly outside the scissor
+   * - 31:24
+     - N primitives spread over the batch are placed wholly outside the
+       scissor
+   * - 95:32
+     - The scissor that the generator aims at (the one in force when the
+       descriptor was made)
+   * - 127:96
+     - Tag and seed
+
+Each primitive's vertices are drawn in any order around a centre that lies
+inside the scissor, on one of its edges, or near the origin, with boxes from
+2 to 5,000 pixels wide, so boxes straddle scissor and tile edges and
+coordinates are often negative. An outside primitive sits wholly beyond one
+scissor edge that has room. The engine fills the tile-mask bits with random
+values, which the partition must overwrite.
+
+Reference model
+---------------
+
+The model (``tb/scamper_ref.sv``) acts on each accepted command in the cycle
+of its acceptance:
+
+- A state word adds one expected beat (``rast_kind`` 1, lanes 01, the word in
+  bits 127:0 and zeros above) with the sequence number of the next
+  descriptor. A leading word and a trailing word look the same on ``rast_``,
+  so the model need not know which one it becomes.
+- A descriptor takes the next sequence number, is added to the list of
+  expected issues, and adds the beats of its batch. The model generates the
+  batch's primitives, culls them and fills in the tile mask under the
+  configuration in force, and pairs the survivors, so n survivors give
+  n div 2 two-lane beats and then one single beat if n is odd. An empty or
+  fully culled batch adds nothing.
+
+Every transfer on ``rast_`` must be the next expected beat, bit for bit. Every
+``engN_bat_valid`` pulse must be the next expected issue, on engine s mod 4,
+with the accepted data, and only while the bench's count of that link's
+credits is above zero. The configuration in force changes only when a commit
+is written, which the bench does behind a fence (the front end stops, the
+commit is written and ``STATUS`` is polled until ``COMMIT_PENDING`` clears),
+and at a core reset, where the model loads what APB holds. An APB reset sets
+the model's APB registers back to their reset values and leaves the core's
+values alone.
+
+Other checks
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - Output handshake
+     - A ``rast_`` beat held by a low ``rast_ready`` stays valid and
+       unchanged until its transfer.
+   * - Reset
+     - From the eighth ``clk`` edge of a core reset until two edges after
+       ``rst_n`` rises, ``cmd_ready``, every ``engN_prim_ready``,
+       ``engN_bat_valid`` and ``rast_valid`` are low.
+   * - Credits in reset
+     - The engines pulse their credits during a long core reset. An issue
+       beyond four descriptors a link afterwards overruns the engine model's
+       queue and fails.
+   * - Registers
+     - ``ID``, ``CONTROL`` reading 0, reset values, read-back of every
+       configuration write, ``pslverr`` with read data 0 for unlisted
+       addresses, ``pslverr`` for configuration writes while a commit or
+       reload is pending and for core-domain accesses during a core reset,
+       ``apb_pready`` high in every access phase.
+   * - ``STATUS``
+     - With the block idle, ``DRAINED`` set and nothing pending.
+       ``SEQ_ERROR`` set by a beat with a wrong sequence number and cleared
+       bit by bit through ``ERROR_CLEAR``. ``BIST_RUNNING``, ``BIST_DONE``
+       and ``BIST_FAIL`` during and after a BIST.
+   * - First access after a reset
+     - An APB read of ``SCISSOR_X`` in the first ``apb_pclk`` cycle after
+       either reset ends returns the register's value without ``pslverr``.
+   * - BIST
+     - ``test_bist_done`` within 1,600 cycles of the start (1,640 for a start
+       from APB, which crosses clocks), the fail map, ``test_bist_fail``,
+       both held until the next core reset, and no command accepted after a
+       BIST until a core reset.
+   * - End of run
+     - Every accepted command has left, every descriptor was issued, every
+       engine is idle, and ``STATUS`` shows the block drained.
+   * - Watchdog
+     - A run fails after 200 us of simulated time (``+timeout_us=`` changes
+       it), and after 30,000 cycles with beats outstanding, ``rast_ready``
+       high and nothing offered.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs in
+``designs/scamper_top.json``. The random runs pick their profile from the
+seed (seed 1 mixed traffic, 2 full buffers, 3 sequence wrap).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it covers
+     - Review finding
+   * - ``+test=workload``
+     - 64 batches of 32 primitives with every engine returning one primitive
+       every other cycle, and ``FIGURE primitives_per_cycle`` over batches 16
+       to 47, from their first to their last output beat. Then the power
+       virus: ``u_part0`` is filled behind a stalled rasterizer with only
+       engine 0 running a 600-primitive batch, all engines and the
+       rasterizer are released, and for 200 cycles every cycle must carry a
+       two-lane beat of that batch and a primitive transfer on all four
+       engines, while state words are written into the FIFO. The window is
+       printed as ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``.
+     - R10
+   * - ``+test=cases``
+     - Every file in ``tests/cases/index.txt``, with both domains reset
+       before each file
+     - R1 to R4, R6, R8
+   * - ``+test=random +seed=1``
+     - Batch lengths 0 to 40 with some of 257 to 300, empty batches, culled
+       tails and spread culls, state words between batches, trailing words
+       followed straight away by a descriptor, 300 words after the last
+       batch, random ``rast_ready``, slow and jittery engines, held credits,
+       and commits of random scissors (negative, empty in x, full range) and
+       tile shifts
+     - R1, R2, R6, R8
+   * - ``+test=random +seed=2``
+     - A stalled rasterizer behind hundreds of short batches (full batch
+       tables), batches longer than the reorder buffer and a 300-word gap
+       (full buffers and a full state FIFO), slow engines whose culled tails
+       arrive after the survivors were read, credit starvation
+     - R1, R2, R8
+   * - ``+test=random +seed=3``
+     - 1,300 batches of 0 to 4 primitives, so sequence numbers wrap, with
+       many empty batches and a commit half-way
+     - R2
+   * - ``+test=commit``
+     - Register map, configuration written but not committed, a commit held
+       pending by a stalled rasterizer (``COMMIT_PENDING`` set, writes
+       refused with ``pslverr``, a second ``COMMIT`` ignored), batches in
+       flight keeping the old values, a scissor with XMIN above XMAX,
+       ``SEQ_ERROR`` and ``ERROR_CLEAR``, APB accesses during a core reset
+     - R6
+   * - ``+test=reset``
+     - A core reset in mid-traffic while engines hold work, with stray
+       credit pulses and the first command in the first cycle after reset.
+       APB resets alone after one to three writes and after an uncommitted
+       write, core resets alone after one to three writes, an APB reset
+       during the reload after a core reset, and a 3 ns ``rst_n`` pulse
+       after the APB and core configurations were made to differ
+     - R3, R4
+   * - ``+test=bist``
+     - ``BIST_START`` written while traffic is held up, which must wait for
+       the block to drain; a clean BIST from APB; a BIST from
+       ``test_bist_start`` with bit 37 of macro 23 (``u_part2``, bank 1,
+       slice 3) stuck at 0; a BIST from APB with bit 0 of macro 34 (state
+       FIFO row 1, slice 0) stuck at 0; traffic after each core reset
+     -
+
+Faults are planted through the macro model's ``fakeregfile_fault`` package,
+whose target is a part of the macro's instance path
+(``u_part2.u_buffer.u_bank1_slice3``, ``u_state_fifo.u_row1_slice0``).
+
+Case files
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - File
+     - Stimulus
+     - Finding
+   * - ``r1_trailing_words.scn``
+     - Trailing words followed by a descriptor after 0 to 8 idle cycles, 300
+       words after the last batch, and 300 words in a gap whose batch is
+       held by a stalled rasterizer
+     - R1
+   * - ``r2_empty_batches.scn``
+     - Eight empty batches in a row, an empty or fully culled batch at every
+       partition, and culled tails on slow engines of every partition
+     - R2
+   * - ``r3_reset_parity.scn``
+     - APB resets after two and one writes, core resets after one and three
+       writes, and an APB reset followed by a 3-cycle core reset
+     - R3
+   * - ``r4_core_reset_engines.scn``
+     - Core resets while engines are slow, hold credits and hold queued
+       descriptors, with commands straight after each reset
+     - R4
+   * - ``r6_commit_midtraffic.scn``
+     - Scissor and tile-shift commits behind a stalled rasterizer, and a
+       scissor that culls everything
+     - R6
+   * - ``r8_odd_starts.scn``
+     - Odd lengths and culls that move later batches to odd start
+       addresses, with slow engines so that a primitive waits for its
+       partner
+     - R8
+
+Running
+-------
+
+``make bench`` builds the bench with Verilator into ``build/tb`` and runs
+every entry of the plusargs, each with ``+period_ns=1`` as signoff adds it,
+and fails if any run fails. ``make bench-one TEST=random SEED=2`` runs one.
+Logs are in ``build/tb/logs``. For its local build the makefile writes a
+behavioural stand-in for the kit's clock-gate cell into ``build/tb``, because
+signoff supplies the kit's cells on its own.
+
+Results
+-------
+
+Figures from ``make bench`` on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``primitives_per_cycle``
+     - 2.000 (512 cycles for 1,024 primitives)
+   * - ``virus_start_ns``
+     - 1553.5
+   * - ``virus_end_ns``
+     - 1753.5 (200 cycles)
+
+All eight runs take about 3 s together on Verilator. The runs fail on two
+points of the RTL, which stand until the design is fixed:
+
+- ``DRAINED`` reads 0 with the block idle after its traffic has drained
+  (``+test=commit``, ``+test=reset`` and ``+test=bist``).
+- An APB read of ``SCISSOR_X`` in the first cycle after an APB reset returns
+  0 instead of the reset value 0x7FFF8000 (``+test=reset`` and
+  ``+test=cases``).
+
+Known gaps
+----------
+
+- The fence is always kept by the bench. Commands offered while a commit is
+  requested are not tested, because the cycle in which the splitter sees the
+  request is not fixed by the specification.
+- A commit dropped by an APB reset is not tested, for the same reason.
+- BIST results are judged with ``test_bist_mode`` high. With it low only the
+  wait for the drain and ``test_bist_done`` are checked.
+- The exact cycles of ``cmd_ready`` and ``engN_prim_ready`` outside reset
+  are not checked, only that no data is lost or reordered.
+- ``STATUS`` is read only at rest, since it shows the core's state of up to
+  four ``apb_pclk`` cycles earlier.
+- Scan is not exercised. ``test_mode`` and ``test_scan_en`` are held at 0.

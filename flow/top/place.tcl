@@ -1,0 +1,122 @@
+# scamper_top global placement and placed timing at the slow corner
+source flow/scripts/platform.tcl
+set top_dir $::env(TOP_DIR)
+set report_dir $top_dir/place
+file mkdir $report_dir
+read_db $top_dir/pdn.odb
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Constraints must reach every endpoint before anything is placed
+if {[check_setup -unconstrained_endpoints -loops -generated_clocks]} {
+    error "place: check_setup found unconstrained endpoints, loops or broken generated clocks"
+}
+
+# Cells first, pins then follow them within their edges
+set density 0.60
+global_placement -skip_io -density $density
+source flow/top/pins.tcl
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
+global_placement -timing_driven -density $density
+
+# Electrical repair, then one sizing pass, since synthesis mapped without
+# sizing. Legal positions follow.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 2
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+tee -file $report_dir/timing.txt {report_worst_slack -max -digits 1}
+tee -append -file $report_dir/timing.txt {report_tns -digits 1}
+tee -append -file $report_dir/timing.txt {report_worst_slack -min -digits 1}
+tee -quiet -file $report_dir/setup_paths.txt {report_checks -path_delay max -group_path_count 20 \
+    -endpoint_path_count 1 -fields {fanout cap slew} -digits 1}
+tee -file $report_dir/area.txt {report_design_area}
+tee -quiet -file $report_dir/cells.txt {report_cell_usage -verbose}
+
+# Worst endpoints with logic depth (cells between the launching and capturing
+# registers) and the wire: the distance from start to end and the sum of the
+# wire delays
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc pin_location {pin} {
+    set block [ord::get_db_block]
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+        set bterm [$block findBTerm $name]
+        lassign [$bterm getFirstPinLocation] found x y
+        return [list $x $y]
+    }
+    set iterm [$block findITerm $name]
+    return [[$iterm getInst] getLocation]
+}
+set file [open $report_dir/worst_paths.txt w]
+puts $file [format "%-8s %-6s %-9s %-9s %-50s %s" slack depth distance wire startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1] {
+    set cells {}
+    set wire 0.0
+    set previous_arrival ""
+    set previous_pin ""
+    foreach point [get_property [get_property $path_end path] points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous_pin ne "" && ![get_property $pin is_port]
+            && [get_property $pin direction] eq "input"} {
+            set wire [expr {$wire + $arrival - $previous_arrival}]
+        }
+        set previous_arrival $arrival
+        set previous_pin $pin
+        if {[get_property $pin is_port]} continue
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    set depth [expr {[llength [lsort -unique $cells]] - 1}]
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    lassign [pin_location $start] x0 y0
+    lassign [pin_location $end] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    puts $file [format "%-8.1f %-6d %-9.1f %-9.1f %-50s %s" [get_property $path_end slack] $depth \
+        $distance $wire [get_full_name $start] [get_full_name $end]]
+}
+close $file
+
+# Own cells, rows and utilization of the strip and north margin, and Vt mix
+set counts [dict create L 0 SL 0 R 0]
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {
+        dict incr counts $flavour
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set file [open $report_dir/vt_mix.txt w]
+dict for {flavour count} $counts {
+    puts $file [format "%-3s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+close $file
+
+set file [open $report_dir/summary.txt w]
+puts $file [format "place-top: %d cells of the top's own (taps aside), %.0f um2 in %.0f um2 of rows, %.1f%% of the rows" \
+    $cells $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+puts $file [format "place-top: setup WNS %.1f ps, TNS %.1f ps at the slow corner" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+close $file
+
+write_db $top_dir/place.odb
