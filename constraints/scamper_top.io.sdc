@@ -9,6 +9,10 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
 
+# Core reset. Its bound is set in the mode file, and the arrival here is what
+# that bound counts from.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+
 # Engine links, north edge
 set engine_inputs [get_ports {eng*_bat_credit eng*_prim_valid eng*_prim_data* eng*_prim_seq* eng*_prim_last eng*_prim_empty}]
 set engine_outputs [get_ports {eng*_bat_valid eng*_bat_data* eng*_bat_seq* eng*_prim_ready}]

@@ -30,6 +30,7 @@
     "files": [
       "rtl/scamper_pkg.sv",
       "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
       "rtl/reset_control.sv",
       "rtl/scamper_control.sv",
       "rtl/batch_splitter.sv",

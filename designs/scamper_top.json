@@ -12,6 +12,7 @@
     "rtl/reorder_read.sv",
     "rtl/reorder_buffer.sv",
     "rtl/reorder_part.sv",
+    "rtl/reset_sync.sv",
     "rtl/reset_control.sv",
     "rtl/scamper_control.sv",
     "rtl/batch_splitter.sv",
@@ -22,25 +23,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "scamper_tb",
-    "files": ["tb/scamper_ref.sv", "tb/engine_model.sv", "tb/scamper_tb.sv"],
+    "files": [
+      "tb/scamper_ref.sv",
+      "tb/engine_model.sv",
+      "tb/scamper_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=cases", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=commit", "+test=reset", "+test=bist"],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=commit",
+      "+test=reset",
+      "+test=bist"
+    ],
     "seconds": 10
   },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
-    {"name": "fakeregfile_128x64", "model": "rtl/macros/fakeregfile_128x64.sv"}
+    {
+      "name": "fakeregfile_128x64",
+      "model": "rtl/macros/fakeregfile_128x64.sv"
+    }
   ],
   "platform": "asap7",
   "flow": null,

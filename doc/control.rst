@@ -14,11 +14,15 @@ themselves are specified under Registers in the Scamper-PD interface.
 Resets
 ------
 
-ASAP7 scan flops have no asynchronous reset, so each raw reset pin drives the
-data input of a two-stage synchronizer and nothing else. Assertion is
-therefore synchronous too, and the clock must run while the reset is low. A
-pulse on ``rst_n`` or ``apb_presetn`` is certain to be seen only if it spans
-two rising edges of its clock. A shorter pulse may be lost.
+Each raw reset pin goes to a two-stage reset synchronizer (``reset_sync``)
+and nothing else. Its two flops clear asynchronously when the pin falls and
+release on the clock, so a pulse of any length resets the domain. These are
+the only flops with an asynchronous clear, and they are not on a scan chain.
+Every other register resets synchronously from the synchronizer's output,
+because ASAP7 scan flops have no asynchronous reset. We first used a plain
+two-flop synchronizer, whose output followed the pin two edges late. A
+two-cycle pulse then reached the splitter only after the front end had left
+reset, and the front end's first command was accepted and then cleared.
 
 On ``clk`` the synchronizer output feeds five registers, one for the top's own
 logic (``core_rst_n``) and one for each partition (``part_rst_n``). They carry
@@ -41,7 +45,7 @@ cycle after the top.
      - At the second rising edge of ``apb_pclk`` after ``apb_presetn`` rises
    * - APB registers of ``scamper_control``
      - At the fourth rising edge of ``apb_pclk`` after ``apb_presetn``
-       rises. An access whose setup phase starts at that edge is served.
+       rises. A transfer that starts earlier waits with ``apb_pready`` low.
 
 In ``test_mode`` a mux after each pipeline hands all three outputs to the raw
 pins, so the tester controls reset during scan capture.
@@ -146,9 +150,13 @@ reset.
 APB slave
 ---------
 
-The slave has no wait states. Read data and ``apb_pslverr`` are registered at
-the end of the setup phase and held for the access phase, so no APB input
-reaches an APB output within one cycle. The write decision is registered at
+The slave has no wait states once its registers are out of reset. Read data
+and ``apb_pslverr`` are registered at the end of the setup phase and held for
+the access phase, so no APB input reaches an APB output within one cycle. A
+transfer whose setup phase falls while the APB registers are still in reset
+is registered in its access phase instead, with ``apb_pready`` low for the
+cycles in between, so an access in the first cycle after ``apb_presetn`` rises
+completes normally. The write decision is registered at
 the same time as the error, and a write whose access would fail is dropped.
 Writes take effect at the end of the access phase. Only the nine listed
 addresses (with ``apb_paddr[1:0]`` equal to 0) are decoded.

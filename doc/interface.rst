@@ -120,7 +120,7 @@ Every port of ``scamper_top`` is synchronous to ``clk`` except the APB ports
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - out
      - 32, 1, 1
-     - Read data, ready (always 1) and error response
+     - Read data, ready and error response
    * - ``test_mode``
      - in
      - 1
@@ -314,13 +314,19 @@ configuration registers read back their reset values afterwards, and the
 core goes on with the values it holds until the next commit or core reset.
 
 An access in the first cycle after either reset ends is allowed. A command
-offered then waits in ``cmd_valid`` until the reload is done.
+offered then waits in ``cmd_valid`` until the reload is done, and an APB
+transfer waits with ``apb_pready`` low until the APB registers are out of
+reset. The block enters reset on the second ``clk`` edge after ``rst_n`` falls,
+however short the pulse, so a command is never accepted and then lost.
 
 Registers
 ---------
 
-The APB slave has no wait states (``apb_pready`` is always 1). Addresses that
-are not listed complete with ``apb_pslverr``, read 0 and ignore writes.
+The APB slave has no wait states, except that a transfer that starts while
+the APB domain is still leaving reset is held with ``apb_pready`` low until the
+registers are out of reset, at most six ``apb_pclk`` cycles after
+``apb_presetn`` rises. Addresses that are not listed complete with
+``apb_pslverr``, read 0 and ignore writes.
 Registers marked core are core-domain registers.
 
 .. list-table::
@@ -349,8 +355,9 @@ Registers marked core are core-domain registers.
      - core
      - Bit 0 ``COMMIT_PENDING``, bit 1 ``RELOAD_PENDING``, bit 2
        ``BIST_RUNNING``, bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``, bit 5
-       ``DRAINED``, bits 11:8 ``SEQ_ERROR`` (sticky, one per engine). Reset 0
-       but for ``RELOAD_PENDING``.
+       ``DRAINED`` (every accepted descriptor has been issued and its batch has
+       left the block), bits 11:8 ``SEQ_ERROR`` (sticky, one per engine).
+       Reset 0 but for ``RELOAD_PENDING``.
    * - 0x00C
      - ``ERROR_CLEAR``
      - WO

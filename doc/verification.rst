@@ -223,6 +223,17 @@ whose target is a part of the macro's instance path
 Case files
 ~~~~~~~~~~
 
+A case file holds stimulus only, one command a line in the format that
+``tests/cases`` uses. The interpreter queues ``batch`` and ``state`` lines for
+the front end and goes on at once, and applies ``stall_rast``,
+``hold_credits`` and ``slow_engine`` at once. The other commands first wait
+until every queued command has been accepted. ``scissor`` is two APB writes
+and a commit, ``tile_shift`` one write and a commit, both behind the fence.
+``reset_core`` and ``reset_apb`` are followed by an APB read of
+``SCISSOR_X`` in the first cycle after the reset, while the next commands
+are offered from the first ``clk`` cycle. The run fails on a file that
+cannot be opened, an unknown command or a bad argument.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 55 15
@@ -280,18 +291,41 @@ Figures from ``make bench`` on the RTL:
    * - ``primitives_per_cycle``
      - 2.000 (512 cycles for 1,024 primitives)
    * - ``virus_start_ns``
-     - 1553.5
+     - 1643.5
    * - ``virus_end_ns``
-     - 1753.5 (200 cycles)
+     - 1843.5 (200 cycles)
 
-All eight runs take about 3 s together on Verilator. The runs fail on two
-points of the RTL, which stand until the design is fixed:
+All eight runs take about 2.5 s together on Verilator, the longest
+(``+test=random +seed=2``) about 0.5 s. The workload and the three random runs
+pass. The other runs fail on these points of the RTL, which stand until the
+design is fixed:
 
-- ``DRAINED`` reads 0 with the block idle after its traffic has drained
-  (``+test=commit``, ``+test=reset`` and ``+test=bist``).
-- An APB read of ``SCISSOR_X`` in the first cycle after an APB reset returns
-  0 instead of the reset value 0x7FFF8000 (``+test=reset`` and
-  ``+test=cases``).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Failure
+     - Seen in
+   * - ``DRAINED`` reads 0 with the block idle after its traffic has drained
+       (``STATUS`` 0x00000000, expected 0x00000020)
+     - ``+test=commit``, ``+test=reset``, ``+test=bist``
+   * - An APB read of ``SCISSOR_X`` in the first cycle after an APB reset
+       returns 0, or after a one-cycle APB reset the value from before the
+       reset, instead of the reset value 0x7FFF8000
+     - ``+test=reset``, ``+test=cases`` (``r3_reset_parity``,
+       ``model_apb_reset_in_reload``)
+   * - After a two-cycle ``rst_n`` pulse a command is accepted two cycles
+       after ``rst_n`` rises, before any reload, and is then lost, so the
+       next descriptor issued as sequence 0 is not the first one accepted
+       after the reset
+     - ``+test=cases`` (``model_core_reset_toggle``)
+
+Every check was also seen to fail once on a deliberately broken copy of the
+bench (a flipped bit in an expected beat or issue, engines too slow for the
+throughput, an engine left paused in the power-virus window, a wrong credit
+count, an inverted ``pslverr`` prediction, a three-deep engine queue, a
+missing index, an unknown case command, an expected beat that never comes,
+a short watchdog). The copy was built in ``build/tb`` and is not kept.
 
 Known gaps
 ----------

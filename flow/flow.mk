@@ -39,6 +39,10 @@ STD_LIBS := $(addprefix $(LIB_COPY_DIR)/,$(STD_LIB_NAMES))
 # specification's 32% of cells. Placement and repair may use every flavour.
 SYNTH_LIBS := $(foreach lib,$(STD_LIBS),$(if $(findstring _$(firstword $(VT_FLAVORS))_SS_,$(lib)),$(lib)))
 MACRO_LIBS := $(LIB_COPY_DIR)/fakeregfile_128x64.lib
+
+# ABC reads one merged library. Given several, Yosys merges them with the
+# first file's table templates only and ABC loses the other files' cells.
+SYNTH_MERGED_LIB := $(LIB_COPY_DIR)/synth_merged.lib
 STD_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -49,7 +53,7 @@ PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 CLOCK_PERIOD_PS := 1000
 
-export PLATFORM_DIR PART_DIR THREADS STD_LIBS SYNTH_LIBS MACRO_LIBS STD_LEFS TECH_LEF MACRO_LEFS DONT_USE PLACE_DONT_USE
+export PLATFORM_DIR PART_DIR THREADS STD_LIBS SYNTH_LIBS SYNTH_MERGED_LIB MACRO_LIBS STD_LEFS TECH_LEF MACRO_LEFS DONT_USE PLACE_DONT_USE
 export CLOCK_PERIOD_PS
 export DESIGN := $(PART)
 export RTL_FILES := $(PART_RTL)
@@ -69,13 +73,16 @@ $(LIB_COPY_DIR)/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(SYNTH_MERGED_LIB): $(SYNTH_LIBS) flow/scripts/merge_libs.py
+	python3 flow/scripts/merge_libs.py $@ $(SYNTH_LIBS)
+
 $(LIB_COPY_DIR)/fakeregfile_128x64.lib: $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib flow/scripts/write_macro_lib.tcl
 	tclsh flow/scripts/write_macro_lib.tcl $< $@
 
 # Stage stamps. Each holds a hash of its stage's inputs and settings, and is
 # rewritten only when that hash changes, so a fresh checkout over an old build
 # reruns only the stages whose inputs differ.
-SYNTH_INPUTS := flow/synth.tcl $(PART_RTL) $(STD_LIBS) $(MACRO_LIBS)
+SYNTH_INPUTS := flow/synth.tcl flow/scripts/merge_libs.py $(PART_RTL) $(STD_LIBS) $(MACRO_LIBS)
 SYNTH_SETTINGS := $(VT_FLAVORS) $(DONT_USE) $(CLOCK_PERIOD_PS)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scripts/platform.tcl flow/scripts/scan_swap.tcl \
     flow/scripts/pins.tcl $(PART_SDC) $(STD_LEFS) $(MACRO_LEFS) $(TECH_LEF)
@@ -99,9 +106,9 @@ $(eval $(call stage_stamp,pdn,$(PDN_INPUTS),))
 $(eval $(call stage_stamp,place,$(PLACE_INPUTS),$(PLACE_SETTINGS)))
 
 # Stages
-# Yosys caches the merged Liberty for ABC under TMPDIR. A half-written cache
-# in the shared /tmp once failed ABC with status B, so the flow keeps its own.
-$(PART_DIR)/synth.v: $(STAMP_DIR)/synth.hash
+# Yosys keeps ABC's library cache under TMPDIR, so the flow gives it a
+# folder of its own rather than the shared /tmp.
+$(PART_DIR)/synth.v: $(STAMP_DIR)/synth.hash $(SYNTH_MERGED_LIB)
 	@mkdir -p $(LOG_DIR) $(FLOW_BUILD)/tmp
 	TMPDIR=$(abspath $(FLOW_BUILD)/tmp) $(YOSYS) -l $(LOG_DIR)/synth.log -c flow/synth.tcl > /dev/null
 

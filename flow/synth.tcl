@@ -42,12 +42,13 @@ puts $file "set_driving_cell $::env(ABC_DRIVER)"
 puts $file "set_load 3.9"
 close $file
 
+abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
+    -D $::env(CLOCK_PERIOD_PS) -constr $abc_constraints -liberty $::env(SYNTH_MERGED_LIB) {*}$dont_use_args
+
 set liberty_args {}
 foreach lib $::env(SYNTH_LIBS) {
     lappend liberty_args -liberty $lib
 }
-abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
-    -D $::env(CLOCK_PERIOD_PS) -constr $abc_constraints {*}$liberty_args {*}$dont_use_args
 
 splitnets
 opt_clean -purge

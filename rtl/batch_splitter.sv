@@ -21,6 +21,7 @@ module batch_splitter
   input  logic                                    fence,
   output logic                                    drained,
   output logic                                    idle,
+  output logic                                    retired,
 
   // Descriptor broadcast
   output logic [ENGINE_COUNT-1:0]                 desc_valid,
@@ -203,13 +204,17 @@ module batch_splitter
 
   assign drained_next = fence & ~cmd_ready & ~buffer_valid_next[0] & tables_empty_next;
 
+  // Every accepted descriptor issued and its batch retired, fence or not, for
+  // the DRAINED status bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drained <= 1'b0;
       idle <= 1'b0;
+      retired <= 1'b0;
     end else begin
       drained <= drained_next;
       idle <= drained_next & ~state_write & state_empty & (gap_next == '0) & merge_empty;
+      retired <= ~buffer_valid_next[0] & tables_empty_next;
     end
   end
 

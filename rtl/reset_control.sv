@@ -14,15 +14,15 @@ module reset_control (
   logic apb_sync_n;
 
   // Core synchronizer
-  // ASAP7 scan flops have no asynchronous reset, so the raw pin goes to the
-  // data input of the synchronizer and assertion waits for the clock as well.
-  sync_2ff #(
-    .RESET_VALUE (1'b0)
-  ) u_core_sync (
-    .clk      (clk),
-    .rst_n    (1'b1),
-    .data_in  (rst_n),
-    .data_out (core_sync_n)
+  // Its two flops are the only ones with an asynchronous clear, so a pulse
+  // shorter than the synchronizer still resets the block, and every register
+  // is in reset from the second clock edge after rst_n falls. With a plain
+  // two-flop synchronizer a short pulse reached the splitter only after the
+  // front end had left reset, and its first command was lost.
+  reset_sync u_core_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sync_rst_n (core_sync_n)
   );
 
   // Equal-depth pipeline
@@ -45,13 +45,10 @@ module reset_control (
   end
 
   // APB synchronizer
-  sync_2ff #(
-    .RESET_VALUE (1'b0)
-  ) u_apb_sync (
-    .clk      (apb_pclk),
-    .rst_n    (1'b1),
-    .data_in  (apb_presetn),
-    .data_out (apb_sync_n)
+  reset_sync u_apb_sync (
+    .clk        (apb_pclk),
+    .rst_n      (apb_presetn),
+    .sync_rst_n (apb_sync_n)
   );
 
   // Scan bypass, so that the pins control reset during capture

@@ -25,6 +25,7 @@ module scamper_control
   output logic                        fence,
   input  logic                        drained,
   input  logic                        idle,
+  input  logic                        retired,
   output logic [COORD_WIDTH-1:0]      cfg_scissor_xmin,
   output logic [COORD_WIDTH-1:0]      cfg_scissor_xmax,
   output logic [COORD_WIDTH-1:0]      cfg_scissor_ymin,
@@ -244,12 +245,16 @@ module scamper_control
                       | (address_core & ~core_running_apb)
                       | (address_shadow & apb_pwrite & config_busy);
 
-  // Setup-phase registers
-  // Read data, the error and the write selects are registered at the end of
-  // the setup phase, so no APB input reaches an APB output in one cycle. A
-  // write is decided with the error, so that they always agree.
+  // Decode registers
+  // Read data, the error and the write selects are registered when a transfer
+  // is first seen, normally in its setup phase, so no APB input reaches an APB
+  // output in one cycle. A write is decided with the error, so that they
+  // always agree. A transfer that starts while the APB registers are still in
+  // reset waits in its access phase, with apb_pready low, until they are out.
   logic [31:0] read_data_q;
   logic error_q;
+  logic captured;
+  logic transfer_end;
   logic write_control;
   logic write_error_clear;
   logic write_scissor_x;
@@ -258,9 +263,11 @@ module scamper_control
   logic write_allowed;
 
   assign write_allowed = apb_pwrite & ~access_error;
+  assign transfer_end = access_phase & captured;
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_running) begin
+      captured <= 1'b0;
       read_data_q <= '0;
       error_q <= 1'b0;
       write_control <= 1'b0;
@@ -268,7 +275,8 @@ module scamper_control
       write_scissor_x <= 1'b0;
       write_scissor_y <= 1'b0;
       write_tile_shift <= 1'b0;
-    end else if (setup_phase) begin
+    end else if (apb_psel && !captured) begin
+      captured <= 1'b1;
       read_data_q <= (apb_pwrite | access_error) ? 32'b0 : read_value;
       error_q <= access_error;
       write_control <= write_allowed & (apb_paddr == ADDR_CONTROL);
@@ -276,7 +284,8 @@ module scamper_control
       write_scissor_x <= write_allowed & (apb_paddr == ADDR_SCISSOR_X);
       write_scissor_y <= write_allowed & (apb_paddr == ADDR_SCISSOR_Y);
       write_tile_shift <= write_allowed & (apb_paddr == ADDR_TILE_SHIFT);
-    end else begin
+    end else if (transfer_end || !apb_psel) begin
+      captured <= 1'b0;
       read_data_q <= '0;
       error_q <= 1'b0;
       write_control <= 1'b0;
@@ -289,7 +298,7 @@ module scamper_control
 
   assign apb_prdata = read_data_q;
   assign apb_pslverr = error_q;
-  assign apb_pready = 1'b1;
+  assign apb_pready = captured;
 
   // Shadow writes, in the access phase
   always_ff @(posedge apb_pclk) begin
@@ -299,7 +308,7 @@ module scamper_control
       shadow_ymin <= COORD_MIN;
       shadow_ymax <= COORD_MAX;
       shadow_tile_shift <= TILE_SHIFT_RESET;
-    end else if (access_phase) begin
+    end else if (transfer_end) begin
       if (write_scissor_x) begin
         shadow_xmin <= apb_pwdata[15:0];
         shadow_xmax <= apb_pwdata[31:16];
@@ -317,7 +326,7 @@ module scamper_control
   // Commit and reload requests
   logic commit_write;
 
-  assign commit_write = access_phase & write_control & apb_pwdata[0] & ~config_busy;
+  assign commit_write = transfer_end & write_control & apb_pwdata[0] & ~config_busy;
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_running) begin
@@ -350,10 +359,10 @@ module scamper_control
       bist_toggle <= 1'b0;
       clear_toggle <= '0;
     end else begin
-      if (access_phase & write_control & apb_pwdata[1]) begin
+      if (transfer_end & write_control & apb_pwdata[1]) begin
         bist_toggle <= ~bist_toggle;
       end
-      if (access_phase & write_error_clear) begin
+      if (transfer_end & write_error_clear) begin
         clear_toggle <= clear_toggle ^ apb_pwdata[ENGINE_COUNT-1:0];
       end
     end
@@ -536,7 +545,7 @@ module scamper_control
   assign test_bist_done = bist_done_q;
   assign test_bist_fail = bist_fail_q;
 
-  // Fence and drained status
+  // Fence and the DRAINED status bit
   // The fence is registered, so it follows its causes by one cycle. A copy or
   // BIST launch waits for the registered fence, never for its causes alone.
   always_ff @(posedge clk) begin
@@ -545,7 +554,7 @@ module scamper_control
       drained_q <= 1'b0;
     end else begin
       fence <= reload_needed | copy_pending | bist_request | bist_active | bist_done_q;
-      drained_q <= drained;
+      drained_q <= retired;
     end
   end
 

@@ -100,6 +100,7 @@ module scamper_top
   logic                                      fence;
   logic                                      drained;
   logic                                      idle;
+  logic                                      retired;
   logic [COORD_WIDTH-1:0]                    cfg_scissor_xmin;
   logic [COORD_WIDTH-1:0]                    cfg_scissor_xmax;
   logic [COORD_WIDTH-1:0]                    cfg_scissor_ymin;
@@ -180,6 +181,7 @@ module scamper_top
     .fence            (fence),
     .drained          (drained),
     .idle             (idle),
+    .retired          (retired),
     .cfg_scissor_xmin (cfg_scissor_xmin),
     .cfg_scissor_xmax (cfg_scissor_xmax),
     .cfg_scissor_ymin (cfg_scissor_ymin),
@@ -208,6 +210,7 @@ module scamper_top
     .fence             (fence),
     .drained           (drained),
     .idle              (idle),
+    .retired           (retired),
     .desc_valid        (desc_valid),
     .desc_data         (desc_data),
     .desc_seq          (desc_seq),

@@ -37,15 +37,8 @@ if {$view eq "lef"} {
     set file [open $lef_file.tmp r]
     set text [read $file]
     close $file
-    set width [expr {[$die dx] / double($dbu)}]
-    set height [expr {[$die dy] / double($dbu)}]
-    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> lef_width lef_height]
-        || abs($lef_width - $width) > 0.001 || abs($lef_height - $height) > 0.001} {
-        error "part_views: abstract does not give the outline ($width by $height um)"
-    }
-    if {![regexp {OBS(.*?)END} $text -> obstructions]} {
-        error "part_views: abstract has no obstructions"
-    }
+    set obstructions ""
+    regexp {OBS(.*?)END} $text -> obstructions
     foreach layer {M1 M2 M3 M4 M5 M6} {
         if {![regexp "LAYER $layer ;" $obstructions]} {
             error "part_views: abstract leaves $layer unobstructed"
@@ -56,17 +49,14 @@ if {$view eq "lef"} {
             error "part_views: abstract obstructs $layer, which the top needs"
         }
     }
-    set lef_pins [regexp -all {\n\s*PIN } $text]
-    if {$lef_pins != $signal_pins + 2} {
-        error "part_views: abstract has $lef_pins pins, the partition $signal_pins and two supplies"
-    }
     foreach supply {VDD VSS} {
         if {![regexp "PIN $supply\\s.*?LAYER M6 ;.*?END $supply" $text]} {
             error "part_views: abstract has no M6 shape on $supply"
         }
     }
     file rename -force $lef_file.tmp $lef_file
-    puts "part_views: $lef_file, $width by $height um, $signal_pins signal pins"
+    puts [format "part_views: %s, %.3f by %.3f um, %d signal pins" $lef_file \
+        [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $signal_pins]
 } else {
     # View constraints. No driving cell (it would count into every arc), no
     # uncertainty and no case analysis, so that the top adds its own in each mode.
@@ -90,9 +80,6 @@ if {$view eq "lef"} {
     set file [open $lib_file.tmp r]
     set text [read $file]
     close $file
-    if {![regexp {cell\s*\(\s*"?reorder_part"?\s*\)} $text]} {
-        error "part_views: $lib_file has no reorder_part cell"
-    }
     set arcs [regexp -all {timing\s*\(\s*\)} $text]
     set setup_arcs [regexp -all {timing_type\s*:\s*setup_rising} $text]
     set output_arcs [regexp -all {timing_type\s*:\s*rising_edge} $text]

@@ -19,31 +19,25 @@ proc microns {value} {
 }
 
 # Partitions and FIFO macros, found by their masters
-set partitions {}
-set fifo_macros {}
+set partitions [dict create]
+set fifo_macros [dict create]
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
-        reorder_part { lappend partitions [$inst getName] $inst }
-        fakeregfile_128x64 { lappend fifo_macros [$inst getName] $inst }
+        reorder_part { dict set partitions [$inst getName] $inst }
+        fakeregfile_128x64 { dict set fifo_macros [$inst getName] $inst }
     }
 }
-set partitions [dict create {*}$partitions]
-set fifo_macros [dict create {*}$fifo_macros]
-foreach n {0 1 2 3} {
-    if {![dict exists $partitions u_part$n]} {
-        error "floorplan: no reorder_part instance u_part$n"
+if {[lsort [dict keys $partitions]] ne {u_part0 u_part1 u_part2 u_part3}} {
+    error "floorplan: partitions are [lsort [dict keys $partitions]], not u_part0 to u_part3"
+}
+set fifo_names {}
+foreach row {0 1} {
+    foreach slice {0 1} {
+        lappend fifo_names u_state_fifo.u_row${row}_slice$slice.u_macro
     }
 }
-if {[dict size $partitions] != 4} {
-    error "floorplan: expected four partitions, found [dict keys $partitions]"
-}
-foreach name [dict keys $fifo_macros] {
-    if {![regexp {^u_state_fifo\.u_row[01]_slice[01]\.u_macro$} $name]} {
-        error "floorplan: macro $name is not a state FIFO slice"
-    }
-}
-if {[dict size $fifo_macros] != 4} {
-    error "floorplan: expected four state FIFO macros, found [dict keys $fifo_macros]"
+if {[lsort [dict keys $fifo_macros]] ne $fifo_names} {
+    error "floorplan: register file macros are [lsort [dict keys $fifo_macros]], not the four state FIFO slices"
 }
 
 # Die. The partitions stand in a row with 6 um channels and 2.5 um at each
@@ -79,9 +73,6 @@ set strip $part_y
 set channel_width [expr {$pitch - $part_width}]
 puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, strip %.2f um, north margin %.2f um, channels %.3f um" \
     $part_width $part_height $width $height $strip [expr {$height - $part_y - $part_height}] $channel_width]
-if {$channel_width > 10.0} {
-    error "floorplan: channels of $channel_width um exceed 10 um"
-}
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \

@@ -12,9 +12,21 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(PLACE_DONT_USE)
 
-# Constraints must reach every endpoint before anything is placed
-if {[check_setup -unconstrained_endpoints -loops -generated_clocks]} {
-    error "place: check_setup found unconstrained endpoints, loops or broken generated clocks"
+# Constraints must reach every endpoint before anything is placed. check_setup
+# returns nothing, so its report is read back. Scan inputs wait for chain
+# stitching and are left out while they are unconnected.
+tee -quiet -file $report_dir/check_setup.txt {check_setup -verbose -unconstrained_endpoints -loops -generated_clocks}
+set file [open $report_dir/check_setup.txt r]
+set findings {}
+foreach line [split [read $file] \n] {
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line] || [string trim $line] eq ""} continue
+    set pin [string trim $line]
+    if {[string match */SI $pin] && [[sta::sta_to_db_pin [get_pins $pin]] getNet] eq "NULL"} continue
+    lappend findings $pin
+}
+close $file
+if {[llength $findings]} {
+    error "place: check_setup reports [llength $findings] findings, first [lindex $findings 0]"
 }
 
 # Cells first, pins then follow them within their edges
@@ -32,6 +44,7 @@ repair_timing -setup -setup_margin 0 -max_passes 2
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+write_db $top_dir/place.odb.tmp
 
 # Reports
 tee -file $report_dir/timing.txt {report_worst_slack -max -digits 1}
@@ -48,15 +61,11 @@ tee -quiet -file $report_dir/cells.txt {report_cell_usage -verbose}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc pin_location {pin} {
-    set block [ord::get_db_block]
-    set name [get_full_name $pin]
     if {[get_property $pin is_port]} {
-        set bterm [$block findBTerm $name]
-        lassign [$bterm getFirstPinLocation] found x y
+        lassign [[sta::sta_to_db_port [get_ports [get_full_name $pin]]] getFirstPinLocation] found x y
         return [list $x $y]
     }
-    set iterm [$block findITerm $name]
-    return [[$iterm getInst] getLocation]
+    return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
 }
 set file [open $report_dir/worst_paths.txt w]
 puts $file [format "%-8s %-6s %-9s %-9s %-50s %s" slack depth distance wire startpoint endpoint]
@@ -65,7 +74,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoi
     set wire 0.0
     set previous_arrival ""
     set previous_pin ""
-    foreach point [get_property [get_property $path_end path] points] {
+    foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
         if {$previous_pin ne "" && ![get_property $pin is_port]
@@ -119,4 +128,4 @@ puts $file [format "place-top: setup WNS %.1f ps, TNS %.1f ps at the slow corner
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 close $file
 
-write_db $top_dir/place.odb
+file rename -force $top_dir/place.odb.tmp $top_dir/place.odb

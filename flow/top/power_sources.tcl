@@ -9,6 +9,9 @@ set bump_counts [dict create VDD 0 VSS 0]
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "power_sources: the database has no $net_name net"
+    }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue

@@ -1,0 +1,406 @@
+Top-level flow
+==============
+
+The top level ``scamper_top`` is built on views of the placed partition. The
+four ``reorder_part`` instances are black boxes with an abstract LEF and a
+Liberty timing model, so the top's own synthesis, floorplan and placement deal
+only with the strip logic, the port buffers and the four state FIFO macros.
+The scripts are in ``flow/top/``, the views are written by
+``flow/scripts/part_views.tcl``, and ``flow/top.mk`` drives both. The library
+lists and run-time copies are the partition flow's (``flow/flow.mk``), and the
+views and databases go to ``build/part_views/`` and ``build/scamper_top/``.
+
+Running it
+----------
+
+From the top of the checkout::
+
+    make part-views     # partition LEF and Liberty from its latest placement
+    make place-top      # the top through global placement, views included
+
+``synth-top``, ``floorplan-top`` and ``pdn-top`` stop after their stage, and
+``synth``, ``floorplan``, ``pdn`` and ``place`` take both levels. OpenROAD runs
+with ``TOP_THREADS`` threads (6 by default), which leaves room for the
+partition's flow beside it. The views are read from
+``build/reorder_part/place.odb``, so asking for a top stage also brings the
+partition up to date. To work on the top while the partition's flow is busy,
+take a copy of its database and name it::
+
+    cp build/reorder_part/place.odb build/part_views/scratch/part_place.odb
+    make place-top PART_PLACED_DB=build/part_views/scratch/part_place.odb
+
+Each stage has a stamp in ``build/scamper_top/stamps/`` (the views in
+``build/part_views/stamps/``) that holds a hash of its scripts, constraints,
+libraries and settings, as in the partition's flow.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Saves
+     - Reports
+   * - partition views
+     - ``flow/scripts/part_views.tcl``
+     - ``reorder_part.lef``, ``reorder_part_slow.lib``,
+       ``reorder_part_typical.lib``, ``reorder_part_fast.lib``
+     - ``logs/*.log`` under ``build/part_views/``
+   * - synthesis
+     - ``flow/top/synth.tcl``
+     - ``synth.v``
+     - ``synth/own_cells.txt``, ``synth/stat_own.txt``, ``synth/stat.txt``
+   * - floorplan
+     - ``flow/top/floorplan.tcl``, ``flow/top/pins.tcl``
+     - ``floorplan.odb``
+     - ``floorplan/design_area.txt`` and the ``floorplan:`` lines of its log
+   * - power grid
+     - ``flow/top/pdn.tcl``, ``flow/top/power_sources.tcl``
+     - ``pdn.odb``, ``pdn/power_sources.toml``
+     - the grid check in ``logs/pdn.log``
+   * - placement
+     - ``flow/top/place.tcl``
+     - ``place.odb``
+     - ``place/summary.txt``, ``place/timing.txt``, ``place/worst_paths.txt``,
+       ``place/setup_paths.txt``, ``place/area.txt``, ``place/cells.txt``,
+       ``place/vt_mix.txt``, ``place/check_setup.txt``
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The abstract is ``write_abstract_lef -bloat_occupied_layers``. Every layer
+that the partition uses, M1 to M6, is one obstruction over the whole block,
+and the pins and the M6 supply stripes stay as they are. The script fails if
+any of M1 to M6 is left open, if M7 to M9 are obstructed, or if either supply
+has no M6 shape.
+
+The Liberty views are written by ``write_timing_model``, one OpenROAD session
+per corner with only that corner's libraries loaded. With several corners in
+one session the fast view picks up the slow clock to output, which hides hold
+misses at the top. The view constraints are a bare clock on ``clk`` and the
+partition's own derates (5% on cells and nets, 10% on the register file). They
+have no driving cell, because ``write_timing_model`` would count the driver
+into every arc, and no uncertainty or case analysis, which the top adds in
+each mode. A view with fewer setup arcs than 90% of the inputs, or fewer
+clock-to-output arcs than 90% of the outputs, is refused.
+
+These views come from a placed partition with an ideal clock and estimated
+wires. They have no routing, no clock tree and no extracted parasitics, so
+every top figure that rests on them is an estimate. Clock latency inside the
+partition is missing from the output arcs until the views are taken from a
+routed partition.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis reads the top's RTL (``designs/scamper_top.json`` without the
+partition's ``reorder_*`` files) and takes ``reorder_part`` from its slow
+Liberty view and ``fakeregfile_128x64`` from the partition flow's run-time
+copy, both as black boxes. The flop, scan-twin and clock-gate rules are the
+partition's: every flop maps to ``DFFHQNx1`` to ``DFFHQNx3`` so that it has an
+``SDFH`` twin, the clock gates are the RTL's own ``clock_gate`` instances, and
+register names are kept for equivalence.
+
+ABC maps for delay but does not size. On the merged library that this Yosys
+caches for ABC, every ABC command that times the netlist (``stime``,
+``buffer``, ``upsize``, ``dnsize``) ends in a segmentation fault, and ABC's own
+``read_lib`` on the same files works. Sizing is therefore left to the
+placement stage's repair. The first synthesis gave 13,613 cells of the top's
+own, against the 14,000 planned. Note that the cache problem will reach the
+partition's synthesis too once its cached library is rebuilt.
+
+Floorplan
+---------
+
+The die is derived from the partition's outline, read from its LEF.
+
+.. list-table:: Floorplan rules
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Partition pitch
+     - Partition width plus a 6 um channel, rounded up to 0.432 um (the
+       common grid of the M5 tracks and the placement sites)
+   * - Die width
+     - Four partitions, three channels and 2.5 um at each end, rounded up to
+       0.432 um
+   * - Die height
+     - Half the width
+   * - Partition row
+     - Under the north edge, leaving at least 5 um for the port buffers, on a
+       row boundary
+   * - Strip
+     - The rest of the height, at least 40 um. Otherwise the die grows.
+
+The strip's floor comes from its wires. A vertical cut of the strip crosses
+about 790 wires (the 512-bit read chain, the 147-bit descriptor broadcast and
+its valids, the configuration and the sideband), and M4 and M6 give about 36
+horizontal tracks a micron. At 55% of those tracks the cut needs 790 / (36 x
+0.55) = 40 um. The Scamper-PD plan, Top strip and die, kept it near half and
+planned 45 um, but with the measured partition the 2:1 rule leaves 41 um, and
+M2 and the channels' M7 add room.
+
+.. list-table:: Outline from the current partition
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - Partition
+     - 71.820 x 109.350
+   * - Channels
+     - 6.372
+   * - Die
+     - 311.472 x 155.736
+   * - Strip
+     - 41.31 (die edge to the partitions' south edge)
+   * - North margin
+     - 5.08
+   * - West and east ends
+     - 2.592 and 2.484
+
+The first estimate in the Scamper-PD plan was 347 x 174 um for an 81 x 124 um
+partition. The measured partition is smaller, and the die follows it.
+
+Rows stop at the partition row, so no cell is placed in the channels or at
+the ends beside the partitions. No placement blockage is needed there. The
+channels carry the power straps and nothing else. Rows remain in the strip and
+in the north margin. Taps stand every 25 um with an endcap at each end of a
+row, and rows are cut 1.08 um around the FIFO macros.
+
+State FIFO macros
+~~~~~~~~~~~~~~~~~
+
+The four ``fakeregfile_128x64`` macros of ``u_state_fifo`` stand side by side
+at the east end of the strip, 2.16 um above the south edge. Two stacked would
+be 67.2 um tall and would not fit the strip, and rotated they would turn their
+pin edge to the north or south, where the strip's bus runs. Each row pair
+stands back to back with its pins outward, so every pin edge faces logic.
+
+.. list-table:: FIFO macros, west to east
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Pins face
+   * - ``u_state_fifo.u_row0_slice0.u_macro``
+     - R0
+     - the strip's logic to the west
+   * - ``u_state_fifo.u_row0_slice1.u_macro``
+     - MY
+     - a 10.8 um band shared with the next macro
+   * - ``u_state_fifo.u_row1_slice0.u_macro``
+     - R0
+     - the same band
+   * - ``u_state_fifo.u_row1_slice1.u_macro``
+     - MY
+     - a 15.1 um output zone at the east edge
+
+The output zone holds the output register beside the ``rast_`` pins. Origins
+sit on the 2.16 um grid of the rows and the M4 tracks, so that the macro pins
+land on tracks.
+
+Pins and port buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+   * - north
+     - ``engN_*``
+     - above ``u_partN``
+   * - west
+     - ``cmd_*``, ``apb_*``
+     - the strip's height
+   * - east
+     - ``rast_*``
+     - the strip's height
+   * - south
+     - ``test_*``, ``clk``, ``rst_n``
+     - the whole edge
+
+Pins go on M4 and M6 on the west and east edges and on M5 on the north and
+south edges. They are placed once in the floorplan and again after the first
+global placement, each group within its span. A port that belongs to no group
+stops the floorplan.
+
+Every port but ``clk`` has a buffer between the pin and any partition pin:
+``buffer_ports`` puts a ``BUFx2`` behind each input and a ``BUFx4`` in front of
+each output. It leaves out ports under case analysis, so ``test_mode`` and
+``test_scan_en`` get theirs from ``insert_buffer`` on their partition loads.
+``clk`` gets its buffers from the clock tree. The floorplan fails if any other
+port still reaches a partition pin directly.
+
+Power grid
+----------
+
+.. list-table:: Straps
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     - 0.54, on the rails
+     - strip and north margin rows
+   * - M5
+     - 0.12
+     - 5.4
+     - strip and north margin
+   * - M6
+     - 0.288
+     - 5.4
+     - strip and north margin
+   * - M7
+     - 0.544
+     - 10.8
+     - whole die, landing on the partitions' M6 pins
+   * - M8
+     - 1.6
+     - 10
+     - whole die, power only
+   * - M9
+     - 1.6
+     - 10
+     - whole die, power only, aligned to the bumps
+
+The pitches are those of each net, with VDD and VSS straps alternating. The
+FIFO macros' M4 supply stripes connect to the M5 straps, and the partitions'
+M6 pins to the M7 straps, through macro grids that add only vias. The via
+arrays between M6 and M7 use a cut pitch of 0.078 um, because pdngen's default
+of 34 nm breaks the deck's 45 nm V6 spacing, and those between M8 and M9 use
+0.114 um. M8 and M9 get the extraction rules' resistance by ``set_layer_rc``
+(8.4 and 8.9 mohm a square), since the platform gives them none.
+
+Bumps
+~~~~~
+
+VDD and VSS bumps form one 50 um array over the whole die, centred on it and
+alternating as a checkerboard. On the current die that is six columns by
+three rows, nine bumps of each net. Each bump is a 16 um pad. The M9 VDD
+straps are centred 2.5 um west of every bump column and VSS 2.5 um east,
+every 10 um, so each pad spans two straps of its own net, 2.5 and 7.5 um from
+its centre.
+
+``flow/top/power_sources.tcl`` reads the M9 straps back from the grid and
+writes, for each bump, three points 5 um apart along each of its net's straps
+under the pad. The list goes to ``build/scamper_top/pdn/power_sources.toml``
+and, when it differs, to ``flow/top/power_sources.toml``, which is committed
+and can be included by the sign-off settings as ``power.sources``. A bump
+without a strap of its net under its pad stops the stage.
+
+Constraints
+-----------
+
+The top is timed on ``clk`` and ``apb_pclk`` in three modes. Each mode has a
+clock file in ``constraints/``, and ``func`` and ``bist`` share the port
+budgets in ``scamper_top.io.sdc``. ``shift`` sets its own budgets. Units are
+picoseconds and femtofarads.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Files
+     - ``clk``
+     - Case analysis
+   * - ``func``
+     - ``scamper_top.func.sdc``, ``scamper_top.io.sdc``
+     - 1,000 ps
+     - ``test_mode`` 0, ``test_scan_en`` 0, ``test_bist_mode`` 0
+   * - ``bist``
+     - ``scamper_top.bist.sdc``, ``scamper_top.io.sdc``
+     - 1,000 ps
+     - ``test_mode`` 0, ``test_scan_en`` 0, ``test_bist_mode`` 1
+   * - ``shift``
+     - ``scamper_top.shift.sdc``
+     - 10,000 ps
+     - ``test_mode`` 1, ``test_scan_en`` 1
+
+``apb_pclk`` is 10,000 ps in every mode. Every clock has 30 ps of setup and
+8 ps of hold uncertainty, and every mode has a 5% early and late derate on
+cell and net delays and 10% on the register file, whose only view is typical.
+Every input, the clocks included, is driven by a ``BUFx4_ASAP7_75t_L``, and
+every output sees 10 fF.
+
+.. list-table:: Port budgets in ``func`` and ``bist``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (max, min)
+   * - ``engN_*``
+     - ``clk``
+     - 500, 0
+   * - ``cmd_*``
+     - ``clk``
+     - 450, 0
+   * - ``rast_*``
+     - ``clk``
+     - 400, 0
+   * - ``apb_*`` with ``apb_presetn``
+     - ``apb_pclk``
+     - 5,000, 0
+   * - ``test_*``, chains 0 to 15
+     - ``clk``
+     - 500, 0
+   * - ``test_scan_in[16]``, ``test_scan_out[16]``
+     - ``apb_pclk``
+     - 500, 0
+
+In ``shift`` every port but the APB ports and chain 16 gets 4,000 ps against
+``clk``, the APB ports keep 5,000 ps and chain 16 gets 4,000 ps against
+``apb_pclk``. Budgets count from the registers' mean clock arrival through
+``at_mean_arrival``, which is the ideal edge until the clock tree is built.
+
+The exceptions are these, each with its reason in the file:
+
+- Crossings between ``clk`` and ``apb_pclk`` are bounded to 1,000 ps by
+  ``set_max_delay -ignore_clock_latency`` and have no hold check. Every one is
+  a toggle handshake or a held register behind a ``sync_2ff``.
+- ``rst_n`` is asynchronous at the pin and reaches only the data input of the
+  core synchronizer while ``test_mode`` is 0. It is bounded the same way in
+  ``func`` and ``bist``. In ``shift`` the reset bypass makes it an ordinary
+  input with the tester's budget.
+- The case analysis of each mode, as in the table.
+
+There is no false path beyond the hold checks of these bounded paths.
+
+Placement
+---------
+
+Placement checks the constraints first and stops if ``check_setup`` reports an
+unconstrained endpoint, a loop or a broken generated clock. The scan inputs of
+the top's flops are left out while they are unconnected, since the chains are
+stitched later. The stage then places the cells at a target density of 0.6,
+places the pins again within their spans, and runs timing-driven global
+placement. ``repair_design`` fixes slew, capacitance and long wires, and two
+passes of ``repair_timing`` size the cells, which synthesis left at their
+first size. Timing is reported at the slow corner with the ``func``
+constraints and the partitions' slow views, after detailed placement, with
+ideal clocks and wires estimated from placement.
+
+``place/worst_paths.txt`` lists the 30 worst endpoints with their slack, the
+number of cells between the launching and capturing registers, the distance
+between start and end point, and the sum of the wire delays on the path.
+
+Results
+-------
+
+RESULTS_PLACEHOLDER
+
+Not done
+--------
+
+The top has no clock tree, routing, scan stitching or timing repair after the
+tree, and it is timed in ``func`` only. ``bist`` and ``shift`` constraints have
+been read by the flow only in ``check_setup`` form, not timed. No static IR
+analysis has been run on the grid, and the bump list has not yet been taken by
+a sign-off run.

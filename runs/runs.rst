@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow
+corner with 5% derate and 30 ps uncertainty, in ps. Hold, overflow and DRC
+are given from the stage that judges them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `Partition, first placement <part_place_1.rst>`_
+     - 88a487a
+     - reorder_part
+     - global placement
+     - +99.8
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 4,261 (56%)
