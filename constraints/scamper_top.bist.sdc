@@ -35,8 +35,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
-# Core reset. rst_n is asynchronous at the pin and reaches only the data input
-# of the core synchronizer while test_mode is 0, so it is bounded like a
-# crossing and has no hold check.
+# Core reset. rst_n is asynchronous at the pin and, while test_mode is 0, only
+# clears the core reset synchronizer, so its recovery is bounded like a
+# crossing and it has no removal check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

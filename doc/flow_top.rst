@@ -101,14 +101,16 @@ Liberty view and ``fakeregfile_128x64`` from the partition flow's run-time
 copy, both as black boxes. The flop, scan-twin and clock-gate rules are the
 partition's: every flop maps to ``DFFHQNx1`` to ``DFFHQNx3`` so that it has an
 ``SDFH`` twin, the clock gates are the RTL's own ``clock_gate`` instances, and
-register names are kept for equivalence.
+register names are kept for equivalence. The one exception is the four flops
+of the two reset synchronizers (``reset_sync``), which clear asynchronously.
+``DFFASRHQNx1`` is the only ASAP7 flop with a clear, so the top allows it.
 
 ABC maps for delay but does not size. On the merged library that this Yosys
 caches for ABC, every ABC command that times the netlist (``stime``,
 ``buffer``, ``upsize``, ``dnsize``) ends in a segmentation fault, and ABC's own
 ``read_lib`` on the same files works. Sizing is therefore left to the
-placement stage's repair. The first synthesis gave 13,613 cells of the top's
-own, against the 14,000 planned. Note that the cache problem will reach the
+placement stage's repair. Synthesis gives 13,792 cells of the top's own,
+against the 14,000 planned. Note that the cache problem will reach the
 partition's synthesis too once its cached library is rebuilt.
 
 Floorplan
@@ -293,7 +295,8 @@ its centre.
 writes, for each bump, three points 5 um apart along each of its net's straps
 under the pad. The list goes to ``build/scamper_top/pdn/power_sources.toml``
 and, when it differs, to ``flow/top/power_sources.toml``, which is committed
-and can be included by the sign-off settings as ``power.sources``. A bump
+and the sign-off settings take it as ``power.sources`` by naming it in their
+``include`` list. A bump
 without a strap of its net under its pad stops the stage.
 
 Constraints
@@ -377,13 +380,12 @@ Placement
 ---------
 
 Placement checks the constraints first and stops if ``check_setup`` reports an
-unconstrained endpoint, a loop or a broken generated clock. The scan inputs of
-the top's flops are left out while they are unconnected, since the chains are
-stitched later. The stage then places the cells at a target density of 0.6,
+unconstrained endpoint, a loop or a broken generated clock. The stage then places the cells at a target density of 0.6,
 places the pins again within their spans, and runs timing-driven global
-placement. ``repair_design`` fixes slew, capacitance and long wires, and two
-passes of ``repair_timing`` size the cells, which synthesis left at their
-first size. Timing is reported at the slow corner with the ``func``
+placement. ``repair_design`` fixes slew, capacitance and long wires, and
+``repair_timing`` (two passes at most) sizes the cells of any failing path,
+since synthesis left every cell at its first size. The run below had none to
+fix. Timing is reported at the slow corner with the ``func``
 constraints and the partitions' slow views, after detailed placement, with
 ideal clocks and wires estimated from placement.
 
@@ -394,13 +396,55 @@ between start and end point, and the sum of the wire delays on the path.
 Results
 -------
 
-RESULTS_PLACEHOLDER
+The figures below come from the first complete run, on views of the
+partition's placement of its 71.82 x 109.35 um outline. They rest on the
+partition's placed views and on the register file's typical-only view, so
+they are estimates. Timing is at the slow corner in ``func``, with 30 ps of
+uncertainty, the 5% derate and ideal clocks.
+
+.. list-table:: Placed top
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells of the top's own after synthesis
+     - 13,792
+   * - Cells after placement and repair, taps aside
+     - 18,839 (port buffers and repair buffers included)
+   * - Cell area in the strip and north margin rows
+     - 3,026 of 11,999 um2 (25.2%)
+   * - ``report_design_area`` (partitions and macros counted)
+     - 35,616 um2, 74%
+   * - Setup WNS, TNS
+     - +120.6 ps, 0 ps
+   * - Hold WNS (ideal clocks)
+     - +15.4 ps
+   * - Handoff loop, ``u_merge.head[3]`` to ``u_part3/rd_en``
+     - +299.4 ps (arrival 349 ps, view setup 322 ps)
+   * - SLVT cells
+     - 0%
+
+The worst setup paths are short in logic and long in wire. The ``bist_mode``
+register drives ``u_part3`` 130 um away (two cells, 79 ps of wire, +120.6 ps),
+``test_bist_fail`` reaches its south pin across 198 um (+134.4 ps), and
+``cmd_valid`` fans out through six cells to the splitter's input buffer
+(+151.6 ps). The partition's ``rd_en`` input shows 19 fF in its view, so the
+top's last buffer on the handoff loop sees a slow edge (235 ps) at the pin.
 
 Not done
 --------
 
-The top has no clock tree, routing, scan stitching or timing repair after the
-tree, and it is timed in ``func`` only. ``bist`` and ``shift`` constraints have
-been read by the flow only in ``check_setup`` form, not timed. No static IR
-analysis has been run on the grid, and the bump list has not yet been taken by
-a sign-off run.
+The top has no clock tree, routing or timing repair after the tree, and it is
+placed and timed in ``func`` only. The ``bist`` and ``shift`` files have been
+read against the floorplan and pass ``check_setup`` but for one known gap. In
+``shift`` the output FIFO's registers behind clock gates are untimed by
+OpenSTA, because an ICG whose ``SE`` is held at 1 passes no edge there, and
+sign-off times them.
+
+The top's flops are not yet swapped to their scan twins. The partition's
+``flow/scripts/scan_swap.tcl`` refuses any flop without a twin, and the reset
+synchronizers' ``DFFASRHQNx1`` has none, so the swap waits for that script to
+leave them out. Placed area is therefore a few percent low.
+
+No static IR analysis has been run on the grid, and the bump list has not yet
+been read by a sign-off run.

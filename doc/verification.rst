@@ -127,14 +127,19 @@ Other checks
        ``apb_pready`` high in every access phase.
    * - ``STATUS``
      - With the block idle, ``DRAINED`` set and nothing pending.
-       ``SEQ_ERROR`` set by a beat with a wrong sequence number and cleared
-       bit by bit through ``ERROR_CLEAR``. ``BIST_RUNNING``, ``BIST_DONE``
+       ``BIST_RUNNING``, ``BIST_DONE``
        and ``BIST_FAIL`` during and after a BIST.
+   * - ``SEQ_ERROR``
+     - Set by a beat with a wrong sequence number on any engine and cleared
+       bit by bit through ``ERROR_CLEAR``. A clear leaves the other bits set,
+       and a clear of a bit that is already 0 changes nothing.
    * - First access after a reset
      - An APB read of ``SCISSOR_X`` in the first ``apb_pclk`` cycle after
        either reset ends returns the register's value without ``pslverr``.
    * - BIST
-     - ``test_bist_done`` within 1,600 cycles of the start (1,640 for a start
+     - No start while the block holds traffic, including beats that wait
+       for the rasterizer after every batch has been read.
+       ``test_bist_done`` within 1,600 cycles of the start (1,640 for a start
        from APB, which crosses clocks), the fail map, ``test_bist_fail``,
        both held until the next core reset, and no command accepted after a
        BIST until a core reset.
@@ -198,7 +203,9 @@ seed (seed 1 mixed traffic, 2 full buffers, 3 sequence wrap).
        pending by a stalled rasterizer (``COMMIT_PENDING`` set, writes
        refused with ``pslverr``, a second ``COMMIT`` ignored), batches in
        flight keeping the old values, a scissor with XMIN above XMAX,
-       ``SEQ_ERROR`` and ``ERROR_CLEAR``, APB accesses during a core reset
+       ``SEQ_ERROR`` on engine 2 and then on all four engines, cleared one
+       bit at a time (bit 3 set and cleared twice, so its clear toggles both
+       ways), APB accesses during a core reset
      - R6
    * - ``+test=reset``
      - A core reset in mid-traffic while engines hold work, with stray
@@ -210,7 +217,12 @@ seed (seed 1 mixed traffic, 2 full buffers, 3 sequence wrap).
      - R3, R4
    * - ``+test=bist``
      - ``BIST_START`` written while traffic is held up, which must wait for
-       the block to drain; a clean BIST from APB; a BIST from
+       the block to drain; a start from ``test_bist_start`` while six beats
+       (two state words and three batches, one of them empty) wait for a
+       stalled rasterizer, so that the partitions and the state FIFO are
+       empty but the block is not drained (``BIST_RUNNING`` must read 0 and
+       ``test_bist_done`` stay low for 2,000 cycles, and BIST runs once the
+       beats have left); a clean BIST from APB; a BIST from
        ``test_bist_start`` with bit 37 of macro 23 (``u_part2``, bank 1,
        slice 3) stuck at 0; a BIST from APB with bit 0 of macro 34 (state
        FIFO row 1, slice 0) stuck at 0; traffic after each core reset
@@ -281,7 +293,7 @@ signoff supplies the kit's cells on its own.
 Results
 -------
 
-Figures from ``make bench`` on the RTL:
+All eight runs pass on the RTL. Figures from ``make bench``:
 
 .. list-table::
    :header-rows: 1
@@ -291,34 +303,12 @@ Figures from ``make bench`` on the RTL:
    * - ``primitives_per_cycle``
      - 2.000 (512 cycles for 1,024 primitives)
    * - ``virus_start_ns``
-     - 1643.5
+     - 1644.5
    * - ``virus_end_ns``
-     - 1843.5 (200 cycles)
+     - 1844.5 (200 cycles)
 
-All eight runs take about 2.5 s together on Verilator, the longest
-(``+test=random +seed=2``) about 0.5 s. The workload and the three random runs
-pass. The other runs fail on these points of the RTL, which stand until the
-design is fixed:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Failure
-     - Seen in
-   * - ``DRAINED`` reads 0 with the block idle after its traffic has drained
-       (``STATUS`` 0x00000000, expected 0x00000020)
-     - ``+test=commit``, ``+test=reset``, ``+test=bist``
-   * - An APB read of ``SCISSOR_X`` in the first cycle after an APB reset
-       returns 0, or after a one-cycle APB reset the value from before the
-       reset, instead of the reset value 0x7FFF8000
-     - ``+test=reset``, ``+test=cases`` (``r3_reset_parity``,
-       ``model_apb_reset_in_reload``)
-   * - After a two-cycle ``rst_n`` pulse a command is accepted two cycles
-       after ``rst_n`` rises, before any reload, and is then lost, so the
-       next descriptor issued as sequence 0 is not the first one accepted
-       after the reset
-     - ``+test=cases`` (``model_core_reset_toggle``)
+The runs take about 2.5 s together under ``make bench`` and 3.5 s as
+signoff runs them, the longest (``+test=random +seed=2``) about 0.9 s.
 
 Every check was also seen to fail once on a deliberately broken copy of the
 bench (a flipped bit in an expected beat or issue, engines too slow for the
@@ -326,6 +316,70 @@ throughput, an engine left paused in the power-virus window, a wrong credit
 count, an inverted ``pslverr`` prediction, a three-deep engine queue, a
 missing index, an unknown case command, an expected beat that never comes,
 a short watchdog). The copy was built in ``build/tb`` and is not kept.
+The checks on BIST against waiting beats and on ``ERROR_CLEAR`` were seen to
+fail on a patched copy of the RTL, built under ``build/mutants``, with these
+faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Failure
+   * - The splitter reports idle without looking at the output FIFO
+     - ``+test=bist``: ``STATUS`` reads 0x24 (``BIST_RUNNING``) and
+       ``test_bist_done`` rises while the rasterizer is stalled
+   * - A clear of bit 3 is lost
+     - ``+test=commit``: ``STATUS`` reads 0xF20 after the clear of bit 3,
+       expected 0x720
+   * - A clear of any bit clears all four
+     - ``+test=commit``: ``STATUS`` reads 0x020 after the clear of bit 0,
+       expected 0x420
+
+Mutants
+~~~~~~~
+
+The sign-off mutant check draws 50 mutants and runs the whole bench on each.
+With the default draw every mutant is caught or set aside except the three
+below. A clock gate's test enable stuck at 0 is set aside by the sign-off
+rule for clock-gate test pins, because it shows only with ``test_scan_en``
+high, which the bench holds at 0. None of the three survivors changes
+anything that the ports can show under the specification, so we answer them
+with the reasoning rather than a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Why no port can show it
+   * - ``u_control.g_clear_sync[3].u_sync.stage1`` inverted
+       (``rtl/sync_2ff.sv``, the ``ERROR_CLEAR`` toggle of engine 3)
+     - The core acts only on a change of the synchronized toggle, taken as
+       the XOR of two successive samples, so a constant inversion cancels.
+       The two designs differ only in the first three ``clk`` cycles after
+       power-up, which fall inside the required core reset, where clear
+       events are masked. ``+test=commit`` sets and clears bit 3 twice and
+       passes with this mutant.
+   * - ``write_tile_shift`` set instead of cleared at the end of a transfer
+       or while ``apb_psel`` is low (``rtl/scamper_control.sv``)
+     - The flag is read only at the end of a transfer, which needs
+       ``captured`` set. Every edge that sets ``captured`` also loads the
+       flag from the address decode, and the mutated branch clears
+       ``captured``, so the wrong value is always replaced before it is
+       read. This holds for back-to-back transfers with ``apb_psel`` held
+       high, whose setup phase passes through the capture branch, and for an
+       access phase cut short by ``apb_psel`` falling, which ends in the
+       mutated branch itself.
+   * - ``gap_open`` stuck at 1 in ``trail_emit`` (``rtl/inorder_merge.sv``)
+     - A word becomes readable in the state FIFO two cycles after it is
+       counted into the open gap, and the count falls only with a trailing
+       read. A word that a descriptor took out of the gap is a leading word
+       of that batch, and while the batch is outstanding ``drained`` is low,
+       except in the cycle after the issue, where ``batch_issued`` blocks the
+       emission. So whenever every other term of ``trail_emit`` is true, the
+       gap is open, whatever the race between state words, descriptors and
+       the drain.
 
 Known gaps
 ----------

@@ -27,6 +27,16 @@ foreach line [split $setup_report \n] {
 }
 puts "place: $open_scan_inputs scan inputs wait for stitching"
 
+# Port buffers, so that the top drives and loads one buffer at each pin.
+# buffer_ports leaves out inputs under case analysis, so the test pins get
+# theirs by insert_buffer.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach port {test_mode test_scan_en} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $port] \
+        -buffer_name port_buffer_$port -net_name port_net_$port
+}
+
 # Cells first, pins then follow them within their sides
 set density 0.60
 global_placement -skip_io -density $density

@@ -37,12 +37,14 @@ TOP_JSON := designs/$(TOP).json
 TOP_RTL := $(filter-out rtl/reorder_%,$(shell jq -r '.files[]' $(TOP_JSON)))
 
 TOP_SDC_FUNC := constraints/$(TOP).func.sdc constraints/$(TOP).io.sdc
-TOP_SDC_ALL := $(TOP_SDC_FUNC) constraints/$(TOP).bist.sdc constraints/$(TOP).shift.sdc
+
+# The reset synchronizers clear asynchronously, and DFFASRHQNx1 is the one
+# ASAP7 flop with a clear, so the top may use it
+TOP_DONT_USE := $(filter-out DFFASRHQN%,$(DONT_USE))
 
 # Settings for every top stage. The partition's views join the macro lists.
-TOP_ENV := DESIGN=$(TOP) TOP_DIR=$(TOP_DIR) THREADS=$(TOP_THREADS) \
+TOP_ENV := DESIGN=$(TOP) TOP_DIR=$(TOP_DIR) THREADS=$(TOP_THREADS) DONT_USE="$(TOP_DONT_USE)" \
     RTL_FILES="$(TOP_RTL)" SDC_FILES="$(TOP_SDC_FUNC)" \
-    PART_LIB=$(VIEW_DIR)/reorder_part_slow.lib \
     MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" \
     MACRO_LIBS="$(MACRO_LIBS) $(VIEW_DIR)/reorder_part_slow.lib"
 
@@ -61,14 +63,14 @@ $(eval $(call top_stamp,$(VIEW_STAMP_DIR)/lef.hash,flow/scripts/part_views.tcl,,
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_stamp,$(VIEW_STAMP_DIR)/$(corner).hash,\
     flow/scripts/part_views.tcl $(PLATFORM_DIR)/setRC.tcl $(VIEW_LIBS_$(corner)),$(VIEW_LIBS_$(corner)),)))
 
-TOP_SYNTH_INPUTS := flow/top/synth.tcl $(TOP_RTL) $(STD_LIBS) $(MACRO_LIBS)
-TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/scripts/platform.tcl \
-    flow/scripts/scan_swap.tcl $(TOP_SDC_FUNC) $(STD_LEFS) $(MACRO_LEFS) $(TECH_LEF)
+TOP_SYNTH_INPUTS := flow/top/synth.tcl flow/scripts/merge_libs.py $(TOP_RTL) $(STD_LIBS) $(MACRO_LIBS)
+TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/scripts/platform.tcl flow/scripts/scan_swap.tcl \
+    $(TOP_SDC_FUNC) $(STD_LEFS) $(MACRO_LEFS) $(TECH_LEF)
 TOP_PDN_INPUTS := flow/top/pdn.tcl flow/top/power_sources.tcl flow/scripts/platform.tcl
 TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/pins.tcl flow/scripts/platform.tcl $(TOP_SDC_FUNC) \
     $(PLATFORM_DIR)/setRC.tcl
 
-$(eval $(call top_stamp,$(TOP_STAMP_DIR)/synth.hash,$(TOP_SYNTH_INPUTS),$(STD_LIBS) $(MACRO_LIBS),$(VT_FLAVORS) $(DONT_USE)))
+$(eval $(call top_stamp,$(TOP_STAMP_DIR)/synth.hash,$(TOP_SYNTH_INPUTS),$(STD_LIBS) $(MACRO_LIBS),$(VT_FLAVORS) $(TOP_DONT_USE)))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/floorplan.hash,$(TOP_FLOORPLAN_INPUTS),,))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/pdn.hash,$(TOP_PDN_INPUTS),,))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/place.hash,$(TOP_PLACE_INPUTS),,$(PLACE_DONT_USE)))
@@ -87,7 +89,7 @@ $(VIEW_DIR)/reorder_part_%.lib: $(PART_PLACED_DB) $(VIEW_STAMP_DIR)/%.hash
 	    || { tail -20 $(VIEW_DIR)/logs/$*.log; exit 1; }
 
 # Top stages
-$(TOP_DIR)/synth.v: $(VIEW_DIR)/reorder_part_slow.lib $(TOP_STAMP_DIR)/synth.hash
+$(TOP_DIR)/synth.v: $(VIEW_DIR)/reorder_part_slow.lib $(TOP_STAMP_DIR)/synth.hash $(SYNTH_MERGED_LIB)
 	@mkdir -p $(TOP_LOG_DIR) $(TOP_DIR)/tmp
 	$(TOP_ENV) TMPDIR=$(abspath $(TOP_DIR)/tmp) $(YOSYS) -l $(TOP_LOG_DIR)/synth.log -c flow/top/synth.tcl > /dev/null
 	@cat $(TOP_DIR)/synth/own_cells.txt

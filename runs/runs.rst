@@ -28,3 +28,23 @@ are given from the stage that judges them.
      - not run
      - not run
      - 4,261 (56%)
+   * - `Partition with port buffers <top_place_1.rst>`__
+     - this record's commit
+     - reorder_part
+     - global placement, port buffers
+     - +71.9
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 4,367 (57%)
+   * - `Top level, first placement <top_place_1.rst>`__
+     - this record's commit
+     - scamper_top
+     - global placement
+     - +86.4
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 36,166 (75%, partitions counted)

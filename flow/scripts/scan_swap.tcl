@@ -39,11 +39,20 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# No flop may be left without a scan twin
+# No flop may be left without a scan twin, but for the reset synchronizers'
+# asynchronous-clear flops, which stay off the chains
+set unchained 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[string match DFFASRHQN* $name] && [string match {u_reset_control.*} [$inst getName]]} {
+        incr unchained
+        continue
+    }
     if {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name]} {
         error "scan_swap: [$inst getName] stays a $name, which no chain can take"
     }
 }
-puts "scan_swap: $swapped flops swapped to SDFH"
+if {$unchained > 4} {
+    error "scan_swap: $unchained reset synchronizer flops, expected four at most"
+}
+puts "scan_swap: $swapped flops swapped to SDFH, $unchained reset synchronizer flops left off the chains"

@@ -89,8 +89,8 @@ foreach n {0 1 2 3} {
     puts [format "floorplan: u_part%d at %.3f %.3f" $n $x $part_y]
 }
 
-# Rows stop at the partition row. The channels carry power only and the ends
-# are too narrow to use, so no cell goes between the strip and the north margin.
+# No rows across the partition row. The channels carry power only and the ends
+# are too narrow to use, so nothing is placed beside the partitions.
 set band_low [expr {round($part_y * $dbu)}]
 set band_high [expr {round(($part_y + $part_height) * $dbu)}]
 foreach row [$block getRows] {

@@ -13,21 +13,27 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $::env(PLACE_DONT_USE)
 
 # Constraints must reach every endpoint before anything is placed. check_setup
-# returns nothing, so its report is read back. Scan inputs wait for chain
-# stitching and are left out while they are unconnected.
+# returns nothing, so its report is read back.
 tee -quiet -file $report_dir/check_setup.txt {check_setup -verbose -unconstrained_endpoints -loops -generated_clocks}
 set file [open $report_dir/check_setup.txt r]
 set findings {}
+set open_scan_inputs 0
 foreach line [split [read $file] \n] {
     if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line] || [string trim $line] eq ""} continue
-    set pin [string trim $line]
-    if {[string match */SI $pin] && [[sta::sta_to_db_pin [get_pins $pin]] getNet] eq "NULL"} continue
-    lappend findings $pin
+    set pin_name [string trim $line]
+    set inst_name [string map {\[ \\[ \] \\]} [file dirname $pin_name]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {[file tail $pin_name] eq "SI" && $inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
+        incr open_scan_inputs
+        continue
+    }
+    lappend findings $pin_name
 }
 close $file
 if {[llength $findings]} {
     error "place: check_setup reports [llength $findings] findings, first [lindex $findings 0]"
 }
+puts "place: $open_scan_inputs scan inputs wait for stitching"
 
 # Cells first, pins then follow them within their edges
 set density 0.60
@@ -36,8 +42,7 @@ source flow/top/pins.tcl
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 global_placement -timing_driven -density $density
 
-# Electrical repair, then one sizing pass, since synthesis mapped without
-# sizing. Legal positions follow.
+# Electrical repair, one setup pass, and legal positions
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 2
@@ -52,6 +57,10 @@ tee -append -file $report_dir/timing.txt {report_tns -digits 1}
 tee -append -file $report_dir/timing.txt {report_worst_slack -min -digits 1}
 tee -quiet -file $report_dir/setup_paths.txt {report_checks -path_delay max -group_path_count 20 \
     -endpoint_path_count 1 -fields {fanout cap slew} -digits 1}
+# The handoff loop, head pointer to the partitions' read enables. tee fails
+# on a report_checks that names pins, so this one is redirected.
+report_checks -path_delay max -to [get_pins u_part*/rd_en] -group_path_count 4 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $report_dir/handoff_paths.txt
 tee -file $report_dir/area.txt {report_design_area}
 tee -quiet -file $report_dir/cells.txt {report_cell_usage -verbose}
 
@@ -67,22 +76,19 @@ proc pin_location {pin} {
     }
     return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
 }
-set file [open $report_dir/worst_paths.txt w]
-puts $file [format "%-8s %-6s %-9s %-9s %-50s %s" slack depth distance wire startpoint endpoint]
+set rows {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1] {
     set cells {}
     set wire 0.0
     set previous_arrival ""
-    set previous_pin ""
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
-        if {$previous_pin ne "" && ![get_property $pin is_port]
+        if {$previous_arrival ne "" && ![get_property $pin is_port]
             && [get_property $pin direction] eq "input"} {
             set wire [expr {$wire + $arrival - $previous_arrival}]
         }
         set previous_arrival $arrival
-        set previous_pin $pin
         if {[get_property $pin is_port]} continue
         lappend cells [get_full_name [get_cells -of_objects $pin]]
     }
@@ -92,8 +98,13 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoi
     lassign [pin_location $start] x0 y0
     lassign [pin_location $end] x1 y1
     set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    puts $file [format "%-8.1f %-6d %-9.1f %-9.1f %-50s %s" [get_property $path_end slack] $depth \
-        $distance $wire [get_full_name $start] [get_full_name $end]]
+    lappend rows [list [get_property $path_end slack] $depth $distance $wire \
+        [get_full_name $start] [get_full_name $end]]
+}
+set file [open $report_dir/worst_paths.txt w]
+puts $file [format "%-8s %-6s %-9s %-9s %-50s %s" slack depth distance wire startpoint endpoint]
+foreach row [lrange [lsort -real -index 0 $rows] 0 29] {
+    puts $file [format "%-8.1f %-6d %-9.1f %-9.1f %-50s %s" {*}$row]
 }
 close $file
 

@@ -29,27 +29,28 @@ foreach pattern $::env(DONT_USE) {
     lappend dont_use_args -dont_use $pattern
 }
 
-# Flops to DFFHQN only, so that each has an SDFH twin
+# Flops to DFFHQN, so that each has an SDFH twin. The reset synchronizers'
+# flops take DFFASRHQNx1 for their asynchronous clear.
 dfflibmap -liberty $::env(DFF_LIB) {*}$dont_use_args
 opt -purge
 
 setundef -zero
 
-# Logic mapping for delay. ABC segfaults in every sizing and timing command
-# (stime, buffer, upsize, dnsize) on the library that this Yosys caches for
-# it, so sizing is left to the placement stage's repair.
+# Logic mapping. The area script maps for delay with buffering and sizing,
+# on the merged library as for the partition.
 set abc_constraints $report_dir/abc.constr
 set file [open $abc_constraints w]
 puts $file "set_driving_cell $::env(ABC_DRIVER)"
 puts $file "set_load 3.9"
 close $file
 
+abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
+    -D $::env(CLOCK_PERIOD_PS) -constr $abc_constraints -liberty $::env(SYNTH_MERGED_LIB) {*}$dont_use_args
+
 set liberty_args {}
 foreach lib $::env(SYNTH_LIBS) {
     lappend liberty_args -liberty $lib
 }
-abc -script "+strash;dch;map,-B,0.9;topo" \
-    -D $::env(CLOCK_PERIOD_PS) -constr $abc_constraints {*}$liberty_args {*}$dont_use_args
 
 splitnets
 opt_clean -purge

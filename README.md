@@ -1,0 +1,73 @@
+# Scamper-PD
+
+Scamper-PD is the draw-order primitive distributor of a GPU with four geometry
+engines. It cuts the command stream into draw batches, deals them out to the
+engines in strict rotation, collects the transformed primitives in four
+reorder partitions and hands them to the rasterizer in draw order at two
+primitives per cycle, with render-state words slotted back between the batches
+they separated. It is built in ASAP7 at 1.0 GHz as two levels: the reorder
+partition `reorder_part`, placed four times as `u_part0` to `u_part3`, and the
+top `scamper_top` with the batch splitter, the state-bundle FIFO, the in-order
+merge, the APB configuration slave and the BIST sequencer. Every memory is the
+kit's two-port `fakeregfile_128x64`, 36 in all.
+
+![Placed partition](runs/reorder_part_place.png)
+
+The picture shows `reorder_part` after global placement (run
+[Partition, first placement](runs/part_place_1.rst), commit 88a487a): the
+eight macros (dark blue) stand in four columns with their pins facing two
+logic bands, the primitive pipeline (green) fills the north and west, and the
+batch table (red) the east band.
+
+## Status
+
+The design is not signed off. Both levels are synthesized and placed at full
+size, the testbench passes on the RTL, and sign-off has been run for the
+function checks and for the constraints before routing. Clock trees, routing,
+GDS and the full sign-off run are the next work.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Throughput | 2.0 primitives per cycle | 2.000 | bench `+test=workload`, commit fb4a3c0 |
+| Read latency, head partition to `rast_` | at most 6 cycles | 5 cycles (by design, read-data pipeline) | not measured separately |
+| Partition setup slack, slow corner, 1.0 GHz | 0 ps or better after routing | +99.8 ps after placement (estimate) | [part_place_1](runs/part_place_1.rst), 88a487a |
+| Top setup slack, slow corner, 1.0 GHz | 0 ps or better after routing | see the run table | [runs](runs/runs.rst) |
+| Hold at the fast corner | 0 ps or better | not run (no clock tree yet) | |
+| Partition utilization | 56% | 56% after placement | [part_place_1](runs/part_place_1.rst), 88a487a |
+| SLVT share | at most 32% of cells | 0% in the partition | [part_place_1](runs/part_place_1.rst), 88a487a |
+| Channels between partitions | at most 10 um | see the run table | [runs](runs/runs.rst) |
+| Static IR drop | 3% at 1.25 times the virus power | not run | |
+| DRC, LVS | no error beyond a stock block's | not run | |
+
+Partition cells: 11,984 at synthesis with `BATCH_TABLE_DEPTH` 60, against a
+plan of about 20,000. The top's own logic: 13,792 at synthesis, against a plan
+of 14,000. The run records in [runs/](runs/runs.rst) give the causes.
+
+## Tools
+
+The project needs the installed tools where they lie: Yosys (with
+`read_slang`), OpenROAD and OpenSTA, Verilator, the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, `rumur` for the
+protocol models, `jq`, and the installed **`signoff`** command, which is the
+project's sign-off. Configurations are in `signoff/`; the limits files there
+are the specification's and are never edited.
+
+## Running
+
+| Command | What it does |
+| --- | --- |
+| `.ci/run` | the landing test: `make ci` (function sign-off with mutants at both levels, the partition through global placement, the floorplan check and its planted fault, early sign-off at both levels) |
+| `make bench` | every testbench run on Verilator |
+| `make model` | the two Murphi protocol models (outside CI) |
+| `make place` | both levels through global placement |
+| `signoff run signoff/reorder_part.toml` | sign-off of the partition |
+| `signoff run signoff/scamper_top.toml` | sign-off of the top |
+
+Build products go to `build/`, which is not committed.
+
+## Documents
+
+The specification is in [doc/](doc/index.rst): the plan, the interface
+(ports, registers and ordering rules), control and resets, the protocol
+models, constraints, the flow, verification, the design review and the
+integration notes.
