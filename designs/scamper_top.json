@@ -75,6 +75,9 @@
     {
       "name": "fakeregfile_128x64",
       "model": "rtl/macros/fakeregfile_128x64.sv"
+    },
+    {
+      "name": "reorder_part"
     }
   ],
   "platform": "asap7",

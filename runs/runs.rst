@@ -29,7 +29,7 @@ are given from the stage that judges them.
      - not run
      - 4,261 (56%)
    * - `Partition with port buffers <top_place_1.rst>`__
-     - this record's commit
+     - e0cf4ea
      - reorder_part
      - global placement, port buffers
      - +71.9
@@ -39,7 +39,7 @@ are given from the stage that judges them.
      - not run
      - 4,367 (57%)
    * - `Top level, first placement <top_place_1.rst>`__
-     - this record's commit
+     - e0cf4ea
      - scamper_top
      - global placement
      - +86.4

@@ -2,7 +2,7 @@ Top level, first placement
 ==========================
 
 Run with ``make place-top`` (six threads) on the partition database of
-``make place-part``, both from the commit that adds this record. The top is
+``make place-part``, both from commit e0cf4ea. The top is
 synthesized with the four partitions as black boxes, read through views of
 the placed partition (an abstract LEF and Liberty at three corners, each
 corner written in a session of its own). Views from a placed partition have

@@ -11,13 +11,15 @@ top `scamper_top` with the batch splitter, the state-bundle FIFO, the in-order
 merge, the APB configuration slave and the BIST sequencer. Every memory is the
 kit's two-port `fakeregfile_128x64`, 36 in all.
 
-![Placed partition](runs/reorder_part_place.png)
+![Placed top level](runs/scamper_top_place.png)
 
-The picture shows `reorder_part` after global placement (run
-[Partition, first placement](runs/part_place_1.rst), commit 88a487a): the
-eight macros (dark blue) stand in four columns with their pins facing two
-logic bands, the primitive pipeline (green) fills the north and west, and the
-batch table (red) the east band.
+The picture shows `scamper_top` after global placement (run
+[Top level, first placement](runs/top_place_1.rst), commit e0cf4ea): the four
+partitions (dark blue, as black boxes) in a row under the north edge with 6.4
+um channels, and the 41 um strip below them with the APB control (purple) and
+splitter (green) towards the west, the in-order merge and output FIFO
+(orange) across the east half, and the four state-FIFO macros at the east
+end beside the `rast_` pins.
 
 ## Status
 
@@ -29,19 +31,22 @@ GDS and the full sign-off run are the next work.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 2.0 primitives per cycle | 2.000 | bench `+test=workload`, commit fb4a3c0 |
-| Read latency, head partition to `rast_` | at most 6 cycles | 5 cycles (by design, read-data pipeline) | not measured separately |
-| Partition setup slack, slow corner, 1.0 GHz | 0 ps or better after routing | +99.8 ps after placement (estimate) | [part_place_1](runs/part_place_1.rst), 88a487a |
-| Top setup slack, slow corner, 1.0 GHz | 0 ps or better after routing | see the run table | [runs](runs/runs.rst) |
-| Hold at the fast corner | 0 ps or better | not run (no clock tree yet) | |
-| Partition utilization | 56% | 56% after placement | [part_place_1](runs/part_place_1.rst), 88a487a |
-| SLVT share | at most 32% of cells | 0% in the partition | [part_place_1](runs/part_place_1.rst), 88a487a |
-| Channels between partitions | at most 10 um | see the run table | [runs](runs/runs.rst) |
+| Read latency, head partition to `rast_` | at most 6 cycles | 5 cycles by design (read-data pipeline); not measured separately | |
+| Partition setup slack, slow corner, 1.0 GHz | not negative after routing | +71.9 ps after placement (estimate) | [top_place_1](runs/top_place_1.rst), e0cf4ea |
+| Top setup slack, slow corner, 1.0 GHz | not negative after routing | +86.4 ps after placement (estimate) | [top_place_1](runs/top_place_1.rst), e0cf4ea |
+| Hold at the fast corner | not negative | not run (no clock tree yet) | |
+| Floorplan | 2:1, partitions in a row on the north edge | 311.5 x 155.7 um, four partitions of 71.8 x 109.4 um | [top_place_1](runs/top_place_1.rst), e0cf4ea |
+| Partition utilization | 56% | 57% after placement | [top_place_1](runs/top_place_1.rst), e0cf4ea |
+| Channels between partitions | at most 10 um | 6.4 um | [top_place_1](runs/top_place_1.rst), e0cf4ea |
+| SLVT share | at most 32% of cells | 0% at both levels after placement | [top_place_1](runs/top_place_1.rst), e0cf4ea |
+| Pin edges | engines north, command and APB west, rasterizer east | placed so; the partition's held by `make check-floorplan` | [top_place_1](runs/top_place_1.rst), e0cf4ea |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | grids built so; not routed yet | |
 | Static IR drop | 3% at 1.25 times the virus power | not run | |
 | DRC, LVS | no error beyond a stock block's | not run | |
 
 Partition cells: 11,984 at synthesis with `BATCH_TABLE_DEPTH` 60, against a
-plan of about 20,000. The top's own logic: 13,792 at synthesis, against a plan
-of 14,000. The run records in [runs/](runs/runs.rst) give the causes.
+plan of about 20,000. The top's own logic: 19,097 at synthesis, against a
+plan of 14,000. The run records in [runs/](runs/runs.rst) give the causes.
 
 ## Tools
 
