@@ -104,3 +104,66 @@ files by their name in ``tests/cases``.
      - Run ``+test=workload`` (its window checks and the
        ``virus_start_ns`` and ``virus_end_ns`` figures); the IR report
        quotes the window's length
+
+A second review of the plan, also by reading alone, found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The core alone is reset, and ``apb_presetn`` is asserted before the
+       reload has copied anything. The reload is dropped, and nothing asks
+       for another, so ``cmd_ready`` stays low for good. A 3 ns ``rst_n``
+       pulse that the APB side never samples does the same.
+     - serious
+     - Every core reset sets a reload-needed level that only a completed
+       reload clears. It is synchronized into ``apb_pclk``, and the APB side
+       reloads whenever it is out of reset and sees it.
+     - Protocol model ``messages.m``; case ``model_apb_reset_in_reload``; run
+       ``+test=reset`` (an APB reset during the reload and a 3 ns pulse)
+   * - S2
+     - The plan gave no starting credit count. Counters that start at 0 and
+       wait for the engines' pulses lose them while the block is still in
+       reset, and strict rotation then stops every engine.
+     - serious
+     - Each link holds 4 credits after reset, and an engine returns a credit
+       only for a descriptor that it has taken, never as initialization.
+     - Interface specification (Command, issue and engine links) and
+       integration notes; every bench run, whose engine models return
+       credits only so
+   * - S3
+     - ``apb_presetn`` falls just before an ``apb_pclk`` edge while a commit
+       waits for the drain. The shadows clear at that edge, and the core,
+       which sees the reset a few ``clk`` cycles later, copies cleared
+       values into the running partitions.
+     - serious
+     - The APB registers are reset one ``apb_pclk`` cycle after the reset
+       that the core synchronizes, and the core drops a pending commit as
+       soon as it sees it, so it never copies changing shadows.
+     - Protocol model ``messages.m`` (a planted fault that resets the shadows
+       first fails it). A bench case with an APB reset during a pending
+       commit is still to be written.
+   * - S4
+     - In the power-virus window ``u_part0`` stays head and both banks are
+       read every cycle, so no beat is free for a state word and the
+       state-bundle FIFO is written but never read. The virus's activity
+       then lacks the FIFO's read side.
+     - moderate
+     - Open. The testbench can't reach inside the block to force FIFO reads,
+       so the fix must be found in the workload or the design.
+     - Not covered yet
+   * - S5
+     - Partitions repeat every 87 um and bumps every 50 um, so each
+       partition sits differently under the bumps. A virus window with only
+       ``u_part0`` as head can pass 1.8% while another head partition
+       fails.
+     - moderate
+     - Open. The workload is to repeat the window with each partition as
+       head, and the IR check is to run on every window.
+     - Not covered yet (no IR run so far)

@@ -1,4 +1,4 @@
-# Implementation flow: reorder_part through global placement
+# Implementation flow: reorder_part from RTL to GDS
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
@@ -40,6 +40,10 @@ STD_LIBS := $(addprefix $(LIB_COPY_DIR)/,$(STD_LIB_NAMES))
 SYNTH_LIBS := $(foreach lib,$(STD_LIBS),$(if $(findstring _$(firstword $(VT_FLAVORS))_SS_,$(lib)),$(lib)))
 MACRO_LIBS := $(LIB_COPY_DIR)/fakeregfile_128x64.lib
 
+# Fast corner (FF, 0.77 V, 0 C) for hold, from the clock tree on. The macro
+# has one typical view, read at both corners.
+FAST_LIBS := $(subst _SS_,_FF_,$(STD_LIBS))
+
 # ABC reads one merged library. Given several, Yosys merges them with the
 # first file's table templates only and ABC loses the other files' cells.
 SYNTH_MERGED_LIB := $(LIB_COPY_DIR)/synth_merged.lib
@@ -47,13 +51,18 @@ STD_LEFS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(pats
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
+# Cell layouts for the GDS. The register file has none and stays an empty cell.
+CELL_KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS_FILES := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_128x64
+
 # DFFHQx4 has no scan twin, and the weak xp cells crowd the pins
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* ICG* DHL* DLL*
 PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 CLOCK_PERIOD_PS := 1000
 
-export PLATFORM_DIR PART_DIR THREADS STD_LIBS SYNTH_LIBS SYNTH_MERGED_LIB MACRO_LIBS STD_LEFS TECH_LEF MACRO_LEFS DONT_USE PLACE_DONT_USE
+export PLATFORM_DIR PART_DIR THREADS STD_LIBS FAST_LIBS SYNTH_LIBS SYNTH_MERGED_LIB MACRO_LIBS STD_LEFS TECH_LEF MACRO_LEFS DONT_USE PLACE_DONT_USE
 export CLOCK_PERIOD_PS
 export DESIGN := $(PART)
 export RTL_FILES := $(PART_RTL)
@@ -90,6 +99,11 @@ PDN_INPUTS := flow/pdn.tcl flow/scripts/platform.tcl
 PLACE_INPUTS := flow/place.tcl flow/scripts/platform.tcl flow/scripts/pins.tcl $(PART_SDC) \
     $(PLATFORM_DIR)/setRC.tcl
 PLACE_SETTINGS := $(PLACE_DONT_USE)
+SCAN_INPUTS := flow/scan.tcl flow/scripts/platform.tcl
+CTS_INPUTS := flow/cts.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
+ROUTE_INPUTS := flow/route.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl \
+    $(PLATFORM_DIR)/rcx_patterns.rules $(FAST_LIBS)
+GDS_INPUTS := $(CELL_KLAYOUT_TECH) $(CELL_GDS_FILES)
 
 define stage_stamp
 $(STAMP_DIR)/$(1).hash: FORCE | $(STD_LIBS) $(MACRO_LIBS)
@@ -104,13 +118,21 @@ $(eval $(call stage_stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),))
 $(eval $(call stage_stamp,pdn,$(PDN_INPUTS),))
 $(eval $(call stage_stamp,place,$(PLACE_INPUTS),$(PLACE_SETTINGS)))
+$(eval $(call stage_stamp,scan,$(SCAN_INPUTS),))
+$(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(PLACE_DONT_USE)))
+$(eval $(call stage_stamp,route,$(ROUTE_INPUTS),$(PLACE_DONT_USE)))
+$(eval $(call stage_stamp,gds,$(GDS_INPUTS),$(GDS_ALLOW_EMPTY)))
 
 # Stages
-# Yosys keeps ABC's library cache under TMPDIR, so the flow gives it a
-# folder of its own rather than the shared /tmp.
+# Yosys keeps ABC's library cache under TMPDIR, so each run gets a folder of
+# its own. It must have a short path: with a long TMPDIR and no TERM, as in
+# CI, ABC's output stalled and Yosys waited for good.
+YOSYS_TMP = export TMPDIR=$$(mktemp -d /tmp/scamper-yosys.XXXXXX)
+
 $(PART_DIR)/synth.v: $(STAMP_DIR)/synth.hash $(SYNTH_MERGED_LIB)
-	@mkdir -p $(LOG_DIR) $(FLOW_BUILD)/tmp
-	TMPDIR=$(abspath $(FLOW_BUILD)/tmp) $(YOSYS) -l $(LOG_DIR)/synth.log -c flow/synth.tcl > /dev/null
+	@mkdir -p $(LOG_DIR)
+	$(YOSYS_TMP) && $(YOSYS) -l $(LOG_DIR)/synth.log -c flow/synth.tcl > /dev/null; \
+	    status=$$?; rm -rf $$TMPDIR; exit $$status
 
 $(PART_DIR)/floorplan.odb: $(PART_DIR)/synth.v $(STAMP_DIR)/floorplan.hash
 	@mkdir -p $(LOG_DIR)
@@ -122,13 +144,41 @@ $(PART_DIR)/pdn.odb: $(PART_DIR)/floorplan.odb $(STAMP_DIR)/pdn.hash
 $(PART_DIR)/place.odb: $(PART_DIR)/pdn.odb $(STAMP_DIR)/place.hash
 	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/place.log 2>&1 || { tail -20 $(LOG_DIR)/place.log; exit 1; }
 
-.PHONY: synth-part floorplan-part pdn-part place-part synth floorplan pdn place FORCE
+$(PART_DIR)/scan.odb: $(PART_DIR)/place.odb $(STAMP_DIR)/scan.hash
+	$(OPENROAD) flow/scan.tcl > $(LOG_DIR)/scan.log 2>&1 || { tail -20 $(LOG_DIR)/scan.log; exit 1; }
+	@grep '^scan:' $(LOG_DIR)/scan.log
+
+$(PART_DIR)/cts.odb: $(PART_DIR)/scan.odb $(STAMP_DIR)/cts.hash | $(FAST_LIBS)
+	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || { tail -20 $(LOG_DIR)/cts.log; exit 1; }
+	@cat $(PART_DIR)/cts/summary.txt
+
+$(PART_DIR)/final.odb: $(PART_DIR)/cts.odb $(STAMP_DIR)/route.hash | $(FAST_LIBS)
+	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/route.log 2>&1 || { tail -20 $(LOG_DIR)/route.log; exit 1; }
+	@cat $(PART_DIR)/route/summary.txt
+
+# KLayout finds the LEFs named in its technology file relative to the DEF's
+# folder, so the file is written there
+$(PART_DIR)/final.gds: $(PART_DIR)/final.odb $(STAMP_DIR)/gds.hash
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CELL_KLAYOUT_TECH) \
+	    --output $(PART_DIR)/klayout.lyt --reference-dir $(PART_DIR) \
+	    --lef-files $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(PART) \
+	    -rd in_def=$(PART_DIR)/final.def -rd in_files="$(CELL_GDS_FILES)" -rd seal_file="" \
+	    -rd out_file=$(PART_DIR)/final.tmp.gds -rd tech_file=$(PART_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@if grep -q 'ERROR' $(LOG_DIR)/gds.log; then grep ERROR $(LOG_DIR)/gds.log; exit 1; fi
+	mv $(PART_DIR)/final.tmp.gds $@
+
+.PHONY: synth-part floorplan-part pdn-part place-part scan-part cts-part route-part synth floorplan pdn place FORCE
 FORCE:
 
 synth-part: $(PART_DIR)/synth.v
 floorplan-part: $(PART_DIR)/floorplan.odb
 pdn-part: $(PART_DIR)/pdn.odb
 place-part: $(PART_DIR)/place.odb
+scan-part: $(PART_DIR)/scan.odb
+cts-part: $(PART_DIR)/cts.odb
+route-part: $(PART_DIR)/final.odb $(PART_DIR)/final.gds
 
 # Every level. The top's makefile adds its own stages to these.
 synth: synth-part

@@ -11,8 +11,10 @@ VIEW_STAMP_DIR := $(VIEW_DIR)/stamps
 TOP_THREADS ?= 6
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 
-# Partition views, from the partition's latest placed database
+# Partition views, from the partition's latest placed database. The routed
+# database can stand in for it (PART_VIEW_DB=build/reorder_part/final.odb).
 PART_PLACED_DB ?= $(PART_DIR)/place.odb
+PART_VIEW_DB ?= $(PART_PLACED_DB)
 PART_LEF := $(VIEW_DIR)/reorder_part.lef
 VIEW_CORNERS := slow typical fast
 PART_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/reorder_part_$(corner).lib)
@@ -61,7 +63,7 @@ endef
 
 $(eval $(call top_stamp,$(VIEW_STAMP_DIR)/lef.hash,flow/scripts/part_views.tcl,,))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_stamp,$(VIEW_STAMP_DIR)/$(corner).hash,\
-    flow/scripts/part_views.tcl $(PLATFORM_DIR)/setRC.tcl $(VIEW_LIBS_$(corner)),$(VIEW_LIBS_$(corner)),)))
+    flow/scripts/part_views.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(VIEW_LIBS_$(corner)),$(VIEW_LIBS_$(corner)),)))
 
 TOP_SYNTH_INPUTS := flow/top/synth.tcl flow/scripts/merge_libs.py $(TOP_RTL) $(STD_LIBS) $(MACRO_LIBS)
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/scripts/platform.tcl flow/scripts/scan_swap.tcl \
@@ -76,22 +78,23 @@ $(eval $(call top_stamp,$(TOP_STAMP_DIR)/pdn.hash,$(TOP_PDN_INPUTS),,))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/place.hash,$(TOP_PLACE_INPUTS),,$(PLACE_DONT_USE)))
 
 # Partition views, one OpenROAD session each
-$(PART_LEF): $(PART_PLACED_DB) $(VIEW_STAMP_DIR)/lef.hash
+$(PART_LEF): $(PART_VIEW_DB) $(VIEW_STAMP_DIR)/lef.hash
 	@mkdir -p $(VIEW_DIR)/logs
-	VIEW=lef VIEW_DIR=$(VIEW_DIR) PART_DB=$(PART_PLACED_DB) \
+	VIEW=lef VIEW_DIR=$(VIEW_DIR) PART_DB=$(PART_VIEW_DB) \
 	    $(TOP_OPENROAD) flow/scripts/part_views.tcl > $(VIEW_DIR)/logs/lef.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/logs/lef.log; exit 1; }
 
-$(VIEW_DIR)/reorder_part_%.lib: $(PART_PLACED_DB) $(VIEW_STAMP_DIR)/%.hash
+$(VIEW_DIR)/reorder_part_%.lib: $(PART_VIEW_DB) $(VIEW_STAMP_DIR)/%.hash
 	@mkdir -p $(VIEW_DIR)/logs
-	VIEW=$* VIEW_DIR=$(VIEW_DIR) PART_DB=$(PART_PLACED_DB) VIEW_LIBS="$(VIEW_LIBS_$*)" \
+	VIEW=$* VIEW_DIR=$(VIEW_DIR) PART_DB=$(PART_VIEW_DB) VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	    $(TOP_OPENROAD) flow/scripts/part_views.tcl > $(VIEW_DIR)/logs/$*.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/logs/$*.log; exit 1; }
 
 # Top stages
 $(TOP_DIR)/synth.v: $(VIEW_DIR)/reorder_part_slow.lib $(TOP_STAMP_DIR)/synth.hash $(SYNTH_MERGED_LIB)
-	@mkdir -p $(TOP_LOG_DIR) $(TOP_DIR)/tmp
-	$(TOP_ENV) TMPDIR=$(abspath $(TOP_DIR)/tmp) $(YOSYS) -l $(TOP_LOG_DIR)/synth.log -c flow/top/synth.tcl > /dev/null
+	@mkdir -p $(TOP_LOG_DIR)
+	$(YOSYS_TMP) && $(TOP_ENV) TMPDIR=$$TMPDIR $(YOSYS) -l $(TOP_LOG_DIR)/synth.log -c flow/top/synth.tcl > /dev/null; \
+	    status=$$?; rm -rf $$TMPDIR; exit $$status
 	@cat $(TOP_DIR)/synth/own_cells.txt
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(PART_LEF) $(TOP_STAMP_DIR)/floorplan.hash

@@ -1,5 +1,5 @@
 # reorder_part views for the top: abstract LEF, or Liberty at one corner
-#   VIEW=lef|slow|typical|fast  PART_DB=placed database  VIEW_DIR=output folder
+#   VIEW=lef|slow|typical|fast  PART_DB=placed or routed database  VIEW_DIR=output folder
 
 set view $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
@@ -70,9 +70,17 @@ if {$view eq "lef"} {
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
     set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 
-    # Placed wires only, and an ideal clock
+    # A placed database gives estimated wires and an ideal clock. A routed one
+    # gives extracted wires and its built tree, whose latency the top's tree
+    # then allows for.
     source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+    if {[[$block findNet clk] getWire] ne "NULL"} {
+        set_propagated_clock [all_clocks]
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    } else {
+        estimate_parasitics -placement
+    }
 
     set lib_file $view_dir/reorder_part_$view.lib
     write_timing_model -library_name reorder_part_$view -cell_name reorder_part $lib_file.tmp

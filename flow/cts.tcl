@@ -1,0 +1,293 @@
+# reorder_part clock tree, macro clock taps and timing repair at both corners
+source flow/scripts/corners.tcl
+set part_dir $::env(PART_DIR)
+set report_dir $part_dir/cts
+file mkdir $report_dir
+read_db $part_dir/scan.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PLACE_DONT_USE)
+
+# The tree runs on M5, which has under half the resistance that the
+# platform assumes for clock wires
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Macro clock pins off the tree. The builder would give the macros a tree of
+# their own, balanced to the flops, which misses hold at their inputs.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        if {[[$iterm getNet] getName] ne "clk"} {
+            error "cts: [$inst getName]/$pin is not on clk"
+        }
+        $iterm disconnect
+        dict lappend macro_pins $inst $iterm
+    }
+}
+
+# Register tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean register arrival at one corner, in ps, over all registers or those
+# whose clock pins are given
+proc register_mean {corner {pins {}}} {
+    sta::worst_slack_cmd max
+    if {![llength $pins]} {
+        foreach pin [sta::all_registers -clock_pins] {
+            if {[[[$pin instance] cell] name] ne "fakeregfile_128x64"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    set total 0.0
+    set count 0
+    foreach name $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+        if {![dict exists $arrivals clk $corner]} continue
+        set total [expr {$total + [dict get $arrivals clk $corner]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "cts: no register has a clock arrival at the $corner corner"
+    }
+    return [expr {$total / $count * 1e12}]
+}
+
+proc pin_arrival {name corner} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    return [expr {[dict get $arrivals clk $corner] * 1e12}]
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc sinks_below {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match BUF* $master]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {$pin eq "CLK"} {
+                lappend sinks [$inst getName]/CLK
+            }
+        }
+    }
+    return $sinks
+}
+
+# The builder's latency balancing overshoots: the free registers came out
+# about 45 ps after the gated ones at the fast corner. Delay buffers are
+# taken out of each balancing chain, last first, while the registers below
+# it stay more than 8 ps after the mean.
+proc remove_buffer {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} continue
+    set chain [list $inst]
+    while 1 {
+        set loads {}
+        foreach iterm [[[lindex $chain end] findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} break
+        lappend chain [lindex $loads 0]
+    }
+    lappend chains $chain
+}
+set removed 0
+while 1 {
+    estimate_parasitics -placement
+    set mean [register_mean fast]
+    set worst ""
+    set worst_excess 8.0
+    foreach chain $chains {
+        if {![llength $chain]} continue
+        set sinks [sinks_below [[[lindex $chain end] findITerm Y] getNet]]
+        if {![llength $sinks]} continue
+        set excess [expr {[register_mean fast $sinks] - $mean}]
+        if {$excess > $worst_excess} {
+            set worst $chain
+            set worst_excess $excess
+        }
+    }
+    if {$worst eq ""} break
+    set index [lsearch -exact $chains $worst]
+    remove_buffer [lindex $worst end]
+    lset chains $index [lrange $worst 0 end-1]
+    incr removed
+}
+puts "cts: removed $removed balancing delay buffers"
+
+# Ungated tree nets, found from the root through buffers alone
+set tree_nets {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend pending [[$inst findITerm Y] getNet]
+    }
+}
+
+# Each macro gets a clock buffer of its own beside its clock pins, fed from
+# the ungated tree net that brings the pins nearest 30 ps before the
+# registers' mean at the fast corner. An early macro clock gives the macro
+# inputs their hold margin and the read path more time. The first guess adds
+# a buffer delay to the net's arrival near the macro, and two more rounds use
+# the delay measured through the buffer instead.
+set macro_lead 30.0
+set reach [expr {25 * $dbu}]
+set buffer_delay 15.0
+dict for {inst iterms} $macro_pins {
+    set box [[lindex $iterms 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+        macro_clock_buffer_[string map {. _} [$inst getName]]]
+    set macro_box [$inst getBBox]
+    if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {
+        $buffer setLocation [expr {[$macro_box xMin] - 2 * $dbu}] $y
+    } else {
+        $buffer setLocation [expr {[$macro_box xMax] + $dbu}] $y
+    }
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block macro_clock_[string map {. _} [$inst getName]]]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    foreach iterm $iterms {
+        $iterm connect $clock_net
+    }
+    dict set macro_buffers $inst [list $buffer $x $y]
+}
+global_connect
+
+set correction [dict create]
+set chosen [dict create]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[register_mean fast] - $macro_lead}]
+
+    # Arrival at each ungated net's load nearest the macro stands for the net
+    dict for {inst entry} $macro_buffers {
+        lassign $entry buffer x y
+        set input [$buffer findITerm A]
+        set current [$input getNet]
+        if {$current ne "NULL"} {
+            dict set correction $inst [expr {[pin_arrival [$inst getName]/rclk fast] - [dict get $chosen $inst]}]
+            $input disconnect
+        } else {
+            dict set correction $inst $buffer_delay
+        }
+        set best ""
+        set best_error Inf
+        foreach net $tree_nets {
+            set nearest ""
+            set nearest_distance $reach
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin_box [[$iterm getInst] getBBox]
+                set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x) + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - $y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $iterm
+                    set nearest_distance $distance
+                }
+            }
+            if {$nearest eq ""} continue
+            set arrival [pin_arrival [[$nearest getInst] getName]/[[$nearest getMTerm] getName] fast]
+            set error [expr {abs($arrival + [dict get $correction $inst] - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+                dict set chosen $inst $arrival
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no ungated tree net within reach of [$inst getName]"
+        }
+        $input connect $best
+    }
+}
+estimate_parasitics -placement
+
+# Legal positions for the tree buffers
+detailed_placement
+
+# Constraints again, now that the port budgets can count from the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Electrical and timing repair at both corners
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+set file [open $report_dir/summary.txt w]
+set register_slow [register_mean slow]
+set register_fast [register_mean fast]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $file [format "cts: %-4s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+        [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+puts $file [format "cts: register clock arrival, mean %.1f ps slow, %.1f ps fast" $register_slow $register_fast]
+dict for {inst iterms} $macro_pins {
+    set name [$inst getName]/rclk
+    puts $file [format "cts: %-40s %6.1f ps slow, %6.1f ps fast (%+.1f, %+.1f against the registers)" $name \
+        [pin_arrival $name slow] [pin_arrival $name fast] \
+        [expr {[pin_arrival $name slow] - $register_slow}] [expr {[pin_arrival $name fast] - $register_fast}]]
+}
+close $file
+
+tee -file $report_dir/skew.txt {report_clock_skew -digits 1}
+tee -quiet -file $report_dir/setup_paths.txt {report_checks -path_delay max -scenes slow -group_path_count 10 \
+    -endpoint_path_count 1 -fields {fanout cap slew} -digits 1}
+tee -quiet -file $report_dir/hold_paths.txt {report_checks -path_delay min -scenes fast -group_path_count 10 \
+    -endpoint_path_count 1 -fields {fanout cap slew} -digits 1}
+tee -file $report_dir/area.txt {report_design_area}
+tee -quiet -file $report_dir/cells.txt {report_cell_usage -verbose}
+
+write_db $part_dir/cts.odb

@@ -1,0 +1,258 @@
+# reorder_part scan stitching by location
+source flow/scripts/platform.tcl
+set part_dir $::env(PART_DIR)
+set report_dir $part_dir/scan
+file mkdir $report_dir
+read_db $part_dir/place.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 4
+
+# Scan flops with their placed centres, grouped by the clock net on CLK.
+# Flops behind one clock gate share a leaf of the tree, so a chain that keeps
+# each group together needs hold delay only where it changes group.
+set groups {}
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm SI] getNet] ne "NULL"} {
+        error "scan: [$inst getName] is already stitched"
+    }
+    set box [$inst getBBox]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list [$inst getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr flop_count
+}
+if {$flop_count == 0} {
+    error "scan: no scan flops"
+}
+
+proc centroid {flops} {
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+        set x [expr {$x + [lindex $flop 1]}]
+        set y [expr {$y + [lindex $flop 2]}]
+    }
+    return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+# Nearest neighbour from a start point
+proc nearest_order {flops x y} {
+    set result {}
+    while {[llength $flops]} {
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach flop $flops {
+            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set flop [lindex $flops $best]
+        lappend result $flop
+        set flops [lreplace $flops $best $best]
+        lassign [lrange $flop 1 2] x y
+    }
+    return $result
+}
+
+# Groups sorted west to east by centroid, then cut into chains of equal length
+set sequence {}
+foreach group [lsort -real -index 1 [lmap {net flops} $groups {list $net {*}[centroid $flops]}]] {
+    set net [lindex $group 0]
+    foreach flop [dict get $groups $net] {
+        lappend sequence [list {*}$flop $net]
+    }
+}
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $flop_count / $chain_count}]
+    set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+    set members {}
+    foreach flop [lrange $sequence $first $last] {
+        dict lappend members [lindex $flop 3] [lrange $flop 0 2]
+    }
+
+    # Each chain starts at the south edge and visits its groups in turn
+    set x [lindex [centroid [concat {*}[dict values $members]]] 0]
+    set y 0
+    set order {}
+    while {[dict size $members]} {
+        set best ""
+        set best_distance Inf
+        dict for {net flops} $members {
+            lassign [centroid $flops] group_x group_y
+            set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        set visited [nearest_order [dict get $members $best] $x $y]
+        lappend order {*}$visited
+        lassign [lrange [lindex $visited end] 1 2] x y
+        dict unset members $best
+    }
+    lappend chains $order
+}
+
+# Port buffers and nets
+proc port_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The RTL ties the scan outputs low until the chains exist
+set tie_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [$block findBTerm "test_scan_out\[$chain\]"]
+    set old_net [$bterm getNet]
+    if {$old_net ne "NULL"} {
+        lappend tie_nets $old_net
+        $bterm disconnect
+    }
+    set out_net [$block findNet "test_scan_out\[$chain\]"]
+    if {$out_net eq "NULL"} {
+        set out_net [odb::dbNet_create $block "test_scan_out\[$chain\]"]
+    }
+    $bterm connect $out_net
+}
+foreach net [lsort -unique $tie_nets] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach inst $drivers {
+            if {![string match TIE* [[$inst getMaster] getName]]} {
+                error "scan: [$net getName] left without loads, driven by [$inst getName]"
+            }
+            puts "scan: removed tie cell [$inst getName]"
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# Stitch QN to the next SI. SDFH has only QN, so every stage inverts.
+set chain_file [open $report_dir/chains.txt w]
+puts $chain_file "# Generated by flow/scan.tcl: chain position instance, from test_scan_in to test_scan_out"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set first_flop [$block findInst [lindex $members 0 0]]
+    set last_flop [$block findInst [lindex $members end 0]]
+
+    set in_net [$block findNet "test_scan_in\[$chain\]"]
+    set in_buffer [port_buffer port_buffer_test_scan_in_$chain BUFx2_ASAP7_75t_L \
+        [lindex $members 0 1] [lindex $members 0 2]]
+    set head_net [odb::dbNet_create $block scan_head_$chain]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $head_net
+    [$first_flop findITerm SI] connect $head_net
+
+    set position 0
+    set previous $first_flop
+    foreach flop [lrange $members 1 end] {
+        set inst [$block findInst [lindex $flop 0]]
+        set qn_net [[$previous findITerm QN] getNet]
+        if {$qn_net eq "NULL"} {
+            set qn_net [odb::dbNet_create $block scan_link_[incr position]_$chain]
+            [$previous findITerm QN] connect $qn_net
+        }
+        [$inst findITerm SI] connect $qn_net
+        set previous $inst
+    }
+
+    set tail_net [[$last_flop findITerm QN] getNet]
+    if {$tail_net eq "NULL"} {
+        set tail_net [odb::dbNet_create $block scan_tail_$chain]
+        [$last_flop findITerm QN] connect $tail_net
+    }
+    set out_buffer [port_buffer port_buffer_test_scan_out_$chain BUFx4_ASAP7_75t_L \
+        [lindex $members end 1] [lindex $members end 2]]
+    [$out_buffer findITerm A] connect $tail_net
+    [$out_buffer findITerm Y] connect [$block findNet "test_scan_out\[$chain\]"]
+
+    set position 0
+    foreach flop $members {
+        puts $chain_file "$chain $position [lindex $flop 0]"
+        incr position
+    }
+    puts "scan: chain $chain, [llength $members] flops, [lindex $members 0 0] to [lindex $members end 0]"
+}
+close $chain_file
+
+# No chain may end on a synchronizer's first stage
+foreach members $chains {
+    if {[regexp {sync} [lindex $members end 0]]} {
+        error "scan: chain ends on [lindex $members end 0]"
+    }
+}
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Scan pins move to free M5 tracks on the south edge, below their buffers
+set pin_layer [[ord::get_db_tech] findLayer M5]
+set track_grid [$block findTrackGrid $pin_layer]
+set tracks [$track_grid getGridX]
+set taken {}
+foreach bterm [$block getBTerms] {
+    if {[string match test_scan_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box yMin] == 0} {
+            dict set taken [expr {([$box xMin] + [$box xMax]) / 2}] 1
+        }
+    }
+}
+set template [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_width [expr {[[$template getBBox] dx] / double($dbu)}]
+set pin_height [expr {[[$template getBBox] dy] / double($dbu)}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach {port buffer} [list test_scan_in\[$chain\] port_buffer_test_scan_in_$chain \
+                               test_scan_out\[$chain\] port_buffer_test_scan_out_$chain] {
+        set target [[[$block findInst $buffer] getBBox] xMin]
+        set best ""
+        foreach x $tracks {
+            if {[dict exists $taken $x] || [dict exists $taken [expr {$x - 48}]] || [dict exists $taken [expr {$x + 48}]]} continue
+            if {$best eq "" || abs($x - $target) < abs($best - $target)} {
+                set best $x
+            }
+        }
+        dict set taken $best 1
+        place_pin -pin_name $port -layer M5 -location [list [expr {$best / double($dbu)}] [expr {$pin_height / 2}]] \
+            -pin_size [list $pin_width $pin_height]
+    }
+}
+
+# Every scan pin on the south edge and every chain complete
+foreach bterm [$block getBTerms] {
+    if {![string match test_scan_* [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box yMin] != 0} {
+        error "scan: [$bterm getName] left the south edge"
+    }
+}
+set open_inputs 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+        incr open_inputs
+    }
+}
+if {$open_inputs} {
+    error "scan: $open_inputs scan inputs left open"
+}
+
+write_db $part_dir/scan.odb
