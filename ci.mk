@@ -29,5 +29,5 @@ check-floorplan-fault: $(PART_DIR)/place.odb
 early-part: $(PART_DIR)/place.odb
 	signoff run signoff/reorder_part.toml --early $(PART_DIR)/place.odb -j $(CI_CORES)
 
-early-top: $(TOP_DIR)/synth.v
+early-top: $(TOP_DIR)/synth.v $(PART_LIBS) $(PART_LEF)
 	signoff run signoff/scamper_top.toml --early $(TOP_DIR)/synth.v -j $(CI_CORES)
