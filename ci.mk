@@ -1,7 +1,7 @@
 # Landing checks, run by .ci/run
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function-top ci-function-part ci-flow check-floorplan check-floorplan-fault early-part early-top
 

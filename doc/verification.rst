@@ -143,6 +143,12 @@ Other checks
        from APB, which crosses clocks), the fail map, ``test_bist_fail``,
        both held until the next core reset, and no command accepted after a
        BIST until a core reset.
+   * - Full batch tables
+     - In ``+test=random +seed=2``, within 4,000 cycles of the stall, issue
+       must stay stopped for 200 cycles with ``cmd_ready`` low while the
+       waiting descriptor's engine holds a credit. By the issue rule this
+       happens only when the partition has no free batch-table entry,
+       whatever the table's depth.
    * - End of run
      - Every accepted command has left, every descriptor was issued, every
        engine is idle, and ``STATUS`` shows the block drained.
@@ -192,7 +198,13 @@ seed (seed 1 mixed traffic, 2 full buffers, 3 sequence wrap).
      - A stalled rasterizer behind hundreds of short batches (full batch
        tables), batches longer than the reorder buffer and a 300-word gap
        (full buffers and a full state FIFO), slow engines whose culled tails
-       arrive after the survivors were read, credit starvation
+       arrive after the survivors were read, credit starvation. Then every
+       batch table is held full: 1,200 batches of 0 to 2 primitives, each
+       with no leading state word or one at random, are queued behind a
+       stalled rasterizer until issue stops with a credit in hand. The
+       rasterizer then takes a beat in 10% of cycles, so each retire lets
+       one more descriptor in and the heads go round their full tables
+       about four times.
      - R1, R2, R8
    * - ``+test=random +seed=3``
      - 1,300 batches of 0 to 4 primitives, so sequence numbers wrap, with
@@ -307,18 +319,20 @@ All eight runs pass on the RTL. Figures from ``make bench``:
    * - ``virus_end_ns``
      - 1844.5 (200 cycles)
 
-The runs take about 2.5 s together under ``make bench`` and 3.5 s as
-signoff runs them, the longest (``+test=random +seed=2``) about 0.9 s.
+The runs take about 3 s together one after another and 5.5 s as signoff
+runs them, three at a time. The longest is ``+test=random +seed=2``, about
+1.1 s alone and 1.5 s under signoff.
 
 Every check was also seen to fail once on a deliberately broken copy of the
 bench (a flipped bit in an expected beat or issue, engines too slow for the
 throughput, an engine left paused in the power-virus window, a wrong credit
 count, an inverted ``pslverr`` prediction, a three-deep engine queue, a
 missing index, an unknown case command, an expected beat that never comes,
-a short watchdog). The copy was built in ``build/tb`` and is not kept.
-The checks on BIST against waiting beats and on ``ERROR_CLEAR`` were seen to
-fail on a patched copy of the RTL, built under ``build/mutants``, with these
-faults:
+a short watchdog, a full-table phase of 100 batches, which never fills a
+table). The copy was built in ``build/tb`` and is not kept. The checks on
+BIST against waiting beats, on ``ERROR_CLEAR`` and on the beats of the
+full-table phase were seen to fail on a patched copy of the RTL, built under
+``build/mutants`` or ``build/mutants_part``, with these faults:
 
 .. list-table::
    :header-rows: 1
@@ -335,17 +349,22 @@ faults:
    * - A clear of any bit clears all four
      - ``+test=commit``: ``STATUS`` reads 0x020 after the clear of bit 0,
        expected 0x420
+   * - The leading-word count of batch-table entry 53 is loaded in every
+       cycle in which entry 53 is the next to be allocated
+     - ``+test=random +seed=2``, full-table phase: beat 2879 is a primitive
+       of batch 693 where its leading state word was expected, and the word
+       follows with ``rast_seq`` 694
 
 Mutants
 ~~~~~~~
 
 The sign-off mutant check draws 50 mutants and runs the whole bench on each.
-With the default draw every mutant is caught or set aside except the three
-below. A clock gate's test enable stuck at 0 is set aside by the sign-off
-rule for clock-gate test pins, because it shows only with ``test_scan_en``
-high, which the bench holds at 0. None of the three survivors changes
-anything that the ports can show under the specification, so we answer them
-with the reasoning rather than a test.
+With the default draw for ``scamper_top`` every mutant is caught or set
+aside except the three below. A clock gate's test enable stuck at 0 is set
+aside by the sign-off rule for clock-gate test pins, because it shows only
+with ``test_scan_en`` high, which the bench holds at 0. None of the three
+survivors changes anything that the ports can show under the
+specification, so we answer them with the reasoning rather than a test.
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +400,54 @@ with the reasoning rather than a test.
        gap is open, whatever the race between state words, descriptors and
        the drain.
 
+The check for ``reorder_part`` draws its mutants inside the partition and
+runs the same bench, which reaches it as ``u_part0`` to ``u_part3``. Four
+survived the bench before the full-table phase was added to
+``+test=random +seed=2``. That phase catches one of them, ``alloc`` stuck
+at 1 in the enable of the clock gate for the leading-word count of
+batch-table entry 53 (``rtl/reorder_table.sv``). The count is then reloaded
+from the last allocation in every cycle in which entry 53 is the next to be
+allocated. While the entry is in use that happens only when the table is
+full with entry 53 at its head, and the head batch then leaves with the last
+batch's number of leading words. The run fails with a state word and a
+primitive beat swapped. The other three survive, and no port can show them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Why no port can show it
+   * - ``clk`` inverted at the clock gate of entry 59's end pointer
+       (``rtl/clock_gate.sv``, ``u_table.g_entry[59].u_end_gate``)
+     - The gate then opens at the falling edge of ``clk`` in the cycle of
+       the completion, half a cycle early, and loads the same value, because
+       ``commit_ptr`` is a register. An entry's end pointer is read only into
+       the head registers, and only while the head is complete. In the cycle
+       in which entry 59 completes it is either not the head, or it is the
+       incomplete head, whose end is taken from ``commit_ptr`` directly. So
+       the early load is never read. It changes a half-cycle timing path,
+       which static timing covers. The full-table phase completes entry 59
+       with the table full and passes with this mutant.
+   * - ``last`` forced to 0 in ``view_fresh`` (``rtl/reorder_read.sv``)
+     - ``view_fresh`` is used only in the second cycle after a retire, and
+       it forms ``last_pair`` for the third. The merge reads the partitions
+       in strict rotation and every batch takes at least one read cycle, even
+       one with nothing to read, so a partition is read again four cycles
+       after its retire at the earliest. By then ``last_pair`` has been
+       formed again from the held count. A bench of the partition alone
+       could raise ``rd_en`` in that third cycle, which its ports allow, and
+       would catch this mutant.
+   * - Reset value of the March element 4 instead of 0
+       (``rtl/mbist_march.sv``)
+     - A start loads the element with 0 in the same edge that sets
+       ``busy``, and ``done``, ``busy`` and the fail bits reset as before.
+       While BIST is idle the element only turns the idle read and write
+       addresses to 127, which the macros see only with ``test_bist_mode``
+       high and both enables low. The first address that BIST uses is formed
+       after the start, so a BIST started in the first cycles after a core
+       reset runs exactly as any other.
+
 Known gaps
 ----------
 
@@ -394,4 +461,7 @@ Known gaps
   are not checked, only that no data is lost or reordered.
 - ``STATUS`` is read only at rest, since it shows the core's state of up to
   four ``apb_pclk`` cycles earlier.
+- The partition is tested only through the top, so reads that the merge
+  never makes, such as one in the third cycle after a retire, are not
+  tested.
 - Scan is not exercised. ``test_mode`` and ``test_scan_en`` are held at 0.
