@@ -13,6 +13,8 @@ include flow/top.mk
 include tb/tb.mk
 include model/model.mk
 include ci.mk
+include scripts/checks.mk
+
 
 .PHONY: all
 all: place

@@ -147,8 +147,8 @@ A second review of the plan, also by reading alone, found the cases below.
        that the core synchronizes, and the core drops a pending commit as
        soon as it sees it, so it never copies changing shadows.
      - Protocol model ``messages.m`` (a planted fault that resets the shadows
-       first fails it). A bench case with an APB reset during a pending
-       commit is still to be written.
+       first fails it); run ``+test=reset``, step "APB reset during a pending
+       commit", which holds the commit behind a stalled output
    * - S4
      - In the power-virus window ``u_part0`` stays head and both banks are
        read every cycle, so no beat is free for a state word and the

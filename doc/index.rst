@@ -12,5 +12,6 @@ built in ASAP7 at 1.0 GHz as four reorder partitions under one top level.
 - `Partition flow <flow.rst>`_
 - `Top-level flow <flow_top.rst>`_
 - `Verification <verification.rst>`_
+- `Own sign-off checks <checks.rst>`_
 - `Design review <design_review.rst>`_
 - `Integration notes <integration.rst>`_

@@ -1,0 +1,163 @@
+# Project checks beside signoff: reset X check, scan shift, flat timing, floorplan targets
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_FAULT_DIR := $(CHECK_DIR)/faults
+
+# Latest database of each level, and its netlist. Before routing the netlist
+# is written from the database under build/checks.
+latest = $(firstword $(wildcard $(addprefix $(1)/,$(2))))
+TOP_DB ?= $(or $(call latest,$(TOP_DIR),final.odb cts.odb scan.odb place.odb),$(TOP_DIR)/place.odb)
+PART_DB ?= $(or $(call latest,$(PART_DIR),final.odb cts.odb scan.odb place.odb),$(PART_DIR)/place.odb)
+TOP_NETLIST ?= $(or $(wildcard $(TOP_DIR)/final.v),$(CHECK_DIR)/netlists/$(TOP).v)
+PART_NETLIST ?= $(or $(wildcard $(PART_DIR)/final.v),$(CHECK_DIR)/netlists/$(PART).v)
+
+$(CHECK_DIR)/netlists/$(TOP).v: $(TOP_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$(TOP_DB) NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(CHECK_DIR)/netlists/$(PART).v: $(PART_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$(PART_DB) NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+.PHONY: checks checks-faults xcheck xcheck-fault
+
+checks: xcheck targets flat-timing scan-shift
+checks-faults: xcheck-fault targets-fault scan-shift-fault
+
+# Kit cell models, one copy per flavour. The kit ships RVT only, so each copy
+# renames the cells and the UDPs. Flop and latch outputs get 10 ps, because at
+# zero delay a flop behind a deeper clock branch or a clock gate samples its
+# neighbour's new value.
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS := $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SIM_FLAVORS := R L SL
+CELL_MODELS := $(foreach flavor,$(SIM_FLAVORS),$(CHECK_DIR)/cells/asap7_$(flavor).v)
+MACRO_MODEL := rtl/macros/fakeregfile_128x64.sv
+
+$(CHECK_DIR)/cells/asap7_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/altos_/altos_$*_/g' \
+	    -e 's/buf (\(QN\?\), int_fwire_IQ/buf #0.01 (\1, int_fwire_IQ/' $(KIT_MODELS) > $@.tmp
+	mv $@.tmp $@
+
+ICARUS := iverilog -g2012 -Wno-timescale
+
+# Reset X check: after both resets no control output is X or Z
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+
+xcheck: scripts/xcheck_tb.sv $(TOP_NETLIST) $(PART_NETLIST) $(MACRO_MODEL) $(CELL_MODELS)
+	@mkdir -p $(XCHECK_DIR)
+	@echo "xcheck: $(TOP_NETLIST) with $(PART_NETLIST)"
+	$(ICARUS) -s xcheck_tb -o $(XCHECK_DIR)/sim.vvp scripts/xcheck_tb.sv $(TOP_NETLIST) $(PART_NETLIST) \
+	    $(MACRO_MODEL) $(CELL_MODELS) > $(XCHECK_DIR)/compile.log 2>&1 || { tail -20 $(XCHECK_DIR)/compile.log; exit 1; }
+	vvp -n $(XCHECK_DIR)/sim.vvp > $(XCHECK_DIR)/sim.log 2>&1 || { tail -20 $(XCHECK_DIR)/sim.log; exit 1; }
+	@grep '^xcheck:' $(XCHECK_DIR)/sim.log
+	@grep -qx 'XCHECK PASS' $(XCHECK_DIR)/sim.log
+
+# The same check on a top netlist whose test_bist_done flop has lost its reset
+xcheck-fault: tests/faults/xcheck_unreset_flop.py $(TOP_NETLIST) $(PART_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECK_FAULT_DIR)
+	python3 tests/faults/xcheck_unreset_flop.py $(TOP_NETLIST) test_bist_done $(CHECK_FAULT_DIR)/unreset_top.v
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xcheck TOP_NETLIST=$(CHECK_FAULT_DIR)/unreset_top.v XCHECK_DIR=$(CHECK_FAULT_DIR)/xcheck; then \
+	    echo "xcheck passed a flop without reset"; exit 1; fi
+	grep -q '^xcheck: test_bist_done is x' $(CHECK_FAULT_DIR)/xcheck/sim.log
+	@echo "xcheck-fault: failed as it should"
+
+# Floorplan, Vt and clock targets of each level, from its latest database
+TARGETS_DIR := $(CHECK_DIR)/targets
+spef_of = $(if $(filter %/final.odb,$(1)),$(dir $(1))final.spef)
+PART_TARGETS_ENV = CHECK_ODB=$(PART_DB) CHECK_SDC=constraints/$(PART).func.sdc \
+    CHECK_LIBS="$(STD_LIBS) $(MACRO_LIBS)" CHECK_SPEF=$(call spef_of,$(PART_DB))
+TOP_TARGETS_ENV = CHECK_ODB=$(TOP_DB) CHECK_SDC=constraints/$(TOP).func.sdc \
+    CHECK_LIBS="$(STD_LIBS) $(MACRO_LIBS) $(VIEW_DIR)/reorder_part_slow.lib" CHECK_SPEF=$(call spef_of,$(TOP_DB))
+
+.PHONY: targets targets-part targets-top targets-fault
+
+targets: targets-part targets-top
+
+targets-part: scripts/check_targets.tcl $(PART_DB) $(STD_LIBS) $(MACRO_LIBS)
+	@mkdir -p $(TARGETS_DIR)
+	$(PART_TARGETS_ENV) $(OPENROAD) scripts/check_targets.tcl > $(TARGETS_DIR)/part.log 2>&1; \
+	    status=$$?; grep '^targets:' $(TARGETS_DIR)/part.log || tail -20 $(TARGETS_DIR)/part.log; exit $$status
+
+targets-top: scripts/check_targets.tcl $(TOP_DB) $(STD_LIBS) $(MACRO_LIBS) $(VIEW_DIR)/reorder_part_slow.lib
+	@mkdir -p $(TARGETS_DIR)
+	$(TOP_TARGETS_ENV) $(OPENROAD) scripts/check_targets.tcl > $(TARGETS_DIR)/top.log 2>&1; \
+	    status=$$?; grep '^targets:' $(TARGETS_DIR)/top.log || tail -20 $(TARGETS_DIR)/top.log; exit $$status
+
+# The same check on a top with rast_valid on the west edge, and on one with a 10.4 um channel
+targets-fault: scripts/check_targets.tcl tests/faults/targets_bad_floorplan.tcl $(TOP_DB) $(STD_LIBS) $(MACRO_LIBS) \
+        $(VIEW_DIR)/reorder_part_slow.lib
+	@mkdir -p $(CHECK_FAULT_DIR)
+	for fault in pin channel; do \
+	    CHECK_ODB=$(TOP_DB) FAULT=$$fault FAULT_ODB=$(CHECK_FAULT_DIR)/targets_$$fault.odb \
+	        $(OPENROAD) tests/faults/targets_bad_floorplan.tcl > $(CHECK_FAULT_DIR)/targets_$$fault.make.log 2>&1 \
+	        || { tail -5 $(CHECK_FAULT_DIR)/targets_$$fault.make.log; exit 1; }; \
+	    if $(TOP_TARGETS_ENV) CHECK_ODB=$(CHECK_FAULT_DIR)/targets_$$fault.odb CHECK_SPEF= \
+	        $(OPENROAD) scripts/check_targets.tcl > $(CHECK_FAULT_DIR)/targets_$$fault.log 2>&1; then \
+	        echo "targets passed the $$fault fault"; exit 1; fi; \
+	done
+	grep -E '^targets: pin_edges +FAIL .*rast_valid \(west\)' $(CHECK_FAULT_DIR)/targets_pin.log
+	grep -E '^targets: channels +FAIL' $(CHECK_FAULT_DIR)/targets_channel.log
+	@echo "targets-fault: failed as it should"
+
+# Flat timing in OpenSTA: both levels' netlists and parasitics, every mode at
+# both corners, one corner a session
+FLAT_DIR := $(CHECK_DIR)/flat
+FLAT_MODES := func bist shift
+FLAT_CORNERS := slow fast
+FLAT_SDC_func := constraints/$(TOP).func.sdc constraints/$(TOP).io.sdc
+FLAT_SDC_bist := constraints/$(TOP).bist.sdc constraints/$(TOP).io.sdc
+FLAT_SDC_shift := constraints/$(TOP).shift.sdc
+FLAT_LIBS_slow := $(STD_LIBS) $(MACRO_LIBS)
+FLAT_LIBS_fast := $(FAST_LIBS) $(MACRO_LIBS)
+TOP_SPEF ?= $(if $(filter %/final.v,$(TOP_NETLIST)),$(dir $(TOP_NETLIST))final.spef)
+PART_SPEF ?= $(if $(filter %/final.v,$(PART_NETLIST)),$(dir $(PART_NETLIST))final.spef)
+FLAT_PROPAGATED ?= $(if $(and $(filter %/final.v,$(TOP_NETLIST)),$(filter %/final.v,$(PART_NETLIST))),1,0)
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+	@grep -h -E '^flat-timing: \S+ \S+: (setup|hold) WNS|: (pass|FAIL)' $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
+	@! grep -q -E '^flat-timing: \S+ \S+: FAIL' $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: scripts/flat_timing.tcl $(TOP_NETLIST) $(PART_NETLIST) $(STD_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
+	@mkdir -p $(FLAT_DIR)
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	    FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" FLAT_SDC="$(FLAT_SDC_$(word 1,$(subst _, ,$*)))" \
+	    TOP_NETLIST=$(TOP_NETLIST) PART_NETLIST=$(PART_NETLIST) TOP_SPEF=$(TOP_SPEF) PART_SPEF=$(PART_SPEF) \
+	    FLAT_PROPAGATED=$(FLAT_PROPAGATED) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	    || { grep '^flat-timing' $(FLAT_DIR)/$*.log || tail -20 $(FLAT_DIR)/$*.log; true; }
+	@grep -q -E '^flat-timing: \S+ \S+: (pass|FAIL)$$' $(FLAT_DIR)/$*.log || { echo "flat-timing $*: did not finish"; exit 1; }
+
+# Scan shift through every chain of both levels' netlists together
+SHIFT_DIR := $(CHECK_DIR)/scan_shift
+TOP_CHAINS ?= $(TOP_DIR)/scan/chains.txt
+PART_CHAINS ?= $(PART_DIR)/scan/chains.txt
+
+.PHONY: scan-shift scan-shift-fault
+
+scan-shift: scripts/scan_shift_tb.sv scripts/chain_lengths.tcl $(TOP_NETLIST) $(PART_NETLIST) $(TOP_CHAINS) $(PART_CHAINS) \
+        $(MACRO_MODEL) $(CELL_MODELS)
+	@mkdir -p $(SHIFT_DIR)
+	@echo "scan-shift: $(TOP_NETLIST) with $(PART_NETLIST), chains from $(TOP_CHAINS) and $(PART_CHAINS)"
+	tclsh scripts/chain_lengths.tcl $(TOP_CHAINS) $(PART_CHAINS) > $(SHIFT_DIR)/lengths.txt
+	$(ICARUS) -s scan_shift_tb -o $(SHIFT_DIR)/sim.vvp scripts/scan_shift_tb.sv $(TOP_NETLIST) $(PART_NETLIST) \
+	    $(MACRO_MODEL) $(CELL_MODELS) > $(SHIFT_DIR)/compile.log 2>&1 || { tail -20 $(SHIFT_DIR)/compile.log; exit 1; }
+	vvp -n $(SHIFT_DIR)/sim.vvp $$(cat $(SHIFT_DIR)/lengths.txt) > $(SHIFT_DIR)/sim.log 2>&1 || { tail -20 $(SHIFT_DIR)/sim.log; exit 1; }
+	@grep '^scan-shift:' $(SHIFT_DIR)/sim.log
+	@grep -qx 'SCAN SHIFT PASS' $(SHIFT_DIR)/sim.log
+
+# The same check on a top netlist whose chains 0 and 1 have swapped the scan
+# inputs of their 100th flops
+scan-shift-fault: tests/faults/scan_swap_links.py $(TOP_NETLIST) $(TOP_CHAINS)
+	@mkdir -p $(CHECK_FAULT_DIR)
+	python3 tests/faults/scan_swap_links.py $(TOP_NETLIST) $(TOP_CHAINS) 0 1 100 $(CHECK_FAULT_DIR)/swapped_top.v
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift \
+	    TOP_NETLIST=$(CHECK_FAULT_DIR)/swapped_top.v SHIFT_DIR=$(CHECK_FAULT_DIR)/scan_shift; then \
+	    echo "scan-shift passed swapped scan inputs"; exit 1; fi
+	grep -q '^scan-shift: chain 0 FAIL' $(CHECK_FAULT_DIR)/scan_shift/sim.log
+	grep -q '^scan-shift: chain 1 FAIL' $(CHECK_FAULT_DIR)/scan_shift/sim.log
+	@echo "scan-shift-fault: failed as it should"
