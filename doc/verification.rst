@@ -224,9 +224,12 @@ seed (seed 1 mixed traffic, 2 full buffers, 3 sequence wrap).
        credit pulses and the first command in the first cycle after reset.
        APB resets alone after one to three writes and after an uncommitted
        write, core resets alone after one to three writes, an APB reset
-       during the reload after a core reset, and a 3 ns ``rst_n`` pulse
-       after the APB and core configurations were made to differ
-     - R3, R4
+       during the reload after a core reset, an APB reset while a commit
+       waits behind a stalled output (the core must keep the values
+       committed before), and a 3 ns ``rst_n`` pulse after the APB and core
+       configurations were made to differ. A copy of the design whose core
+       ignores the APB reset fails this run at its first APB reset.
+     - R3, R4, S1, S3
    * - ``+test=bist``
      - ``BIST_START`` written while traffic is held up, which must wait for
        the block to drain; a start from ``test_bist_start`` while six beats
