@@ -1,10 +1,10 @@
 Top-level flow
 ==============
 
-The top level ``scamper_top`` is built on views of the placed partition. The
-four ``reorder_part`` instances are black boxes with an abstract LEF and a
-Liberty timing model, so the top's own synthesis, floorplan and placement deal
-only with the strip logic, the port buffers and the four state FIFO macros.
+The top level ``scamper_top`` is built on views of the partition. The
+four ``reorder_part`` instances are hard macros with an abstract LEF and a
+Liberty timing model, so the top's own flow deals only with the strip logic,
+the port buffers, the four state FIFO macros and the wiring between them.
 The scripts are in ``flow/top/``, the views are written by
 ``flow/scripts/part_views.tcl``, and ``flow/top.mk`` drives both. The library
 lists and run-time copies are the partition flow's (``flow/flow.mk``), and the
@@ -15,19 +15,31 @@ Running it
 
 From the top of the checkout::
 
-    make part-views     # partition LEF and Liberty from its latest placement
+    make part-views     # partition LEF and Liberty from its database
     make place-top      # the top through global placement, views included
+    make scan-top       # scan chains stitched
+    make cts-top        # clock trees and repair at both corners
+    make route-top      # routing, fill, final database, netlist and GDS
 
 ``synth-top``, ``floorplan-top`` and ``pdn-top`` stop after their stage, and
 ``synth``, ``floorplan``, ``pdn`` and ``place`` take both levels. OpenROAD runs
 with ``TOP_THREADS`` threads (6 by default), which leaves room for the
 partition's flow beside it. The views are read from
 ``build/reorder_part/place.odb``, so asking for a top stage also brings the
-partition up to date. To work on the top while the partition's flow is busy,
-take a copy of its database and name it::
+partition up to date. Once the partition is routed, its final database gives
+the views that the top is signed off with::
+
+    make route-top PART_VIEW_DB=build/reorder_part/final.odb
+
+To work on the top while the partition's flow is busy, take a copy of its
+database and name it::
 
     cp build/reorder_part/place.odb build/part_views/scratch/part_place.odb
     make place-top PART_PLACED_DB=build/part_views/scratch/part_place.odb
+
+A new view reruns the top from placement. Synthesis reads only the
+partition's ports from the slow view, and the abstract is rewritten only
+when it changes, so the floorplan stays as it is.
 
 Each stage has a stamp in ``build/scamper_top/stamps/`` (the views in
 ``build/part_views/stamps/``) that holds a hash of its scripts, constraints,
@@ -66,6 +78,26 @@ Stages
      - ``place/summary.txt``, ``place/timing.txt``, ``place/worst_paths.txt``,
        ``place/setup_paths.txt``, ``place/area.txt``, ``place/cells.txt``,
        ``place/vt_mix.txt``, ``place/check_setup.txt``
+   * - scan
+     - ``flow/top/scan.tcl``
+     - ``scan.odb``
+     - ``scan/chains.txt``
+   * - clock tree
+     - ``flow/top/cts.tcl``, ``flow/top/corners.tcl``
+     - ``cts.odb``
+     - ``cts/summary.txt``, ``cts/skew.txt``, ``cts/setup_paths.txt``,
+       ``cts/hold_paths.txt``, ``cts/area.txt``, ``cts/cells.txt``
+   * - routing
+     - ``flow/top/route.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - ``route/summary.txt``, ``route/congestion*.rpt``, ``route/drc.rpt``,
+       ``route/global_route_timing.txt``, ``route/skew.txt``,
+       ``route/latency.txt``, ``route/setup_paths.txt``,
+       ``route/hold_paths.txt``, ``route/area.txt``, ``route/cells.txt``
+   * - GDS
+     - ``flow/top.mk``
+     - ``final.gds``
+     - ``logs/gds.log``
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -86,11 +118,14 @@ into every arc, and no uncertainty or case analysis, which the top adds in
 each mode. A view with fewer setup arcs than 90% of the inputs, or fewer
 clock-to-output arcs than 90% of the outputs, is refused.
 
-These views come from a placed partition with an ideal clock and estimated
-wires. They have no routing, no clock tree and no extracted parasitics, so
-every top figure that rests on them is an estimate. Clock latency inside the
-partition is missing from the output arcs until the views are taken from a
-routed partition.
+Views from a placed partition have an ideal clock and estimated wires, so
+every top figure that rests on them is an estimate, and clock latency inside
+the partition is missing from their output arcs. ``write_timing_model`` still
+gives such a view an insertion delay (``max_clock_tree_path``), taken from
+the unbuffered clock net, of 700 to 1,200 ps. The top's tree balances the
+partitions by that figure, so the script sets it to zero when the clock is
+ideal. A view from the routed partition has extracted wires and its built
+tree, and its insertion delay is the one that the top balances to.
 
 Synthesis
 ~~~~~~~~~
@@ -393,6 +428,125 @@ ideal clocks and wires estimated from placement.
 number of cells between the launching and capturing registers, the distance
 between start and end point, and the sum of the wire delays on the path.
 
+Scan chains
+-----------
+
+The top has 17 chains, stitched by ``flow/top/scan.tcl`` on the placed
+database. Chains 0 to 15 run on ``clk``. Each is a segment of the top's own
+flops followed by one partition chain, so chain ``k`` enters at
+``test_scan_in[k]``, passes about 360 top flops, enters
+``u_part(k / 4).test_scan_in[k mod 4]`` and leaves the partition at
+``test_scan_out[k mod 4]`` for ``test_scan_out[k]``. The partition's chains are
+stitched inside it and are only pins here. Chain 16 holds the 177 flops on
+``apb_pclk``. The four ``DFFASRHQNx1`` flops of the reset synchronizers have
+no scan twin and stay off the chains.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Top flops each
+     - Then
+   * - 0 to 15
+     - ``clk``, gated branches included
+     - 360 or 361
+     - partition chain ``k mod 4`` of ``u_part(k / 4)``
+   * - 16
+     - ``apb_pclk``
+     - 177
+     - ``test_scan_out[16]``
+
+The core flops are sorted west to east and cut into 16 slices of equal
+length, so every chain is the same length when the partition's chains are.
+Within a slice the order is a nearest-neighbour walk that finishes one clock
+net (one clock gate's branch) before it moves on, so hold delay is needed
+only where the chain changes branch. The walk starts at the partition's scan
+input and is then reversed, so that the segment ends beside that pin. The APB
+chain starts at the south edge below its westernmost flop.
+
+A chain never ends on a synchronizer's first stage (``*sync*.stage1``). When
+the walk would end on one, the nearest flop before it that is not a first
+stage moves to the end. The script stops if a flop is already stitched, if a
+flop is clocked from a port other than ``clk`` or ``apb_pclk``, if any scan
+input stays open, if a chain holds two clocks or if a chain still ends on a
+first stage.
+
+The RTL ties ``test_scan_out`` low and leaves ``test_scan_in[16]`` unread. The
+script removes the tie cell, keeps the floorplan's port buffer on each of
+``test_scan_in[0..15]`` and moves its load from the partition pin to the
+segment's first flop, and adds a ``BUFx2`` on ``test_scan_in[16]`` and a
+``BUFx4`` on each ``test_scan_out``. The scan pins then move to free M5 tracks
+on the south edge, below their buffers.
+
+``build/scamper_top/scan/chains.txt`` lists each chain from scan input to
+scan output, one flop a line with its netlist name. A line that names a
+partition (``0 360 u_part0 0``) stands for that partition's chain, which the
+partition flow lists in ``build/reorder_part/scan/chains.txt``. ``SDFH`` has
+only ``QN``, so every stage inverts.
+
+Clock tree
+----------
+
+Both levels' clocks share the port ``clk``, so the top's tree also clocks the
+partitions' registers through their ``clk`` pins. ``flow/top/cts.tcl`` first
+takes the FIFO macros' ``rclk`` and ``wclk`` and the partitions' ``clk`` off
+the net, because the tree builder would put them on a macro tree of their own.
+It then builds the register trees on ``clk`` and ``apb_pclk`` with
+``BUFx4``, ``BUFx8`` and ``BUFx12`` and a ``BUFx12`` root, with the wire
+resistance of M5 (the platform assumes 51 ohm/um for clock wires).
+
+Each tap then gets a buffer of its own beside its pins, fed from the ungated
+tree net that brings the pins nearest their target at the fast corner. The
+FIFO macros aim 30 ps before the registers' mean arrival, which gives their
+inputs the hold margin and the read path more time (Scamper-PD plan, Hold
+at the macro pins). A partition aims its own insertion delay before the mean,
+read from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
+view at each corner, so that its registers line up with the top's. Three
+rounds correct the first guess with the delay measured through each tap
+buffer.
+
+With the tree built, the constraints are read again after ``set
+clock_tree_built 1``, so that the port budgets count from the registers'
+mean arrival. Repair then runs at the slow and fast corners, with the
+partition's slow and fast views: ``repair_design``, setup repair with 10 ps of
+margin and hold repair with 10 ps, then detailed placement.
+
+The stages from the tree on read ``func`` with ``test_mode``,
+``test_scan_en`` and ``test_bist_mode`` free, so that the shift paths through
+the scan inputs and the BIST paths get repaired too. The three pins are
+static in every mode, so the flow drops the setup checks of their own paths
+(``set_false_path -setup`` from the pins, in the flow only). Without that the
+scan enable, which reaches about 6,000 flops and the four partitions, misses
+its 500 ps budget by up to 300 ps and repair chases it. Their hold checks
+stay.
+
+Routing and GDS
+---------------
+
+``flow/top/route.tcl`` routes signals on M2 to M7 and the clocks on M4 to M7.
+M1 holds the cell pins and rails, and M8 and M9 carry power only. Over the
+partitions only M7 is free, because their abstracts obstruct M1 to M6. Every
+layer keeps 15% of its capacity in reserve in global routing, and global
+routing goes on with what overflow remains after 15 iterations, for the
+detailed router to settle. Repair runs
+twice on global-route parasitics, once for slew and capacitance and once for
+setup and hold (5 and 8 ps margins), each followed by incremental routing.
+The kit has no antenna rules and no diode cell, so ``check_antennas`` is run
+before and after detailed routing and is expected to find nothing. Fill is
+``FILLERxp5`` and ``FILLER`` only, because a decap's M1 can break spacing to
+wires that are already routed.
+
+The database, DEF and netlist are written before ``extract_parasitics``, which
+drops the router's patches. The stage then extracts, writes
+``final.spef`` and reports timing with that SPEF read at each corner.
+
+``final.gds`` is streamed by KLayout from ``final.def`` with the cell layouts,
+and with ``build/reorder_part/final.gds`` merged in for the partition once
+that file exists. The register file has no layout and stays an empty cell
+(``GDS_ALLOW_EMPTY``). Until the partition is routed it stays empty too, and
+the make rule says so.
+
 Results
 -------
 
@@ -431,20 +585,70 @@ register drives ``u_part3`` 130 um away (two cells, 79 ps of wire, +120.6 ps),
 (+151.6 ps). The partition's ``rd_en`` input shows 19 fF in its view, so the
 top's last buffer on the handoff loop sees a slow edge (235 ps) at the pin.
 
+The scan, clock-tree and routing stages were first run on views of the
+partition after its clock tree (``build/reorder_part/cts.odb``), whose clock
+is still ideal in the views. These figures are estimates too. The partition's
+insertion delay is zero in such views, so the partitions' pins are balanced
+to the registers' mean.
+
+.. list-table:: Top after the clock tree, partition views after its tree
+   :header-rows: 1
+
+   * - Item
+     - Slow
+     - Fast
+   * - Setup WNS, TNS
+     - +10.0 ps, 0 ps
+     - +244.0 ps, 0 ps
+   * - Hold WNS, TNS
+     - +26.4 ps, 0 ps
+     - +9.3 ps, 0 ps
+   * - Mean register arrival on ``clk``
+     - 329.5 ps
+     - 207.9 ps
+   * - Mean register arrival on ``apb_pclk``
+     - 99.9 ps
+     - 58.8 ps
+   * - Partition pins against the mean
+     - -11.3 to -2.4 ps
+     - -6.6 to -2.1 ps
+   * - FIFO macro ``rclk`` against the mean
+     - +42.0 to +47.3 ps
+     - +19.2 to +23.8 ps
+   * - ``report_design_area``
+     - 36,540 um2, 76%
+     -
+
+Repair added 228 buffers on the scan enable and 1,153 hold buffers, most of
+them on the scan paths. The FIFO macros came out about 20 ps late instead of
+30 ps early, because every tree net within the first reach of 25 um arrives
+after the mean at the east end. The reach is now 80 um and has not been run.
+
+Global routing of that database did not converge. After the first pass 11,590
+gcells were over capacity, 10,000 of them horizontal, and 60% lie between 25
+and 55 um from the south edge, that is along the partitions' south edge and
+in the strip's upper half. The strip has about 2,100 horizontal tracks after
+derating, and the read chain, the descriptor broadcast, the 1,400 partition
+pins and the output FIFO all meet there. The output FIFO's 2,600 flops are
+spread over the strip's eastern half (2,230 of them between 150 and 250 um)
+rather than held beside the ``rast_`` pins.
+
 Not done
 --------
 
-The top has no clock tree, routing or timing repair after the tree, and it is
-placed and timed in ``func`` only. The ``bist`` and ``shift`` files have been
-read against the floorplan and pass ``check_setup`` but for one known gap. In
-``shift`` the output FIFO's registers behind clock gates are untimed by
-OpenSTA, because an ICG whose ``SE`` is held at 1 passes no edge there, and
-sign-off times them.
+The top is not routed. Global routing overflows along the partitions' south
+edge (see above), and the cure belongs to the floorplan and placement: a
+taller strip (the plan's 45 um rather than the 41 um that the 2:1 rule left)
+and a region that keeps the output FIFO at the east end. No final database,
+GDS or netlist has been written, and no sign-off run has judged the top.
 
-The top's flops are not yet swapped to their scan twins. The partition's
-``flow/scripts/scan_swap.tcl`` refuses any flop without a twin, and the reset
-synchronizers' ``DFFASRHQNx1`` has none, so the swap waits for that script to
-leave them out. Placed area is therefore a few percent low.
+The views of the routed partition have not been read yet. Every top figure
+rests on views with an ideal clock, and the partition's real insertion delay
+(about 290 ps slow and 170 ps fast after its tree) is not yet balanced.
+
+The top is repaired in ``func`` only, with the test pins free. In ``shift`` the
+output FIFO's registers behind clock gates are untimed by OpenSTA, because an
+ICG whose ``SE`` is held at 1 passes no edge there, and sign-off times them.
 
 No static IR analysis has been run on the grid, and the bump list has not yet
 been read by a sign-off run.

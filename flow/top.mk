@@ -1,4 +1,4 @@
-# Implementation flow: scamper_top through global placement, on the partition's views
+# Implementation flow: scamper_top from RTL to GDS, on the partition's views
 
 TOP := scamper_top
 TOP_DIR := $(BUILD)/$(TOP)
@@ -50,6 +50,15 @@ TOP_ENV := DESIGN=$(TOP) TOP_DIR=$(TOP_DIR) THREADS=$(TOP_THREADS) DONT_USE="$(T
     MACRO_LEFS="$(MACRO_LEFS) $(PART_LEF)" \
     MACRO_LIBS="$(MACRO_LIBS) $(VIEW_DIR)/reorder_part_slow.lib"
 
+# From the clock tree on, the fast corner too, with the partition's fast view
+TOP_CORNER_ENV := FAST_MACRO_LIBS="$(MACRO_LIBS) $(VIEW_DIR)/reorder_part_fast.lib" \
+    PART_SLOW_LIB=$(VIEW_DIR)/reorder_part_slow.lib PART_FAST_LIB=$(VIEW_DIR)/reorder_part_fast.lib
+
+# The partition's own layout goes into the top's GDS once it is routed. Until
+# then the partition stays an empty cell, as the register file always does.
+PART_GDS ?= $(PART_DIR)/final.gds
+TOP_GDS_ALLOW_EMPTY := $(if $(wildcard $(PART_GDS)),$(GDS_ALLOW_EMPTY),$(GDS_ALLOW_EMPTY)|reorder_part)
+
 # Stamps, as in the partition's flow: each holds a hash of its stage's
 # inputs and settings, and changes only when they do
 define top_stamp
@@ -71,11 +80,20 @@ TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/scripts/pl
 TOP_PDN_INPUTS := flow/top/pdn.tcl flow/top/power_sources.tcl flow/scripts/platform.tcl
 TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/pins.tcl flow/scripts/platform.tcl $(TOP_SDC_FUNC) \
     $(PLATFORM_DIR)/setRC.tcl
+TOP_SCAN_INPUTS := flow/top/scan.tcl flow/scripts/platform.tcl
+TOP_CTS_INPUTS := flow/top/cts.tcl flow/top/corners.tcl $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
+TOP_ROUTE_INPUTS := flow/top/route.tcl flow/top/corners.tcl $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl \
+    $(PLATFORM_DIR)/rcx_patterns.rules $(FAST_LIBS)
+TOP_GDS_INPUTS := $(CELL_KLAYOUT_TECH) $(CELL_GDS_FILES)
 
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/synth.hash,$(TOP_SYNTH_INPUTS),$(STD_LIBS) $(MACRO_LIBS),$(VT_FLAVORS) $(TOP_DONT_USE)))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/floorplan.hash,$(TOP_FLOORPLAN_INPUTS),,))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/pdn.hash,$(TOP_PDN_INPUTS),,))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/place.hash,$(TOP_PLACE_INPUTS),,$(PLACE_DONT_USE)))
+$(eval $(call top_stamp,$(TOP_STAMP_DIR)/scan.hash,$(TOP_SCAN_INPUTS),,))
+$(eval $(call top_stamp,$(TOP_STAMP_DIR)/cts.hash,$(TOP_CTS_INPUTS),$(FAST_LIBS),$(PLACE_DONT_USE)))
+$(eval $(call top_stamp,$(TOP_STAMP_DIR)/route.hash,$(TOP_ROUTE_INPUTS),$(FAST_LIBS),$(PLACE_DONT_USE)))
+$(eval $(call top_stamp,$(TOP_STAMP_DIR)/gds.hash,$(TOP_GDS_INPUTS),,$(TOP_GDS_ALLOW_EMPTY)))
 
 # Partition views, one OpenROAD session each
 $(PART_LEF): $(PART_VIEW_DB) $(VIEW_STAMP_DIR)/lef.hash
@@ -91,7 +109,9 @@ $(VIEW_DIR)/reorder_part_%.lib: $(PART_VIEW_DB) $(VIEW_STAMP_DIR)/%.hash
 	    || { tail -20 $(VIEW_DIR)/logs/$*.log; exit 1; }
 
 # Top stages
-$(TOP_DIR)/synth.v: $(VIEW_DIR)/reorder_part_slow.lib $(TOP_STAMP_DIR)/synth.hash $(SYNTH_MERGED_LIB)
+# Synthesis takes only the partition's ports from its slow view, and
+# placement its timing, so a new view reruns the top from placement
+$(TOP_DIR)/synth.v: $(TOP_STAMP_DIR)/synth.hash $(SYNTH_MERGED_LIB) | $(VIEW_DIR)/reorder_part_slow.lib
 	@mkdir -p $(TOP_LOG_DIR)
 	$(YOSYS_TMP) && $(TOP_ENV) TMPDIR=$$TMPDIR $(YOSYS) -l $(TOP_LOG_DIR)/synth.log -c flow/top/synth.tcl > /dev/null; \
 	    status=$$?; rm -rf $$TMPDIR; exit $$status
@@ -112,17 +132,49 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(TOP_STAMP_DIR)/pdn.hash
 	    cp $(TOP_DIR)/pdn/power_sources.toml flow/top/power_sources.toml; \
 	    echo "pdn-top: flow/top/power_sources.toml rewritten, commit it"; fi
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb $(TOP_STAMP_DIR)/place.hash
+$(TOP_DIR)/place.odb: $(TOP_DIR)/pdn.odb $(VIEW_DIR)/reorder_part_slow.lib $(TOP_STAMP_DIR)/place.hash
 	$(TOP_ENV) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_LOG_DIR)/place.log 2>&1 \
 	    || { tail -20 $(TOP_LOG_DIR)/place.log; exit 1; }
 	@cat $(TOP_DIR)/place/summary.txt
 
-.PHONY: part-views synth-top floorplan-top pdn-top place-top
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/place.odb $(TOP_STAMP_DIR)/scan.hash
+	$(TOP_ENV) $(TOP_OPENROAD) flow/top/scan.tcl > $(TOP_LOG_DIR)/scan.log 2>&1 \
+	    || { tail -20 $(TOP_LOG_DIR)/scan.log; exit 1; }
+	@grep '^scan: [0-9]* core' $(TOP_LOG_DIR)/scan.log
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/scan.odb $(VIEW_DIR)/reorder_part_fast.lib $(TOP_STAMP_DIR)/cts.hash
+	$(TOP_ENV) $(TOP_CORNER_ENV) $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOG_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(TOP_LOG_DIR)/cts.log; exit 1; }
+	@cat $(TOP_DIR)/cts/summary.txt
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/cts.odb $(TOP_STAMP_DIR)/route.hash
+	$(TOP_ENV) $(TOP_CORNER_ENV) $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_LOG_DIR)/route.log 2>&1 \
+	    || { tail -20 $(TOP_LOG_DIR)/route.log; exit 1; }
+	@cat $(TOP_DIR)/route/summary.txt
+
+# KLayout finds the LEFs named in its technology file relative to the DEF's
+# folder, so the file is written there
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_STAMP_DIR)/gds.hash $(wildcard $(PART_GDS))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(CELL_KLAYOUT_TECH) \
+	    --output $(TOP_DIR)/klayout.lyt --reference-dir $(TOP_DIR) \
+	    --lef-files $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS) $(PART_LEF)
+	$(if $(wildcard $(PART_GDS)),,@echo "gds-top: $(PART_GDS) is missing, so reorder_part stays an empty cell")
+	GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) \
+	    -rd in_def=$(TOP_DIR)/final.def -rd in_files="$(CELL_GDS_FILES) $(wildcard $(PART_GDS))" -rd seal_file="" \
+	    -rd out_file=$(TOP_DIR)/final.tmp.gds -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOG_DIR)/gds.log 2>&1 || { tail -20 $(TOP_LOG_DIR)/gds.log; exit 1; }
+	@if grep -q 'ERROR' $(TOP_LOG_DIR)/gds.log; then grep ERROR $(TOP_LOG_DIR)/gds.log; exit 1; fi
+	mv $(TOP_DIR)/final.tmp.gds $@
+
+.PHONY: part-views synth-top floorplan-top pdn-top place-top scan-top cts-top route-top
 part-views: $(PART_LEF) $(PART_LIBS)
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
 pdn-top: $(TOP_DIR)/pdn.odb
 place-top: $(TOP_DIR)/place.odb
+scan-top: $(TOP_DIR)/scan.odb
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
 synth: synth-top
 floorplan: floorplan-top

@@ -48,3 +48,13 @@ are given from the stage that judges them.
      - not run
      - not run
      - 36,166 (75%, partitions counted)
+   * - `Top level, scan to routing <top_route_1.rst>`__
+     - this commit's parent
+     - scamper_top
+     - clock tree; global routing stopped on overflow
+     - +10.0
+     - 0
+     - +9.3 (fast)
+     - 11,590 gcells after one pass
+     - not run
+     - 36,540 (76%, partitions counted)

@@ -54,7 +54,19 @@ if {$view eq "lef"} {
             error "part_views: abstract has no M6 shape on $supply"
         }
     }
-    file rename -force $lef_file.tmp $lef_file
+    # An unchanged abstract keeps its date, so that a new timing view does
+    # not take the top back to its floorplan
+    set old_text ""
+    if {[file exists $lef_file]} {
+        set file [open $lef_file r]
+        set old_text [read $file]
+        close $file
+    }
+    if {$old_text eq $text} {
+        file delete $lef_file.tmp
+    } else {
+        file rename -force $lef_file.tmp $lef_file
+    }
     puts [format "part_views: %s, %.3f by %.3f um, %d signal pins" $lef_file \
         [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $signal_pins]
 } else {
@@ -74,7 +86,8 @@ if {$view eq "lef"} {
     # gives extracted wires and its built tree, whose latency the top's tree
     # then allows for.
     source $::env(PLATFORM_DIR)/setRC.tcl
-    if {[[$block findNet clk] getWire] ne "NULL"} {
+    set ideal_clock [expr {[[$block findNet clk] getWire] eq "NULL"}]
+    if {!$ideal_clock} {
         set_propagated_clock [all_clocks]
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -95,6 +108,23 @@ if {$view eq "lef"} {
     if {$setup_arcs < 0.9 * $input_pins || $output_arcs < 0.9 * $output_pins} {
         error "part_views: $lib_file has $setup_arcs setup and $output_arcs clock-to-output arcs\
             for $input_pins inputs and $output_pins outputs"
+    }
+
+    # With an ideal clock the registers see the edge at the pin, but
+    # write_timing_model still gives the unbuffered clock net's delay (over
+    # 700 ps) as the insertion delay. The top's tree balances the partitions
+    # by that figure, so it is set to zero here.
+    if {$ideal_clock} {
+        set start [string first {pin("clk")} $text]
+        set end [expr {[string first {pin(} $text [expr {$start + 1}]] - 1}]
+        set clock_pin [string range $text $start $end]
+        if {$start < 0 || ![regsub -all {(cell_(?:rise|fall)\(scalar\) \{\s*values\(")[-0-9.]+} $clock_pin {\10.00000} clock_pin]} {
+            error "part_views: $lib_file has no insertion delay on clk"
+        }
+        set text [string replace $text $start $end $clock_pin]
+        set file [open $lib_file.tmp w]
+        puts -nonewline $file $text
+        close $file
     }
     file rename -force $lib_file.tmp $lib_file
     puts "part_views: $lib_file, $arcs arcs ($setup_arcs setup, $output_arcs clock to output)"

@@ -1,0 +1,40 @@
+# Slow and fast views of the cells, the register file and the partition, for the top's stages from the clock tree on
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(STD_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+
+define_corners slow fast
+foreach lib [concat $::env(STD_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+}
+
+# The functional mode's SDC, with the test and BIST pins left free so that
+# repair also sees the shift and BIST paths at speed. A warning while
+# reading stops the stage.
+proc read_constraints {} {
+    foreach sdc $::env(SDC_FILES) {
+        tee -variable messages [list read_sdc $sdc]
+        if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $messages warning]} {
+            error "read_constraints: $sdc gave $warning"
+        }
+    }
+    set test_pins [get_ports {test_mode test_scan_en test_bist_mode}]
+    unset_case_analysis $test_pins
+
+    # The three pins are static in every mode, so their own paths have no
+    # setup check at 1 GHz. Without this the scan enable's tree to 6,000
+    # flops and the partitions fails the 500 ps budget by up to 300 ps and
+    # repair chases it. Hold from the pins stays.
+    set_false_path -setup -from $test_pins
+}
+
+# Extraction rules' resistance for the power layers, which the platform leaves at zero
+proc set_power_layer_rc {} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}

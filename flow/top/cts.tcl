@@ -1,0 +1,251 @@
+# scamper_top clock trees, macro and partition clock taps, and timing repair at both corners
+source flow/top/corners.tcl
+set top_dir $::env(TOP_DIR)
+set report_dir $top_dir/cts
+file mkdir $report_dir
+read_db $top_dir/scan.odb
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_power_layer_rc
+set_dont_use $::env(PLACE_DONT_USE)
+
+# The trees run on M5, which has under half the resistance that the
+# platform assumes for clock wires
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Partition insertion delay at each corner, in ps, midway between the
+# earliest and latest register in its view
+proc view_insertion {lib_file} {
+    set file [open $lib_file r]
+    set text [read $file]
+    close $file
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} {
+        error "cts: $lib_file has no clk pin"
+    }
+    set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
+    foreach type {min max} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+        if {![regexp $pattern $clock_pin -> delay($type)]} {
+            error "cts: $lib_file has no ${type}_clock_tree_path on clk"
+        }
+    }
+    return [expr {($delay(min) + $delay(max)) / 2}]
+}
+set insertion [dict create slow [view_insertion $::env(PART_SLOW_LIB)] fast [view_insertion $::env(PART_FAST_LIB)]]
+puts [format "cts: partition insertion delay %.1f ps slow, %.1f ps fast" [dict get $insertion slow] [dict get $insertion fast]]
+
+# Macro and partition clock pins off the trees. The builder would put them on
+# a macro tree of their own, which clocked the FIFO macros well before the
+# registers and the partitions after them. Each is hung on the register
+# tree below instead.
+set taps [dict create]
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeregfile_128x64 { set pins {rclk wclk} }
+        reorder_part { set pins {clk} }
+        default { continue }
+    }
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        if {[[$iterm getNet] getName] ne "clk"} {
+            error "cts: [$inst getName]/$pin is not on clk"
+        }
+        $iterm disconnect
+        dict lappend taps $inst $iterm
+    }
+}
+
+# Register trees on clk and apb_pclk
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean arrival of the top's own registers on clk at one corner, in ps
+proc register_mean {corner} {
+    return [expr {[dict get [lindex [::clock_arrival::measure clk] 2] $corner] * 1e12}]
+}
+
+proc pin_arrival {name corner} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    return [expr {[dict get $arrivals clk $corner] * 1e12}]
+}
+
+# Ungated nets of the clk tree, found from the root through buffers alone
+set tree_nets {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        # The builder's dummy loads are buffers with no output net
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL"} {
+            lappend pending $output_net
+        }
+    }
+}
+
+# Each tap gets a clock buffer of its own beside its pins, fed from the
+# ungated tree net that brings the pins nearest their target at the fast
+# corner. The FIFO macros aim 30 ps before the registers' mean, which gives
+# their inputs the hold margin and the read path more time. A partition aims
+# its insertion delay before the mean, so that its own registers line up
+# with the top's. The first guess adds a buffer delay to the net's arrival
+# near the tap, and two more rounds use the delay measured through the buffer.
+set lead [dict create]
+set reach [dict create]
+foreach inst [dict keys $taps] {
+    set name [string map {. _} [$inst getName]]
+    set box [$inst getBBox]
+    set pin_box [[lindex [dict get $taps $inst] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[[$inst getMaster] getName] eq "reorder_part"} {
+        set master BUFx12_ASAP7_75t_L
+        set location [list $x [expr {[$box yMin] - 2 * $dbu}]]
+        dict set lead $inst [dict get $insertion fast]
+        dict set reach $inst [expr {60 * $dbu}]
+    } else {
+        set master BUFx4_ASAP7_75t_L
+        if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+            set location [list [expr {[$box xMin] - 2 * $dbu}] $y]
+        } else {
+            set location [list [expr {[$box xMax] + $dbu}] $y]
+        }
+        dict set lead $inst 30.0
+        # The macros stand at the east end, 240 um from the clock pin, where
+        # every net within 25 um arrived 20 ps after the mean. Nets further
+        # back along the tree are early enough.
+        dict set reach $inst [expr {80 * $dbu}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_tap_buffer_$name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set clock_net [odb::dbNet_create $block clock_tap_$name]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    foreach iterm [dict get $taps $inst] {
+        $iterm connect $clock_net
+    }
+    dict set tap_buffers $inst [list $buffer {*}$location]
+}
+global_connect
+
+set buffer_delay 15.0
+set correction [dict create]
+set chosen [dict create]
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set mean [register_mean fast]
+    dict for {inst entry} $tap_buffers {
+        lassign $entry buffer x y
+        set pin_name [$inst getName]/[[[lindex [dict get $taps $inst] 0] getMTerm] getName]
+        set target [expr {$mean - [dict get $lead $inst]}]
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            dict set correction $inst [expr {[pin_arrival $pin_name fast] - [dict get $chosen $inst]}]
+            $input disconnect
+        } else {
+            dict set correction $inst $buffer_delay
+        }
+
+        # Arrival at each net's load nearest the tap stands for the net
+        set best ""
+        set best_error Inf
+        foreach net $tree_nets {
+            set nearest ""
+            set nearest_distance [dict get $reach $inst]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load_box [[$iterm getInst] getBBox]
+                set distance [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2 - $x)
+                    + abs(([$load_box yMin] + [$load_box yMax]) / 2 - $y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $iterm
+                    set nearest_distance $distance
+                }
+            }
+            if {$nearest eq ""} continue
+            set arrival [pin_arrival [[$nearest getInst] getName]/[[$nearest getMTerm] getName] fast]
+            set error [expr {abs($arrival + [dict get $correction $inst] - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+                dict set chosen $inst $arrival
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no ungated tree net within reach of $pin_name"
+        }
+        $input connect $best
+    }
+}
+estimate_parasitics -placement
+
+# Legal positions for the tree and tap buffers
+detailed_placement
+
+# Constraints again, now that the port budgets can count from the trees
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Electrical and timing repair at both corners
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+set file [open $report_dir/summary.txt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $file [format "cts: %-4s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+        [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+set mean_slow [register_mean slow]
+set mean_fast [register_mean fast]
+puts $file [format "cts: clk register arrival, mean %.1f ps slow, %.1f ps fast" $mean_slow $mean_fast]
+set apb_means [lindex [::clock_arrival::measure apb_pclk] 2]
+puts $file [format "cts: apb_pclk register arrival, mean %.1f ps slow, %.1f ps fast" \
+    [expr {[dict get $apb_means slow] * 1e12}] [expr {[dict get $apb_means fast] * 1e12}]]
+dict for {inst iterms} $taps {
+    set name [$inst getName]/[[[lindex $iterms 0] getMTerm] getName]
+    set slow [pin_arrival $name slow]
+    set fast [pin_arrival $name fast]
+    if {[[$inst getMaster] getName] eq "reorder_part"} {
+        set slow [expr {$slow + [dict get $insertion slow]}]
+        set fast [expr {$fast + [dict get $insertion fast]}]
+        set name "$name + insertion"
+    }
+    puts $file [format "cts: %-44s %6.1f ps slow, %6.1f ps fast (%+.1f, %+.1f against the registers)" $name \
+        $slow $fast [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
+}
+close $file
+
+tee -file $report_dir/skew.txt {report_clock_skew -digits 1}
+tee -quiet -file $report_dir/setup_paths.txt {report_checks -path_delay max -scenes slow -group_path_count 10 \
+    -endpoint_path_count 1 -fields {fanout cap slew} -digits 1}
+tee -quiet -file $report_dir/hold_paths.txt {report_checks -path_delay min -scenes fast -group_path_count 10 \
+    -endpoint_path_count 1 -fields {fanout cap slew} -digits 1}
+tee -file $report_dir/area.txt {report_design_area}
+tee -quiet -file $report_dir/cells.txt {report_cell_usage -verbose}
+
+write_db $top_dir/cts.odb

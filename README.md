@@ -24,9 +24,12 @@ end beside the `rast_` pins.
 ## Status
 
 The design is not signed off. Both levels are synthesized and placed at full
-size, the testbench passes on the RTL, and sign-off has been run for the
-function checks and for the constraints before routing. Clock trees, routing,
-GDS and the full sign-off run are the next work.
+size, and the sign-off command passes its function checks at both levels on
+the RTL (testbench, coverage at 100% of lines and 98.6% of branches at the
+top and 100% of both in the partition, and mutants, with the survivors and
+their reasons listed in the verification chapter) and its constraint checks
+before routing (early runs). Scan stitching, clock trees and routing are
+being added to both flows. GDS and the full sign-off run are the next work.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
