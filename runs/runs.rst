@@ -49,7 +49,7 @@ are given from the stage that judges them.
      - not run
      - 36,166 (75%, partitions counted)
    * - `Top level, scan to routing <top_route_1.rst>`__
-     - this commit's parent
+     - 1ba5de7
      - scamper_top
      - clock tree; global routing stopped on overflow
      - +10.0
