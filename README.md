@@ -28,8 +28,12 @@ size, and the sign-off command passes its function checks at both levels on
 the RTL (testbench, coverage at 100% of lines and 98.6% of branches at the
 top and 100% of both in the partition, and mutants, with the survivors and
 their reasons listed in the verification chapter) and its constraint checks
-before routing (early runs). Scan stitching, clock trees and routing are
-being added to both flows. GDS and the full sign-off run are the next work.
+before routing (early runs). The top has been scan-stitched and given its
+clock tree, but its global routing overflowed along the partitions' south
+edge ([top_route_1](runs/top_route_1.rst)), and the partition's detailed
+routing is being brought to zero violations. No GDS exists yet, and no whole
+sign-off run has been made at either level. The misses known so far stand in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -37,7 +41,7 @@ being added to both flows. GDS and the full sign-off run are the next work.
 | Read latency, head partition to `rast_` | at most 6 cycles | 5 cycles by design (read-data pipeline); not measured separately | |
 | Partition setup slack, slow corner, 1.0 GHz | not negative after routing | +71.9 ps after placement (estimate) | [top_place_1](runs/top_place_1.rst), e0cf4ea |
 | Top setup slack, slow corner, 1.0 GHz | not negative after routing | +86.4 ps after placement (estimate) | [top_place_1](runs/top_place_1.rst), e0cf4ea |
-| Hold at the fast corner | not negative | not run (no clock tree yet) | |
+| Hold at the fast corner | not negative | top +9.3 ps after its clock tree, on views of the partition (estimate) | [top_route_1](runs/top_route_1.rst), 1ba5de7 |
 | Floorplan | 2:1, partitions in a row on the north edge | 311.5 x 155.7 um, four partitions of 71.8 x 109.4 um | [top_place_1](runs/top_place_1.rst), e0cf4ea |
 | Partition utilization | 56% | 57% after placement | [top_place_1](runs/top_place_1.rst), e0cf4ea |
 | Channels between partitions | at most 10 um | 6.4 um | [top_place_1](runs/top_place_1.rst), e0cf4ea |
@@ -68,6 +72,7 @@ are the specification's and are never edited.
 | `make bench` | every testbench run on Verilator |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make place` | both levels through global placement |
+| `make checks` | the project's own checks: four-state reset simulation, scan shift, flat timing, floorplan and Vt targets |
 | `signoff run signoff/reorder_part.toml` | sign-off of the partition |
 | `signoff run signoff/scamper_top.toml` | sign-off of the top |
 
