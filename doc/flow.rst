@@ -15,8 +15,10 @@ From the top of the checkout::
 
     make place                  # the partition through global placement
     make place-part THREADS=8   # the same, naming the level and thread count
+    make route-part THREADS=8   # the partition to its final database and GDS
 
-``synth-part``, ``floorplan-part`` and ``pdn-part`` stop after their stage.
+``synth-part``, ``floorplan-part``, ``pdn-part``, ``scan-part`` and
+``cts-part`` stop after their stage.
 The targets without a suffix (``synth``, ``floorplan``, ``pdn``, ``place``)
 take every level, and the top level adds its own stages to them. OpenROAD is
 started with ``THREADS`` threads, 8 by default.
@@ -55,11 +57,39 @@ Stages
      - ``place/timing.txt``, ``place/worst_paths.txt``,
        ``place/setup_paths.txt``, ``place/area.txt``, ``place/cells.txt``,
        ``place/vt_mix.txt``
+   * - scan stitching
+     - ``flow/scan.tcl``
+     - ``scan.odb``
+     - ``scan/chains.txt``
+   * - clock tree and repair
+     - ``flow/cts.tcl``
+     - ``cts.odb``
+     - ``cts/summary.txt``, ``cts/skew.txt``, ``cts/setup_paths.txt``,
+       ``cts/hold_paths.txt``, ``cts/area.txt``, ``cts/cells.txt``
+   * - routing and fill
+     - ``flow/route.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - ``route/summary.txt``, ``route/global_route_timing.txt``,
+       ``route/congestion.rpt``, ``route/drc.rpt``, ``route/skew.txt``,
+       ``route/latency.txt``, ``route/setup_paths.txt``,
+       ``route/hold_paths.txt``, ``route/area.txt``, ``route/cells.txt``
+   * - GDS
+     - ``flow.mk`` (KLayout)
+     - ``final.gds``
+     - ``logs/gds.log``
 
 All paths are under ``build/reorder_part/``, and each stage's log is in
 ``build/reorder_part/logs/``. ``place.odb`` is the database for the early
 sign-off run (``signoff run signoff/reorder_part.toml --early
-build/reorder_part/place.odb``).
+build/reorder_part/place.odb``), and ``final.odb`` with ``final.gds`` is the
+one for the full run::
+
+    signoff run signoff/reorder_part.toml -j 8 --out build/reorder_part/signoff
+
+The top's views of the partition come from ``place.odb`` by default. Setting
+``PART_VIEW_DB=build/reorder_part/final.odb`` on the command line of ``make
+part-views`` writes them from the routed database instead, with extracted
+wires and the built clock tree.
 
 Synthesis
 ~~~~~~~~~
@@ -200,6 +230,90 @@ cells, and global placement runs again, timing driven, at a target density of
 legalizes the cells, and timing is reported with placement parasitics at the
 slow corner, with ideal clocks, the 5% derate and 30 ps of uncertainty.
 
+Scan stitching
+~~~~~~~~~~~~~~
+
+The 3,406 scan flops are stitched into four chains of 851 or 852, from
+``test_scan_in[i]`` to ``test_scan_out[i]``, by their placed positions. Flops
+are first grouped by the clock net on their ``CLK`` pin, which is either
+``clk`` or the output of one of the 127 clock gates. The groups are sorted
+west to east by centroid and the sorted list is cut into four equal chains,
+so each chain covers a vertical slice of the partition. Within a chain, the
+groups are visited nearest first from the south edge, and the flops of each
+group nearest first. Keeping a gate's flops together matters for hold,
+because a link between two leaves of one gate sees little skew, while a link
+between gates can see 40 ps or more. Compared with a plain serpentine, this
+order costs about 3,000 um of estimated wire (3%).
+
+``SDFHxN`` has only ``QN``, so ``QN`` of each flop drives ``SI`` of the next
+and every stage inverts. The chain list ``scan/chains.txt`` gives chain,
+position and instance from scan-in to scan-out, and the shift simulation
+must account for the inversion at every position. The partition has no
+synchronizer, so no chain can end on one, and the script stops if a chain's
+last flop is named as one.
+
+The RTL ties the four scan outputs low. The stage removes that tie cell and
+gives each scan pin a port buffer (``BUFx2`` in, ``BUFx4`` out) beside the
+end flop of its chain. The eight scan pins then move to free M5 tracks on the
+south edge below those buffers, and every other pin keeps its place.
+
+Clock tree
+~~~~~~~~~~
+
+Timing from here on is read at both corners at once: slow (SS, 0.63 V,
+100 C) for setup and fast (FF, 0.77 V, 0 C) for hold, with the register
+file's typical view at both. The flow reads the functional SDC but releases
+the case analysis on ``test_mode``, ``test_scan_en`` and ``bist_mode``. The
+scan links, the scan enable tree and the BIST multiplexers are then timed at
+1 GHz and get their hold repair, and sign-off holds those pins again in each
+mode. The three pins themselves never switch at speed, so paths that start
+at them get ten cycles for setup and keep their hold check on the launching
+edge. Without that, ``bist_mode`` read as a 1 GHz input and showed -427 ps at
+the macros' write data.
+
+The tree is built with ``BUFx4`` to ``BUFx12`` (LVT) and a ``BUFx12`` root,
+on M5 wire RC (``set_wire_rc -clock -layer M5``). Two steps follow the
+builder:
+
+1. The builder's latency balancing inserts chains of ``delaybuf_*`` buffers
+   and overshoots. The free registers (those not behind a clock gate) came out
+   about 45 ps after the gated ones at the fast corner. The stage takes
+   buffers out of each chain, last first, while the registers below it stay
+   more than 8 ps after the mean. On the current netlist it removes three.
+2. The sixteen macro clock pins (``rclk`` and ``wclk``) are taken off
+   ``clk`` before the builder runs, since it would give them a tree of their
+   own balanced to the flops. Each macro then gets a ``BUFx12`` beside its pin
+   edge, fed from the ungated tree net that brings the pins about 30 ps
+   ahead of the registers' mean at the fast corner. The early clock gives the
+   macro inputs their hold margin (the macro needs 50 ps of hold) and the read
+   path more time. It is never used to help setup.
+
+The SDC is then read again after ``set ::clock_tree_built 1``, so the port
+budgets count from the registers' mean clock arrival. ``repair_design``
+fixes slew and capacitance, which buffers the scan enable (about 3,500 pins),
+``repair_timing`` repairs setup with a 10 ps margin and hold with a 10 ps
+margin, and the cells are legalized again.
+
+Routing
+~~~~~~~
+
+Signals are routed on M2 to M6 and the clock on M4 to M6, within the
+partition's M6 limit. Global routing runs with a 25% capacity reduction on
+every layer, and the cells are repaired again with global-route parasitics
+(setup margin 5 ps, hold margin 8 ps) and legalized with incremental
+rerouting. The kit has no antenna rules, so ``check_antennas`` has nothing to
+find and no diodes are inserted. Detailed routing follows, and every gap in
+every row is filled with ``FILLER`` and ``FILLERxp5`` cells. Decaps are left
+out, because their M1 can break spacing to wires that are already routed.
+
+The database, the DEF and the netlist are written before extraction, which
+drops the router's patches. The timing report then reads the extracted SPEF
+at each corner. The GDS is streamed by KLayout from ``final.def`` with the
+platform's layer map and the kit's cell layouts. Its technology file is
+written beside the DEF, because KLayout finds the LEFs relative to the DEF's
+folder and would otherwise drop the vias with only a warning. The register
+file has no layout, so its cell is allowed to stay empty.
+
 Placed results
 --------------
 
@@ -231,5 +345,4 @@ handoff loop of the constraints, and they meet its budget with about 100 ps
 to spare. Hold is not judged here, because the clocks are still ideal and
 the fast corner is not loaded.
 
-Not covered yet: scan stitching, clock tree synthesis, timing repair at both
-corners and hold fixing, routing, and the top level.
+The routed results and the sign-off run are in ``runs/part_route_1.rst``.

@@ -81,9 +81,14 @@ proc sinks_below {net} {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {[string match BUF* $master]} {
-                lappend pending [[$inst findITerm Y] getNet]
+                set output [[$inst findITerm Y] getNet]
             } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-                lappend pending [[$inst findITerm GCLK] getNet]
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                set output NULL
+            }
+            if {$output ne "NULL"} {
+                lappend pending $output
             } elseif {$pin eq "CLK"} {
                 lappend sinks [$inst getName]/CLK
             }
@@ -117,7 +122,7 @@ foreach inst [$block getInsts] {
     set chain [list $inst]
     while 1 {
         set loads {}
-        foreach iterm [[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
             if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
         }
         if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} break
@@ -160,7 +165,10 @@ while {[llength $pending]} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
-        lappend pending [[$inst findITerm Y] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend pending $output
+        }
     }
 }
 
@@ -172,12 +180,12 @@ while {[llength $pending]} {
 # the delay measured through the buffer instead.
 set macro_lead 30.0
 set reach [expr {25 * $dbu}]
-set buffer_delay 15.0
+set buffer_delay 12.0
 dict for {inst iterms} $macro_pins {
     set box [[lindex $iterms 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
         macro_clock_buffer_[string map {. _} [$inst getName]]]
     set macro_box [$inst getBBox]
     if {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax])} {

@@ -36,12 +36,14 @@ estimate_parasitics -global_routing
 tee -file $report_dir/global_route_timing.txt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/global_route_timing.txt {report_tns -digits 1}
 tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -min -digits 1}
+tee -quiet -file $report_dir/global_route_hold_paths.txt {report_checks -path_delay min -scenes fast \
+    -group_path_count 20 -endpoint_path_count 1 -format full_clock -fields {fanout cap slew} -digits 1}
 
 # The kit has no antenna rules, so this is expected to find nothing
 check_antennas -report_file $report_dir/antennas.txt
 
 detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M6 -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $report_dir/antennas.txt
 
 # Fill every gap in every row. Decaps stay out, because their M1 can break

@@ -58,3 +58,13 @@ are given from the stage that judges them.
      - 11,590 gcells after one pass
      - not run
      - 36,540 (76%, partitions counted)
+   * - `Partition, first routing <part_route_1.rst>`__
+     - PARTHASH
+     - reorder_part
+     - detailed routing, round 4 (not finished)
+     - +11.6 (global route)
+     - 0
+     - -39.1 (fast, global route)
+     - 0
+     - 72 after round 3
+     - 4,733 (62%, after the tree)

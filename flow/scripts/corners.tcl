@@ -23,5 +23,13 @@ proc read_constraints {} {
             error "read_constraints: $sdc gave $warning"
         }
     }
-    unset_case_analysis [get_ports {test_mode test_scan_en bist_mode}]
+    set mode_pins [get_ports {test_mode test_scan_en bist_mode}]
+    unset_case_analysis $mode_pins
+
+    # The mode pins themselves are static in every mode but shift, where the
+    # enable settles over a 10 ns cycle. They get ten cycles for setup and
+    # keep their hold check on the launching edge, so only the register
+    # paths behind them are held to 1 GHz.
+    set_multicycle_path -setup 10 -from $mode_pins
+    set_multicycle_path -hold 9 -from $mode_pins
 }
