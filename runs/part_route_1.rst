@@ -1,7 +1,7 @@
 Partition, first routing
 ========================
 
-Run with ``make route-part THREADS=8`` on top of commit fb5513c: scan
+Run with ``make route-part THREADS=8`` with the scripts of commit b8b0ca2: scan
 stitching, clock tree, timing repair at both corners, global and detailed
 routing, fill and GDS of ``reorder_part``, starting from the placed database
 (+71.9 ps at the slow corner, 57% utilization). Timing is read with both corners loaded (slow SS 0.63 V

@@ -59,7 +59,7 @@ are given from the stage that judges them.
      - not run
      - 36,540 (76%, partitions counted)
    * - `Partition, first routing <part_route_1.rst>`__
-     - PARTHASH
+     - b8b0ca2
      - reorder_part
      - detailed routing, round 4 (not finished)
      - +11.6 (global route)
