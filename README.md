@@ -31,7 +31,8 @@ their reasons listed in the verification chapter) and its constraint checks
 before routing (early runs). The top has been scan-stitched and given its
 clock tree, but its global routing overflowed along the partitions' south
 edge ([top_route_1](runs/top_route_1.rst)), and the partition's detailed
-routing is being brought to zero violations. No GDS exists yet, and no whole
+routing was at 72 violations with -39.1 ps of hold after global routing
+([part_route_1](runs/part_route_1.rst)). No GDS exists yet, and no whole
 sign-off run has been made at either level. The misses known so far stand in
 `signoff/pending`.
 
