@@ -99,7 +99,7 @@ PDN_INPUTS := flow/pdn.tcl flow/scripts/platform.tcl
 PLACE_INPUTS := flow/place.tcl flow/scripts/platform.tcl flow/scripts/pins.tcl $(PART_SDC) \
     $(PLATFORM_DIR)/setRC.tcl
 PLACE_SETTINGS := $(PLACE_DONT_USE)
-SCAN_INPUTS := flow/scan.tcl flow/scripts/platform.tcl
+SCAN_INPUTS := flow/scan.tcl flow/scripts/scan_common.tcl flow/scripts/platform.tcl
 CTS_INPUTS := flow/cts.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
 ROUTE_INPUTS := flow/route.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl \
     $(PLATFORM_DIR)/rcx_patterns.rules $(FAST_LIBS)

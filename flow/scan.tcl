@@ -1,5 +1,6 @@
 # reorder_part scan stitching by location
 source flow/scripts/platform.tcl
+source flow/scripts/scan_common.tcl
 set part_dir $::env(PART_DIR)
 set report_dir $part_dir/scan
 file mkdir $report_dir
@@ -27,39 +28,6 @@ foreach inst [$block getInsts] {
 }
 if {$flop_count == 0} {
     error "scan: no scan flops"
-}
-
-proc centroid {flops} {
-    set x 0.0
-    set y 0.0
-    foreach flop $flops {
-        set x [expr {$x + [lindex $flop 1]}]
-        set y [expr {$y + [lindex $flop 2]}]
-    }
-    return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
-}
-
-# Nearest neighbour from a start point
-proc nearest_order {flops x y} {
-    set result {}
-    while {[llength $flops]} {
-        set best 0
-        set best_distance Inf
-        set index 0
-        foreach flop $flops {
-            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
-        }
-        set flop [lindex $flops $best]
-        lappend result $flop
-        set flops [lreplace $flops $best $best]
-        lassign [lrange $flop 1 2] x y
-    }
-    return $result
 }
 
 # Groups sorted west to east by centroid, then cut into chains of equal length
@@ -100,15 +68,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         dict unset members $best
     }
     lappend chains $order
-}
-
-# Port buffers and nets
-proc port_buffer {name master x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
 }
 
 # The RTL ties the scan outputs low until the chains exist

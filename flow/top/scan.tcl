@@ -1,5 +1,6 @@
 # scamper_top scan stitching by location, 16 core chains through the partitions and one APB chain
 source flow/scripts/platform.tcl
+source flow/scripts/scan_common.tcl
 set top_dir $::env(TOP_DIR)
 set report_dir $top_dir/scan
 file mkdir $report_dir
@@ -52,39 +53,6 @@ dict for {root flops} $domains {
     if {![llength $flops]} {
         error "scan: no scan flop on $root"
     }
-}
-
-proc centroid {flops} {
-    set x 0.0
-    set y 0.0
-    foreach flop $flops {
-        set x [expr {$x + [lindex $flop 1]}]
-        set y [expr {$y + [lindex $flop 2]}]
-    }
-    return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
-}
-
-# Nearest neighbour from a start point
-proc nearest_order {flops x y} {
-    set result {}
-    while {[llength $flops]} {
-        set best 0
-        set best_distance Inf
-        set index 0
-        foreach flop $flops {
-            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
-            if {$distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
-        }
-        set flop [lindex $flops $best]
-        lappend result $flop
-        set flops [lreplace $flops $best $best]
-        lassign [lrange $flop 1 2] x y
-    }
-    return $result
 }
 
 # Order from a start point, one clock net at a time, so that the chain
@@ -188,14 +156,6 @@ foreach net [lsort -unique $tie_nets] {
 set apb_in_bterm [$block findBTerm "test_scan_in\[$core_chains\]"]
 if {[$apb_in_bterm getNet] eq "NULL"} {
     $apb_in_bterm connect [odb::dbNet_create $block "test_scan_in\[$core_chains\]"]
-}
-
-proc port_buffer {name master x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
 }
 
 # Input side of each chain. Chains 0 to 15 keep the port buffer that the
