@@ -302,9 +302,17 @@ module inorder_merge
   assign rast_seq = out_beat[SIDEBAND_WIDTH-1:3];
   assign rast_data = out_beat[BEAT_WIDTH-1:SIDEBAND_WIDTH];
 
-  // Checks
+  // Checks, from the first cycle in reset on. A random start in simulation
+  // can leave the reset pipeline's flops at 1 while the core synchronizer's
+  // output is already 0. The hardware's clear is a level and holds them at
+  // 0, but the simulated clear acts only on a falling edge, so without this
+  // the checks would judge one cycle of random state.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (slot_ok == (slots != '0));
       assert (!(read_issue && state_read));
       assert (!(beat_state[2] && chain_lanes != '0));

@@ -110,9 +110,17 @@ module output_fifo #(
   end
 
   // The merge reserves a slot for every beat it starts, so a push never finds
-  // the FIFO full.
+  // the FIFO full. Checked from the first cycle in reset on: a random start
+  // in simulation can leave the reset pipeline's flops at 1 while the core
+  // synchronizer's output is already 0. The hardware's clear is a level and
+  // holds them at 0, but the simulated clear acts only on a falling edge, so
+  // without this the check would judge one cycle of random state.
+  logic checks_on = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!(to_ring && stored == COUNT_WIDTH'(RING) && !from_ring));
     end
   end

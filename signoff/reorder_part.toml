@@ -42,6 +42,18 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# Inputs that the partition's logic does not read (chapter Interface, the
+# primitive word and the scan ports)
+[[allow]]
+what = "unread_input"
+names = ["eng_prim_data[252]", "eng_prim_data[253]", "eng_prim_data[254]", "eng_prim_data[255]"]
+reason = "bits 255:252 carry the raster-tile mask, which the partition computes and writes in their place"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no asynchronous reset or clock mux for test_mode to bypass; its clock gates take test_scan_en, and the port stays so that the four partitions share the top's scan interface"
+
 # Scan chains are stitched in the layout
 [[inserted]]
 hold = { test_scan_en = 0, test_mode = 0 }
