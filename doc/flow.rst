@@ -322,21 +322,30 @@ Timing ECO
 
 Global-route parasitics are only an estimate, so ``flow/eco.tcl`` repairs
 the routed database again with extracted parasitics. It keeps the routing
-stage's layers and capacity reduction, and its steps are shared with the top in ``flow/scripts/eco_route.tcl`` and
-``flow/scripts/write_final.tcl``:
+stage's layers and capacity reduction, and its steps are shared with the
+top in ``flow/scripts/eco_route.tcl`` and ``flow/scripts/write_final.tcl``:
 
 1. Extract parasitics, read the SPEF at both corners and report the slack
    before repair (``eco/before.txt``).
-2. Take the fill out, open incremental global routing, and repair hold
-   (10 ps margin) and then setup (5 ps margin), followed by detailed
-   placement.
-3. Remove the wires of every signal net with a cell that moved or changed
-   master, because the router would otherwise keep them as they were. Supply
-   and clock nets keep their wires.
-4. Close incremental global routing, which routes those nets again, then
-   run detailed routing and fill the rows again.
+2. Take the fill out and open incremental global routing. Guides are kept
+   in the database, so every net starts from the guide it was routed on.
+3. Repair slew and capacitance, then hold (10 ps margin), then setup (5 ps
+   margin), followed by detailed placement. Close incremental global
+   routing, which gives new guides only to the nets that repair added or
+   touched.
+4. Remove every signal and clock wire, keep the guides, and route the
+   whole level again in detailed routing (12 rounds at most), then fill the
+   rows with fillers of all three Vt flavours.
 5. Write ``final.odb``, ``final.def`` and ``final.v``, then extract again,
    write ``final.spef`` and report timing with it at each corner.
+
+Two earlier forms of step 4 failed. Old wires left in place beside new
+guides shorted against the nets that the router took up again (319,774
+violations halfway through the first round). A full global route of every
+net after clearing the wires routed clean, but the clock nets took new paths:
+the partition's fast-corner hold went from -37.6 ps before the ECO to -63.0 ps
+after it, against the +10 ps that the repair had aimed at (run record
+Partition, second routing).
 
 The database, the DEF and the netlist are written before the second
 extraction, which drops the router's patches. ``eco/summary.txt`` gives

@@ -108,3 +108,13 @@ are given from the stage that judges them.
      - 0
      - 0
      - 4,840 (63%)
+   * - `Partition, timing ECO and first sign-off <part_signoff_1.rst>`__ (guides kept)
+     - this row's commit
+     - reorder_part
+     - final database and GDS, whole sign-off
+     - +22.1 (sign-off)
+     - 0
+     - +4.0 (sign-off, every corner)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 4,842 (63%)

@@ -3,27 +3,41 @@
 # The caller has read the database and its constraints, and sets
 # eco_report_dir and eco_spef.
 
-# Extracted parasitics at both corners
+# Extracted parasitics at both corners. Placement estimates come first, so
+# that a net which repair changes is estimated again from placement. Without
+# them such a net fell back to a wire-load model with no wire (EST-0027),
+# and the partition's final database kept 52 pins over the 320 ps slew
+# limit, up to 505 ps, that repair_design had counted as repaired.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $eco_spef
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $eco_spef
 }
+tee -file $eco_report_dir/before_slew.txt {report_check_types -max_slew -max_capacitance -violators -scene slow -digits 1}
 tee -file $eco_report_dir/before.txt {report_worst_slack -max -digits 1}
 tee -append -file $eco_report_dir/before.txt {report_worst_slack -min -digits 1}
 
 remove_fillers
+
+# Repair inside an incremental global route, so that only the nets that the
+# repair adds or touches get new guides and every other net keeps the guide
+# it was routed on. With a full global route of every net, the clock nets
+# took new paths and the partition's hold went from -37.6 ps before the ECO
+# to -63.0 ps after it, against the +10 ps the repair had aimed at.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 detailed_placement
 check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $eco_report_dir/congestion.rpt
 
-# Every signal and clock wire goes, and global and detailed routing start
-# again. After an incremental global route the router took up every net that
-# had a guide, so old wires left in place shorted against the new ones
-# (319,774 violations halfway through the first round), and an incremental
-# global route of every net stopped on congestion (GRT-0232).
+# Then every signal and clock wire goes, and detailed routing starts again
+# from the guides. Old wires left in place beside the new guides shorted
+# against the nets routed anew (319,774 violations halfway through the
+# first round).
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -33,8 +47,7 @@ foreach net [[ord::get_db_block] getNets] {
         incr cleared
     }
 }
-puts "eco: wires of $cleared nets cleared"
-global_route -congestion_iterations 50 -congestion_report_file $eco_report_dir/congestion.rpt
+puts "eco: wires of $cleared nets cleared, guides kept"
 
 # Twelve rounds at most, as in the routing stage, and what is left is reported
 detailed_route -output_drc $eco_report_dir/drc.rpt -drc_report_iter_step 4 -droute_end_iter 12 -verbose 1

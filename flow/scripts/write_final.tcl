@@ -17,9 +17,14 @@ foreach corner {slow fast} {
 }
 
 # Reports
+tee -quiet -file $final_report_dir/slew.txt {report_check_types -max_slew -max_capacitance -violators -scene slow -digits 1}
+set file [open $final_report_dir/slew.txt r]
+set over [regexp -all {VIOLATED} [read $file]]
+close $file
 set file [open $final_report_dir/summary.txt w]
 write_corner_slack $file final
 puts $file "final: [router_markers $final_drc_file] router violations"
+puts $file "final: $over slew or capacitance violations at the slow corner"
 close $file
 
 tee -file $final_report_dir/skew.txt {report_clock_skew -digits 1}
