@@ -407,7 +407,8 @@ the top was stitched (``scan.odb``) with no tree.
    * - ``make targets-top`` on ``scamper_top/scan.odb``
      - not passed, because the tree is missing. Die 311.472 x 155.736 um
        (2.000 to 1), partitions in one row 5.08 um under the north edge
-       over a 41.31 um strip, channels 6.372 um with no cell, 2,423 pins
+       over a 41.31 um strip (first floorplan), channels 6.372 um with no
+       cell, 2,423 pins
        on their edges, SLVT 0% of 21,989 cells
    * - ``make flat-timing`` on the same netlists, no SPEF, ideal clocks
      - FAIL on hold in every mode. Setup WNS +210.8 ps (``func`` and
@@ -453,3 +454,54 @@ APB reset synchronizer, removal -9.5 ps, and ``test_scan_in[16]`` into
 paths across the boundary had +33.9 ps of hold and +704.8 ps of setup at the
 fast corner. None of these figures counts wire or clock tree, so they stand
 only until both levels are routed.
+
+Runs on the routed partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below were made on the partition's final database and netlist of
+the run record Partition, timing ECO and first sign-off, and on the top's
+clock-tree database and netlist of the run record Top level, first route,
+with the scripts of that record's commit. The netlists, databases and chain
+lists were copies outside ``build/``, named on make's command line
+(``TOP_NETLIST``, ``PART_NETLIST``, ``TOP_CHAINS``, ``PART_CHAINS``,
+``TOP_DB``, ``PART_DB``). The top's netlist was written by
+``scripts/write_netlist.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command and inputs
+     - Result
+   * - ``make targets-part`` on the final database with its SPEF
+     - pass, utilization 63.2% (4,842 of 7,659 um2), SLVT 0.4% (61 of 17,288
+       cells), insertion 263.4 to 421.4 ps and skew 158.0 ps at the 3,406
+       flops (slow corner, extracted), the 8 macro clock pins at 242.9 to
+       315.4 ps
+   * - ``make targets-top`` on the top's clock-tree database
+     - pass, die 319.248 x 159.624 um (2.000 to 1), partitions in one row
+       4.91 um under the north edge over a 45.36 um strip, channels 6.372 um
+       with no cell, 2,423 pins on their edges, SLVT 0.3% (65 of 24,197
+       cells), insertion 506.2 to 576.3 ps and skew 70.0 ps at the 5,771
+       flops on ``clk`` (slow corner, placement estimate)
+   * - ``make xcheck`` on the top's clock-tree netlist and the partition's
+       final netlist
+     - pass, 34 control outputs known in all 401 cycles after reset
+   * - ``make scan-shift`` on the same netlists and both ``scan/chains.txt``
+     - pass, 17 chains of 177 to 1,213 flops, 0 failed, 1,105 output bits
+       compared
+   * - ``make bist-netlist`` on the same netlists
+     - pass, ``test_bist_done`` 787 cycles after the start, fail map 0 over
+       36 macros
+   * - ``make flat-timing`` on the same netlists, no SPEF, clocks propagated
+       through both trees (``FLAT_PROPAGATED=1``)
+     - FAIL on hold in every mode: -118.0 ps at the slow corner and -78.2 ps
+       at the fast corner, -78.2 ps from register to register across the
+       boundary. Setup passes (+62.2 ps in ``func`` at the slow corner).
+       Without wires the top's tree, balanced with wire estimates, reaches
+       its registers at 137 to 156 ps at the fast corner against 153 to
+       258 ps for the partitions', so these figures stand only until the
+       top is routed and extracted
+
+``make ir-split`` was not run: the top has no sign-off run with an IR
+figure yet.
+

@@ -579,8 +579,12 @@ out up to 156 ps late, and hold repair ran out of buffers (``RSZ-0060``).
 
 The partitions therefore hang on a spine of their own from the ``clk`` port.
 A ``BUFx12`` under each partition's ``clk`` pin drives that pin and the next
-partition's spine buffer, from ``u_part0`` to ``u_part3``, so ``u_part3`` sees
-the clock last. The earlier partitions get ``BUFx4`` delay buffers in front
+partition's spine buffer, from ``u_part1`` to ``u_part3``, so ``u_part3`` sees
+the clock last. ``u_part0``'s buffer hangs on the port net beside
+``u_part1``'s: a link from ``u_part0`` to ``u_part1`` runs through the 5 um
+between the state FIFO macros and the partition row, and global routing gave
+it 500 um of guides for 78 um between its pins, over 300 ps (run record Top
+level, first route). The earlier partitions get ``BUFx4`` delay buffers in front
 of their pins until each arrives within 8 ps of ``u_part3`` at the fast
 corner, with 12 at most on each. ``BUFx4`` buffers then go between the
 ``clk`` port and the register tree's root until the registers' mean arrival
@@ -635,25 +639,62 @@ because a decap's M1 can break spacing to wires that are already routed. The
 stage writes ``route.odb`` and counts the router's violations in
 ``route/summary.txt``.
 
+Clock balance after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is balanced on placement estimates, and global routing moves the
+two sides apart. With the partition views from its clock-tree database, the
+register tree's mean arrival at the fast corner went from 340.7 ps to
+437.4 ps with global-route parasitics, and the partitions' ``clk`` pins only
+from 179 to 184 ps to 203 to 259 ps, so the partitions' registers ran 23 to
+79 ps ahead of the top's, and hold repair faced -299.6 ps (run record Top
+level, routable floorplan). The routing stage therefore balances the clock
+again right after the first global route, with global-route parasitics.
+``BUFx4`` delay buffers go ahead of each partition's ``clk`` pin until its
+registers, the pin's arrival plus the view's insertion delay, reach the
+top's mean arrival at the fast corner within half a buffer. Where a
+partition comes out later than the registers, the round delays the register
+tree instead, at the input of its first root delay buffer.
+
+OpenROAD can't estimate global-route parasitics while global routing is open
+for incremental work, so each round counts the buffers from the measured
+lags, places them inside one incremental route, and measures again once it
+is closed: the first round takes 13 ps a buffer, the next the delay that
+the buffers gave, for four rounds at most. A placement estimate goes before
+each global-route estimate, because the new cells' supply connections leave
+nets marked invalid that repair would otherwise refuse (``EST-0104``). The
+lags before and after, and the buffers of each round, go to
+``route/clock_balance.txt``. Only then does repair start.
+
 Timing ECO
 ----------
 
 Global-route parasitics are only an estimate, so ``flow/top/eco.tcl``
-repairs the routed database again with extracted parasitics. The steps are shared with the partition in
-``flow/scripts/eco_route.tcl`` and ``flow/scripts/write_final.tcl``:
+repairs the routed database again with extracted parasitics. The steps are
+shared with the partition in ``flow/scripts/eco_route.tcl`` and
+``flow/scripts/write_final.tcl``:
 
 1. Extract parasitics, read the SPEF at both corners and report the slack
    before repair (``eco/before.txt``).
-2. Take the fill out, open incremental global routing, and repair hold
-   (10 ps margin) and then setup (5 ps margin), followed by detailed
-   placement.
-3. Remove the wires of every signal net with a cell that moved or changed
-   master, because the router would otherwise keep them as they were. Supply
-   and clock nets keep their wires.
-4. Close incremental global routing, which routes those nets again, then
-   run detailed routing and fill the rows again.
+2. Take the fill out and open incremental global routing. Guides are kept
+   in the database, so every net starts from the guide it was routed on.
+3. Repair slew and capacitance, then hold (10 ps margin), then setup (5 ps
+   margin), followed by detailed placement. Close incremental global
+   routing, which gives new guides only to the nets that repair added or
+   touched.
+4. Remove every signal and clock wire, keep the guides, and route the
+   whole level again in detailed routing (12 rounds at most), then fill the
+   rows with fillers of all three Vt flavours.
 5. Write ``final.odb``, ``final.def`` and ``final.v``, then extract again,
    write ``final.spef`` and report timing with it at each corner.
+
+Two earlier forms of step 4 failed. Old wires left in place beside new
+guides shorted against the nets that the router took up again (319,774
+violations halfway through the first round). A full global route of every
+net after clearing the wires routed clean, but the clock nets took new paths:
+the partition's fast-corner hold went from -37.6 ps before the ECO to -63.0 ps
+after it, against the +10 ps that the repair had aimed at (run record
+Partition, second routing).
 
 The database, DEF and netlist go out before the second extraction, which
 drops the router's patches. ``eco/summary.txt`` gives setup and hold at each
@@ -672,45 +713,20 @@ the make rule says so.
 Results
 -------
 
-The top's figures rest on views of the partition with estimated wires and on
-the register file's typical-only view, so they are all estimates.
+The top's figures rest on Liberty views of the partition, which leave out
+the paths inside it, and on the register file's typical-only view. From the
+run record Top level, first route on, the partition's views come from its
+final, extracted database; before it, from its clock-tree database with
+estimated wires.
 
 Placed top
 ~~~~~~~~~~
 
-The figures below come from the first complete placement, on the first
-floorplan (a 311.472 x 155.736 um die with a 41.31 um strip) and views of the
-partition's placement. Timing is at the slow corner in ``func``, with 30 ps
-of uncertainty, the 5% derate and ideal clocks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - Cells of the top's own after synthesis
-     - 13,792
-   * - Cells after placement and repair, taps aside
-     - 18,839 (port buffers and repair buffers included)
-   * - Cell area in the strip and north margin rows
-     - 3,026 of 11,999 um2 (25.2%)
-   * - ``report_design_area`` (partitions and macros counted)
-     - 35,616 um2, 74%
-   * - Setup WNS, TNS
-     - +120.6 ps, 0 ps
-   * - Hold WNS (ideal clocks)
-     - +15.4 ps
-   * - Handoff loop, ``u_merge.head[3]`` to ``u_part3/rd_en``
-     - +299.4 ps (arrival 349 ps, view setup 322 ps)
-   * - SLVT cells
-     - 0%
-
-The worst setup paths are short in logic and long in wire. The ``bist_mode``
-register drives ``u_part3`` 130 um away (two cells, 79 ps of wire, +120.6 ps),
-``test_bist_fail`` reaches its south pin across 198 um (+134.4 ps), and
-``cmd_valid`` fans out through six cells to the splitter's input buffer
-(+151.6 ps). The partition's ``rd_en`` input shows 19 fF in its view, so the
-top's last buffer on the handoff loop sees a slow edge (235 ps) at the pin.
+The placement figures of the current scripts are in the run record Top
+level, first route: 20,952 cells of the top's own after placement and repair,
+taps aside, 25.7% of the strip and margin rows, and setup +80.7 ps at the
+slow corner with ideal clocks. An earlier table here came from a placement
+on the first floorplan that no run record holds, and is gone.
 
 Global routing trials
 ~~~~~~~~~~~~~~~~~~~~~
@@ -743,8 +759,12 @@ Clock spine
 
 The partition spine was first run on the previous RTL, before the change to
 the core reset pipeline, with the partition's views from its clock-tree
-database (run record Top level, routable floorplan). A run on the current
-RTL is in progress.
+database (run record Top level, routable floorplan); the table below is that
+run. The run on the frozen RTL and the routed partition's views, with
+``u_part0`` on the port net, is in the run record Top level, first route:
+16 spine delay buffers, the register tree behind 2 root delay buffers, the
+partitions within -15.6 to -13.9 ps of the registers at the fast corner,
+setup +15.7 ps and hold +9.7 ps.
 
 .. list-table:: Top after the clock tree
    :header-rows: 1
@@ -784,17 +804,15 @@ Repair added 1,522 hold buffers. At the fast corner the FIFO macros came out
 Not done
 --------
 
-The committed scripts have not yet taken the top through routing and the
-timing ECO. That run is in progress, so no routed timing, router violation
-count or GDS is given here, and no sign-off run has judged the top.
-
-The views of the routed partition have not been read yet. The spine balances
-the partitions to the insertion delay of the views from the partition's
-clock-tree database, which rests on estimated wires.
+The top has not been through routing yet. On the frozen RTL and the routed
+partition's views, the routing stage's clock balance works, but its setup
+repair with global-route parasitics was still running when the run record
+Top level, first route was written, so no routed timing, router violation
+count, GDS or sign-off run is given here.
 
 The top is repaired in ``func`` only, with the test pins free. In ``shift`` the
 output FIFO's registers behind clock gates are untimed by OpenSTA, because an
 ICG whose ``SE`` is held at 1 passes no edge there, and sign-off times them.
 
-No static IR analysis has been run on the grid, and the bump list has not yet
-been read by a sign-off run.
+No static IR analysis has been run on the top's grid, and the bump list has
+not yet been read by a sign-off run.

@@ -379,14 +379,20 @@ All eight runs pass on the RTL. Figures from ``make bench``:
    * - ``virus_part3_start_ns``, ``virus_part3_end_ns``
      - 5716.5, 5916.5
 
-The workload and BIST runs were also simulated by sign-off's gate-level
-check on the top's synthesized netlist, in a copy of the project that lists
-only those two runs, since no final netlist exists yet. The workload passes from
-three random starts with the figures above, so the model's FIFO reads and
-their check work on a netlist as well. From all ones both runs stop at 1 ns
-on an assertion of ``u_part0``'s batch table, which is simulated from its
-RTL there, before the reset has acted. That failure does not depend on the
-virus windows and is not examined yet.
+The workload and BIST runs were first simulated by sign-off's gate-level check
+on the top's synthesized netlist alone. The workload passed from three random
+starts, so the model's FIFO reads and their check work on a netlist as well.
+From all ones both runs stopped at 1 ns on an assertion of ``u_part0``'s batch
+table, before the reset had acted: the core reset pipeline's flops then read 1
+until the first clock edge. The pipeline flops now clear asynchronously from
+the core synchronizer's output (Scamper-PD control and clock crossings,
+Resets). A random start could still leave them at 1 while the synchronizer's
+output was already 0, and since a simulated clear acts only on a falling edge,
+the merge's and the output FIFO's assertions judged one cycle of random state.
+Those two checks now start once ``rst_n`` has been low. The partition's whole
+sign-off run then passed all 16 gate-level runs, every bench run on the
+partition's synthesized and final netlists inside the top's RTL (run record
+Partition, timing ECO and first sign-off).
 
 The runs take about 3 s together one after another and 5.5 s as signoff
 runs them, three at a time. The longest is ``+test=random +seed=2``, about

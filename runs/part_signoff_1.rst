@@ -159,3 +159,9 @@ Its whole sign-off run (``signoff run signoff/reorder_part.toml -j 4
   window of the workload, with u_part0 as head, is 23.6 mW.
 
 Each open item stands in ``signoff/pending`` with its figure.
+
+The final partition, cells shaded by unit (batch table red, primitive
+pipeline green, reorder buffer registers blue, read logic orange; fill and
+other cells grey):
+
+.. image:: part_signoff_1.png

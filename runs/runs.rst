@@ -109,7 +109,7 @@ are given from the stage that judges them.
      - 0
      - 4,840 (63%)
    * - `Partition, timing ECO and first sign-off <part_signoff_1.rst>`__ (guides kept)
-     - this row's commit
+     - fbeabd2
      - reorder_part
      - final database and GDS, whole sign-off
      - +22.1 (sign-off)
@@ -118,3 +118,23 @@ are given from the stage that judges them.
      - 0
      - 0 router violations; sign-off DRC and LVS pass
      - 4,842 (63%)
+   * - RTL freeze (README, Status)
+     - 683d1a9
+     - both
+     - RTL frozen; later changes need a reason from a report, a review or a failing test
+     - not a run
+     - not a run
+     - not a run
+     - not a run
+     - not a run
+     - not a run
+   * - `Top level, first route <top_route_3.rst>`__
+     - this record's commit
+     - scamper_top
+     - global routing, clock balance and repair (setup repair unfinished)
+     - -403.0 (global route, before setup repair)
+     - -1,787.0
+     - +9.7 (fast, after the tree)
+     - 5
+     - not reached
+     - 36,513 (72%, after the tree, partitions counted)

@@ -1,6 +1,7 @@
 # scamper_top clock trees, macro and partition clock taps, and timing repair at both corners
 source flow/top/corners.tcl
 source flow/scripts/reports.tcl
+source flow/top/clock_balance.tcl
 set top_dir $::env(TOP_DIR)
 set report_dir $top_dir/cts
 file mkdir $report_dir
@@ -17,25 +18,6 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Partition insertion delay at each corner, in ps, midway between the
-# earliest and latest register in its view
-proc view_insertion {lib_file} {
-    set file [open $lib_file r]
-    set text [read $file]
-    close $file
-    set start [string first {pin("clk")} $text]
-    if {$start < 0} {
-        error "cts: $lib_file has no clk pin"
-    }
-    set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
-    foreach type {min max} {
-        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-        if {![regexp $pattern $clock_pin -> delay($type)]} {
-            error "cts: $lib_file has no ${type}_clock_tree_path on clk"
-        }
-    }
-    return [expr {($delay(min) + $delay(max)) / 2}]
-}
 set insertion [dict create slow [view_insertion $::env(PART_SLOW_LIB)] fast [view_insertion $::env(PART_FAST_LIB)]]
 puts [format "cts: partition insertion delay %.1f ps slow, %.1f ps fast" [dict get $insertion slow] [dict get $insertion fast]]
 
@@ -72,17 +54,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean arrival of the top's own registers on clk at one corner, in ps
-proc register_mean {corner} {
-    return [expr {[dict get [lindex [::clock_arrival::measure clk] 2] $corner] * 1e12}]
-}
-
-proc pin_arrival {name corner} {
-    sta::worst_slack_cmd max
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
-    return [expr {[dict get $arrivals clk $corner] * 1e12}]
-}
-
 # Partition spine. A partition's own tree takes its insertion delay from the
 # clk pin (about 155 ps at the fast corner), which is more than the top's tree
 # leaves between its root and its registers. So the partitions hang on a
@@ -108,29 +79,19 @@ foreach name [lsort [dict keys $partition_pins]] {
     $buffer setPlacementStatus PLACED
     set spine_net [odb::dbNet_create $block clock_spine_$name]
     $spine_net setSigType CLOCK
+    # u_part0's buffer hangs on the clk port net too, like u_part1's: a
+    # link from u_part0 to u_part1 runs through the 5 um between the state
+    # FIFO macros and the partition row, where global routing gave it 500 um
+    # of detour and over 300 ps (record Top level, first route)
+    if {$name eq "u_part1"} {
+        set spine_source $clock_port_net
+    }
     [$buffer findITerm A] connect $spine_source
     [$buffer findITerm Y] connect $spine_net
     $iterm connect $spine_net
     set spine_source $spine_net
 }
 global_connect
-
-# One BUFx4 between a clock pin and the net that fed it
-proc delay_clock_pin {iterm name x y} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set delayed_net [odb::dbNet_create $block ${name}_net]
-    $delayed_net setSigType CLOCK
-    set feed [$iterm getNet]
-    $iterm disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $delayed_net
-    $iterm connect $delayed_net
-    global_connect
-    estimate_parasitics -placement
-}
 
 # Each partition but the last on the spine gets delay buffers ahead of its
 # pin, up to the last one's arrival
@@ -145,6 +106,7 @@ foreach name $partition_names {
         set pin_box [$iterm getBBox]
         delay_clock_pin $iterm clock_spine_delay_${name}_$step \
             [expr {[$pin_box xMin] + (2 + $step) * $dbu}] [expr {[$pin_box yMin] - 5 * $dbu}]
+        estimate_parasitics -placement
         incr step
         incr delay_count
     }
@@ -158,6 +120,7 @@ set tree_delay 0
 while {[register_mean fast] < $latest + [dict get $insertion fast] - 5.0 && $tree_delay < 16} {
     delay_clock_pin $root_iterm clock_root_delay_$tree_delay \
         [expr {[$root_box xMin] + (2 + $tree_delay) * $dbu}] [expr {[$root_box yMin] + 2 * $dbu}]
+    estimate_parasitics -placement
     incr tree_delay
 }
 puts [format "cts: partition spine arrival %.1f ps fast with %d delay buffers, register tree delayed by %d buffers to a mean of %.1f ps fast" \

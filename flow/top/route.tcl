@@ -1,6 +1,7 @@
 # scamper_top global and detailed routing
 source flow/top/corners.tcl
 source flow/scripts/reports.tcl
+source flow/top/clock_balance.tcl
 set top_dir $::env(TOP_DIR)
 set report_dir $top_dir/route
 file mkdir $report_dir
@@ -19,6 +20,91 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 pin_access
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# Clock balance with global-route wires. Estimated from placement, as in
+# the clock-tree stage, the register tree came out 97 ps earlier at the fast
+# corner than global routing gives, and the partition spine 24 to 78 ps
+# earlier, so the partitions' registers ran up to 79 ps ahead of the top's.
+# Delay buffers ahead of each partition's clk pin take them back to the
+# registers' mean before any repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partition_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "reorder_part"} {
+        lappend partition_names [$inst getName]
+    }
+}
+set partition_names [lsort $partition_names]
+set insertion [dict create slow [view_insertion $::env(PART_SLOW_LIB)] fast [view_insertion $::env(PART_FAST_LIB)]]
+estimate_parasitics -global_routing
+set balance_lines [partition_balance_lines $partition_names $insertion route]
+
+# Parasitics can't be estimated from global routing while it is open for
+# incremental work, so each round counts the buffers from the lags, places
+# them inside one incremental route, and measures again once it is closed.
+# The first round takes 13 ps for a BUFx4 at the fast corner, as measured
+# on placement estimates; later rounds use what the buffers gave. Where a
+# partition comes out later than the registers, the round delays the
+# register tree instead, at the input of its first root delay buffer, and
+# the partitions are measured again in the next.
+set buffer_delay 13.0
+set placed 0
+set root_iterm [[$block findInst clock_root_delay_0] findITerm A]
+for {set round 0} {$round < 4} {incr round} {
+    set lags [partition_lags $partition_names [dict get $insertion fast]]
+    set latest [tcl::mathfunc::min {*}[dict values $lags]]
+    set counts [dict create]
+    set root_count 0
+    if {$latest < -$buffer_delay / 2} {
+        set root_count [expr {min(round(-$latest / $buffer_delay), 16)}]
+    } else {
+        dict for {name lag} $lags {
+            set count [expr {$lag < $buffer_delay / 2 ? 0 : max(1, round($lag / $buffer_delay))}]
+            if {$count > 0} {
+                dict set counts $name [expr {min($count, 12)}]
+            }
+        }
+    }
+    if {[dict size $counts] == 0 && $root_count == 0} break
+    set mean_before [register_mean fast]
+    global_route -start_incremental
+    delay_partitions $counts clock_spine_route_delay_$round 0
+    set root_box [[$root_iterm getInst] getBBox]
+    for {set step 0} {$step < $root_count} {incr step} {
+        delay_clock_pin $root_iterm clock_root_route_delay_${round}_$step \
+            [expr {[$root_box xMin] - (2 + $step) * $dbu}] [expr {[$root_box yMin] + 2 * $dbu}]
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_balance.rpt
+    # A placement estimate first clears what the new cells' supply
+    # connections left invalid, which repair would otherwise refuse (EST-0104)
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    if {$root_count > 0} {
+        set added $root_count
+        set gained [expr {[register_mean fast] - $mean_before}]
+        lappend balance_lines [format "route: round %d, %d delay buffers ahead of the register tree, %+.1f ps at the fast corner" \
+            $round $root_count $gained]
+    } else {
+        set gained 0.0
+        set added 0
+        dict for {name count} $counts {
+            set gained [expr {$gained + [dict get $lags $name] - [dict get [partition_lags [list $name] [dict get $insertion fast]] $name]}]
+            incr added $count
+        }
+        lappend balance_lines [format "route: round %d, %d delay buffers ahead of partitions, %.1f ps each at the fast corner" \
+            $round $added [expr {$gained / $added}]]
+    }
+    set buffer_delay [expr {max(5.0, $gained / $added)}]
+    incr placed $added
+}
+lappend balance_lines "route: $placed delay buffers in all"
+lappend balance_lines {*}[partition_balance_lines $partition_names $insertion route]
+set file [open $report_dir/clock_balance.txt w]
+puts $file [join $balance_lines \n]
+close $file
+puts [join $balance_lines \n]
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing

@@ -1,0 +1,94 @@
+# Clock balance of the partitions against the top's registers, shared by the
+# clock-tree and routing stages. Arrivals come from ::clock_arrival, which
+# the constraints load for the port budgets.
+
+# Partition insertion delay at one corner, in ps, midway between the
+# earliest and latest register in its view
+proc view_insertion {lib_file} {
+    set file [open $lib_file r]
+    set text [read $file]
+    close $file
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} {
+        error "clock_balance: $lib_file has no clk pin"
+    }
+    set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
+    foreach type {min max} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+        if {![regexp $pattern $clock_pin -> delay($type)]} {
+            error "clock_balance: $lib_file has no ${type}_clock_tree_path on clk"
+        }
+    }
+    return [expr {($delay(min) + $delay(max)) / 2}]
+}
+
+# Mean arrival of the top's own registers on clk at one corner, in ps
+proc register_mean {corner} {
+    return [expr {[dict get [lindex [::clock_arrival::measure clk] 2] $corner] * 1e12}]
+}
+
+# Rising arrival at one pin and corner, in ps
+proc pin_arrival {name corner} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    return [expr {[dict get $arrivals clk $corner] * 1e12}]
+}
+
+# One BUFx4 between a clock pin and the net that fed it. The caller
+# estimates the parasitics again.
+proc delay_clock_pin {iterm name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set delayed_net [odb::dbNet_create $block ${name}_net]
+    $delayed_net setSigType CLOCK
+    set feed [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $delayed_net
+    $iterm connect $delayed_net
+    global_connect
+}
+
+# How far each partition's registers (the clk pin's arrival plus the view's
+# insertion delay) run ahead of the mean of the top's registers at the fast
+# corner, in ps
+proc partition_lags {partition_names insertion_fast} {
+    set mean [register_mean fast]
+    set lags [dict create]
+    foreach name $partition_names {
+        dict set lags $name [expr {$mean - [pin_arrival $name/clk fast] - $insertion_fast}]
+    }
+    return $lags
+}
+
+# Delay buffers ahead of partitions' clk pins, as many as counts gives for
+# each, named PREFIX_PARTITION_N from start on
+proc delay_partitions {counts prefix start} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name count} $counts {
+        set iterm [[$block findInst $name] findITerm clk]
+        for {set step $start} {$step < $start + $count} {incr step} {
+            set pin_box [$iterm getBBox]
+            delay_clock_pin $iterm ${prefix}_${name}_$step \
+                [expr {[$pin_box xMin] + (2 + $step) * $dbu}] [expr {[$pin_box yMin] - 5 * $dbu}]
+        }
+    }
+}
+
+# One line a partition: its registers' arrival against the top's mean, in ps
+proc partition_balance_lines {partition_names insertion stage} {
+    set lines {}
+    foreach corner {slow fast} {
+        set mean [register_mean $corner]
+        set entries {}
+        foreach name $partition_names {
+            lappend entries [format "%s %+.1f" $name \
+                [expr {[pin_arrival $name/clk $corner] + [dict get $insertion $corner] - $mean}]]
+        }
+        lappend lines [format "%s: %-4s register mean %.1f ps, partitions against it: %s" $stage $corner $mean [join $entries {, }]]
+    }
+    return $lines
+}
