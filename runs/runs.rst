@@ -129,7 +129,7 @@ are given from the stage that judges them.
      - not a run
      - not a run
    * - `Top level, first route <top_route_3.rst>`__
-     - this record's commit
+     - 31a91c7
      - scamper_top
      - global routing, clock balance and repair (setup repair unfinished)
      - -403.0 (global route, before setup repair)
