@@ -77,8 +77,9 @@ Stages
      - ``flow/eco.tcl``, ``flow/scripts/eco_route.tcl``,
        ``flow/scripts/write_final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - ``eco/summary.txt``, ``eco/before.txt``, ``eco/congestion.rpt``,
-       ``eco/drc.rpt``, ``eco/skew.txt``, ``eco/latency.txt``,
+     - ``eco/summary.txt``, ``eco/before.txt``, ``eco/before_slew.txt``,
+       ``eco/congestion.rpt``, ``eco/drc.rpt``, ``eco/slew.txt``,
+       ``eco/skew.txt``, ``eco/latency.txt``,
        ``eco/setup_paths.txt``, ``eco/hold_paths.txt``, ``eco/area.txt``,
        ``eco/cells.txt``
    * - GDS
@@ -325,12 +326,15 @@ the routed database again with extracted parasitics. It keeps the routing
 stage's layers and capacity reduction, and its steps are shared with the
 top in ``flow/scripts/eco_route.tcl`` and ``flow/scripts/write_final.tcl``:
 
-1. Extract parasitics, read the SPEF at both corners and report the slack
-   before repair (``eco/before.txt``).
+1. Extract parasitics, make placement estimates, then read the SPEF at
+   both corners over them, so that a net that repair changes is estimated
+   again from placement rather than left with no wire. Report the slack and
+   the slew and capacitance violations before repair (``eco/before.txt``,
+   ``eco/before_slew.txt``).
 2. Take the fill out and open incremental global routing. Guides are kept
    in the database, so every net starts from the guide it was routed on.
-3. Repair slew and capacitance, then hold (10 ps margin), then setup (5 ps
-   margin), followed by detailed placement. Close incremental global
+3. Repair slew and capacitance (10% margin), then hold (10 ps margin), then
+   setup (5 ps margin), followed by detailed placement. Close incremental global
    routing, which gives new guides only to the nets that repair added or
    touched.
 4. Remove every signal and clock wire, keep the guides, and route the
@@ -349,7 +353,8 @@ Partition, second routing).
 
 The database, the DEF and the netlist are written before the second
 extraction, which drops the router's patches. ``eco/summary.txt`` gives
-setup and hold at each corner and the router's violations.
+setup and hold at each corner, the router's violations and the slew and
+capacitance violations at the slow corner (listed in ``eco/slew.txt``).
 
 GDS
 ~~~

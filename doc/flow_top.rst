@@ -97,8 +97,9 @@ Stages
      - ``flow/top/eco.tcl``, ``flow/scripts/eco_route.tcl``,
        ``flow/scripts/write_final.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - ``eco/summary.txt``, ``eco/before.txt``, ``eco/congestion.rpt``,
-       ``eco/drc.rpt``, ``eco/skew.txt``, ``eco/latency.txt``,
+     - ``eco/summary.txt``, ``eco/before.txt``, ``eco/before_slew.txt``,
+       ``eco/congestion.rpt``, ``eco/drc.rpt``, ``eco/slew.txt``,
+       ``eco/skew.txt``, ``eco/latency.txt``,
        ``eco/setup_paths.txt``, ``eco/hold_paths.txt``, ``eco/area.txt``,
        ``eco/cells.txt``
    * - GDS
@@ -674,12 +675,15 @@ repairs the routed database again with extracted parasitics. The steps are
 shared with the partition in ``flow/scripts/eco_route.tcl`` and
 ``flow/scripts/write_final.tcl``:
 
-1. Extract parasitics, read the SPEF at both corners and report the slack
-   before repair (``eco/before.txt``).
+1. Extract parasitics, make placement estimates, then read the SPEF at
+   both corners over them, so that a net that repair changes is estimated
+   again from placement rather than left with no wire. Report the slack and
+   the slew and capacitance violations before repair (``eco/before.txt``,
+   ``eco/before_slew.txt``).
 2. Take the fill out and open incremental global routing. Guides are kept
    in the database, so every net starts from the guide it was routed on.
-3. Repair slew and capacitance, then hold (10 ps margin), then setup (5 ps
-   margin), followed by detailed placement. Close incremental global
+3. Repair slew and capacitance (10% margin), then hold (10 ps margin), then
+   setup (5 ps margin), followed by detailed placement. Close incremental global
    routing, which gives new guides only to the nets that repair added or
    touched.
 4. Remove every signal and clock wire, keep the guides, and route the
@@ -698,8 +702,9 @@ Partition, second routing).
 
 The database, DEF and netlist go out before the second extraction, which
 drops the router's patches. ``eco/summary.txt`` gives setup and hold at each
-corner, the router's violations and the mean register arrival on ``clk`` and
-``apb_pclk``.
+corner, the router's violations, the slew and capacitance violations at the
+slow corner (listed in ``eco/slew.txt``) and the mean register arrival on
+``clk`` and ``apb_pclk``.
 
 GDS
 ---
@@ -805,10 +810,10 @@ Not done
 --------
 
 The top has not been through routing yet. On the frozen RTL and the routed
-partition's views, the routing stage's clock balance works, but its setup
-repair with global-route parasitics was still running when the run record
-Top level, first route was written, so no routed timing, router violation
-count, GDS or sign-off run is given here.
+partition's views, the routing stage's clock balance works, and setup repair
+with global-route parasitics ended at -196.2 ps, but hold repair was still
+running when the run record Top level, first route was written, so no routed
+timing, router violation count, GDS or sign-off run is given here.
 
 The top is repaired in ``func`` only, with the test pins free. In ``shift`` the
 output FIFO's registers behind clock gates are untimed by OpenSTA, because an

@@ -131,10 +131,10 @@ are given from the stage that judges them.
    * - `Top level, first route <top_route_3.rst>`__
      - 31a91c7
      - scamper_top
-     - global routing, clock balance and repair (setup repair unfinished)
-     - -403.0 (global route, before setup repair)
-     - -1,787.0
-     - +9.7 (fast, after the tree)
+     - global routing, clock balance and repair (hold repair unfinished)
+     - -196.2 (global route, after setup repair)
+     - -345.4
+     - -413.5 (fast, global route, before hold repair)
      - 5
      - not reached
      - 36,513 (72%, after the tree, partitions counted)

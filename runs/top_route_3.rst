@@ -125,10 +125,14 @@ the slow corner, and ``u_part0`` has the most of them.
 ``repair_design`` then took about 15 minutes for 251 slew and 3 capacitance
 violations (399 buffers in 208 nets, 104 cells resized). Setup repair
 started from -403.0 ps at ``u_part0/rd_en`` (349 endpoints, TNS -1,787 ps)
-and had not finished its first 100 moves 20 minutes later: with
-global-route parasitics every move reroutes its nets incrementally. When
-this record was written the stage was still in setup repair, so there is no
-``route.odb``, no final database, no GDS and no sign-off run of the top yet.
+and took about 30 minutes, since with global-route parasitics every move
+reroutes its nets incrementally. It ended at -196.2 ps, still at
+``u_part0/rd_en``, with 94 endpoints and TNS -345.4 ps (501 cells resized,
+341 of them to another Vt, 53 buffers). Hold repair then started from
+-413.5 ps on 1,848 endpoints, the worst a scan input
+(``u_control.g_seq_error_sync[3].u_sync.data_in``). When this record was
+written the stage was still in hold repair, so there is no ``route.odb``, no
+final database, no GDS and no sign-off run of the top yet.
 
 Not done
 --------
@@ -137,6 +141,6 @@ Not done
   timing ECO, GDS or sign-off run.
 * ``make ir-split`` and the top's IR runs per head window
   (``-D virus_head=N --only power,ir``) need the top's sign-off run.
-* Setup repair at global routing should start from a smaller miss: the
-  worst path, the hand-off loop to ``u_part0/rd_en``, crosses from the
-  merge in the east half to the west end.
+* Setup at global routing misses by 196 ps on the hand-off loop to
+  ``u_part0/rd_en``, which crosses from the merge in the east half to the
+  west end; the placement had +80.7 ps on ideal clocks.

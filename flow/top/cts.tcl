@@ -55,11 +55,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Partition spine. A partition's own tree takes its insertion delay from the
-# clk pin (about 155 ps at the fast corner), which is more than the top's tree
-# leaves between its root and its registers. So the partitions hang on a
-# spine of their own from the clk port, one BUFx12 under each partition's
-# clk pin driving that pin and the next, and the register tree is delayed
-# behind the port until the partitions' registers line up with the top's.
+# clk pin (about 105 ps at the fast corner in the routed partition's views),
+# which is more than the top's tree leaves between its root and its
+# registers. So the partitions hang on a spine of their own from the clk
+# port, one BUFx12 under each partition's clk pin driving that pin and the
+# next, and the register tree is delayed behind the port until the
+# partitions' registers line up with the top's.
 set clock_port_net [$block findNet clk]
 set root_input ""
 foreach iterm [$clock_port_net getITerms] {
@@ -79,8 +80,8 @@ foreach name [lsort [dict keys $partition_pins]] {
     $buffer setPlacementStatus PLACED
     set spine_net [odb::dbNet_create $block clock_spine_$name]
     $spine_net setSigType CLOCK
-    # u_part0's buffer hangs on the clk port net too, like u_part1's: a
-    # link from u_part0 to u_part1 runs through the 5 um between the state
+    # u_part1's buffer hangs on the clk port net, like u_part0's, and not on
+    # u_part0's spine net: that link ran through the 5 um between the state
     # FIFO macros and the partition row, where global routing gave it 500 um
     # of detour and over 300 ps (record Top level, first route)
     if {$name eq "u_part1"} {

@@ -50,7 +50,22 @@ set balance_lines [partition_balance_lines $partition_names $insertion route]
 # the partitions are measured again in the next.
 set buffer_delay 13.0
 set placed 0
-set root_iterm [[$block findInst clock_root_delay_0] findITerm A]
+# The register tree's input: its first root delay buffer, or the tree's
+# root buffer on the clk port net when the tree stage placed none
+set root_inst [$block findInst clock_root_delay_0]
+if {$root_inst ne "NULL"} {
+    set root_iterm [$root_inst findITerm A]
+} else {
+    set root_iterm ""
+    foreach iterm [[$block findNet clk] getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_spine_* [[$iterm getInst] getName]]} {
+            set root_iterm $iterm
+        }
+    }
+    if {$root_iterm eq ""} {
+        error "route: no register tree root on clk"
+    }
+}
 for {set round 0} {$round < 4} {incr round} {
     set lags [partition_lags $partition_names [dict get $insertion fast]]
     set latest [tcl::mathfunc::min {*}[dict values $lags]]

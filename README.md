@@ -54,8 +54,8 @@ failing test, named in its commit.
 | Throughput | 2.0 primitives per cycle | 2.000 | bench `+test=workload`, commit fb4a3c0 |
 | Read latency, head partition to `rast_` | at most 6 cycles | 5 cycles by design (read-data pipeline); not measured separately | |
 | Partition setup slack, slow corner, 1.0 GHz | not negative after routing | +22.1 ps, sign-off, every mode | [part_signoff_1](runs/part_signoff_1.rst), fbeabd2 |
-| Top setup slack, slow corner, 1.0 GHz | not negative after routing | +15.7 ps after its clock tree; not routed yet | [top_route_3](runs/top_route_3.rst) |
-| Hold | not negative at any corner | partition +4.0 ps, sign-off, every mode and corner; top +9.7 ps (fast) after its tree, estimates | [part_signoff_1](runs/part_signoff_1.rst), [top_route_3](runs/top_route_3.rst) |
+| Top setup slack, slow corner, 1.0 GHz | not negative after routing | +15.7 ps after its clock tree; -196.2 ps at global route after repair (estimates); not routed yet | [top_route_3](runs/top_route_3.rst) |
+| Hold | not negative at any corner | partition +4.0 ps, sign-off, every mode and corner; top +9.7 ps (fast) after its tree and -413.5 ps at global route before hold repair, estimates | [part_signoff_1](runs/part_signoff_1.rst), [top_route_3](runs/top_route_3.rst) |
 | Floorplan | 2:1, partitions in a row on the north edge | 319.2 x 159.6 um, four partitions of 71.8 x 109.4 um, strip 45.4 um | [top_route_3](runs/top_route_3.rst), `make targets` |
 | Partition utilization | 56% | 63.2% routed (4,842 of 7,659 um2) | [part_signoff_1](runs/part_signoff_1.rst), `make targets` |
 | Channels between partitions | at most 10 um | 6.4 um | [top_route_3](runs/top_route_3.rst), `make targets` |
