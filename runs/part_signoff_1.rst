@@ -165,3 +165,18 @@ pipeline green, reorder buffer registers blue, read logic orange; fill and
 other cells grey):
 
 .. image:: part_signoff_1.png
+
+Trial: a wire-length limit in the ECO's repair
+----------------------------------------------
+
+One more ECO from the same ``route.odb``, on eight threads, with
+``repair_design -max_wire_length 60`` added (scripts of commit fbeabd2
+otherwise; a copy outside the repository). Repair found 302 long wires and
+put 308 buffers in 366 nets; hold repair placed 288 buffers and setup
+repair found nothing to do. Detailed routing ended with no violation, and
+the flow's final summary read setup +4.7 ps slow, hold +4.7 ps fast, 4,881
+um2 (64%), and 20 slew violations at the slow corner, worst 353.9 ps at
+``_11340_/A``, against 31 and 529 ps without the limit. The 17-load net is
+no longer among them. The trial was not taken into the flow in this pass
+and had no sign-off run; the partition's final database is still the one
+above.
