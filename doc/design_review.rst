@@ -211,3 +211,19 @@ way, with the failing case that called for each.
      - Trials A to G of the run record Top level, routable floorplan (38
        gcells over capacity after 30 rounds with the fix); global routing
        of every later top run
+   * - A2
+     - With the FIFO macros at the west end, the partition clock spine's
+       link from ``u_part0`` to ``u_part1`` ran through the 5 um between the
+       macros and the partition row, beside the partitions' south-edge
+       pins. Global routing gave it 500 um of guides for 78 um between its
+       pins, and ``u_part1`` to ``u_part3`` received the clock over 300 ps
+       late at the fast corner, which no delay buffer in the routing
+       stage's clock balance could correct.
+     - serious
+     - ``u_part0``'s and ``u_part1``'s spine buffers both hang on the
+       ``clk`` port net, which lies under ``u_part1``, so no spine link
+       crosses the macros. The routing stage balances the partitions
+       against the registers again with global-route parasitics.
+     - Run record Top level, first route (fifth attempt: the partitions
+       within -2.7 to +6.7 ps of the registers at the fast corner after
+       13 delay buffers); no routed top yet
