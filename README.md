@@ -38,9 +38,10 @@ RTL the sign-off command passes its function checks at both levels
 (testbench, coverage and mutants, with the survivors and their reasons listed
 in the verification chapter), and CI runs them with coverage. The project's
 own checks pass on the top's clock-tree netlist with the partition's final
-netlist: the four-state reset check, the memory BIST of all 36 macros and the
-floorplan and Vt targets. Every known miss stands in `signoff/pending` with
-its figure.
+netlist: the four-state reset check, the scan shift through all 17 chains,
+the memory BIST of all 36 macros and the floorplan and Vt targets. Flat
+timing on the same netlists, without parasitics, misses hold by up to 118 ps.
+Every known miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 683d1a9: the RTL of both levels is
 frozen as it stands there, and the run table records it. The last change
