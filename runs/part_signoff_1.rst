@@ -107,8 +107,11 @@ under the two middle macro columns, x = 27.5 to 44.3 um, reaches the M5
 stripes only through 8.5 um of M1 and M2 rail each way: the worst VSS drop,
 11.5 mV, is on that rail. A trial of the power grid stage with no halo put
 the missing vias in (8 VSS vias under those macros instead of 4); it was
-not taken further. The worst VDD drop, beside the west edge of the middle
-macros at y = 33.75 um, has not been traced yet.
+not taken further. The worst VDD drop, 7.93 mV, is at the macro clock
+buffer of bank 0 slice 2 beside the west edge of the middle macros (x =
+25.92 um, y = 33.75 um). Its rail reaches the nearest VDD via stack 3.5 um
+away at x = 22.44 um; the next VDD stripe, at x = 28.03 um, lies over the
+macro and has no via to the rails there.
 
 The late ``rd_data`` registers are the partition's latest sinks; its tree
 does not balance the port registers against the mean, and nothing in the
