@@ -113,9 +113,11 @@ buffer of bank 0 slice 2 beside the west edge of the middle macros (x =
 away at x = 22.44 um; the next VDD stripe, at x = 28.03 um, lies over the
 macro and has no via to the rails there.
 
-The late ``rd_data`` registers are the partition's latest sinks; its tree
-does not balance the port registers against the mean, and nothing in the
-flow measures port skew yet.
+The late ``rd_data`` registers are the partition's latest sinks. They sit
+behind the read-data clock gate ``u_read.u_data_gate`` and three levels of
+its own tree (``clkbuf_0``, ``clkbuf_3_2__f`` and a ``BUFx8`` leaf driving
+eight of them), and the tree builder balances gated branches against the
+ungated ones only coarsely. Nothing in the flow measures port skew yet.
 
 ECO with placement estimates under the SPEF
 -------------------------------------------
