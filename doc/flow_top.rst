@@ -671,40 +671,16 @@ Timing ECO
 ----------
 
 Global-route parasitics are only an estimate, so ``flow/top/eco.tcl``
-repairs the routed database again with extracted parasitics. The steps are
-shared with the partition in ``flow/scripts/eco_route.tcl`` and
-``flow/scripts/write_final.tcl``:
-
-1. Extract parasitics, make placement estimates, then read the SPEF at
-   both corners over them, so that a net that repair changes is estimated
-   again from placement rather than left with no wire. Report the slack and
-   the slew and capacitance violations before repair (``eco/before.txt``,
-   ``eco/before_slew.txt``).
-2. Take the fill out and open incremental global routing. Guides are kept
-   in the database, so every net starts from the guide it was routed on.
-3. Repair slew and capacitance (10% margin), then hold (10 ps margin), then
-   setup (5 ps margin), followed by detailed placement. Close incremental global
-   routing, which gives new guides only to the nets that repair added or
-   touched.
-4. Remove every signal and clock wire, keep the guides, and route the
-   whole level again in detailed routing (12 rounds at most), then fill the
-   rows with fillers of all three Vt flavours.
-5. Write ``final.odb``, ``final.def`` and ``final.v``, then extract again,
-   write ``final.spef`` and report timing with it at each corner.
-
-Two earlier forms of step 4 failed. Old wires left in place beside new
-guides shorted against the nets that the router took up again (319,774
-violations halfway through the first round). A full global route of every
-net after clearing the wires routed clean, but the clock nets took new paths:
-the partition's fast-corner hold went from -37.6 ps before the ECO to -63.0 ps
-after it, against the +10 ps that the repair had aimed at (run record
-Partition, second routing).
-
-The database, DEF and netlist go out before the second extraction, which
-drops the router's patches. ``eco/summary.txt`` gives setup and hold at each
-corner, the router's violations, the slew and capacitance violations at the
-slow corner (listed in ``eco/slew.txt``) and the mean register arrival on
-``clk`` and ``apb_pclk``.
+repairs the routed database again with extracted parasitics. Its steps are
+the partition's, shared in ``flow/scripts/eco_route.tcl`` and
+``flow/scripts/write_final.tcl`` and described in Implementation flow,
+Timing ECO: repair inside an incremental global route that keeps every
+other net's guide, then detailed routing of the whole level again from the
+guides, fill, and the final files with a second extraction. The top's ECO
+keeps its routing stage's layers (signals M2 to M7, clocks M4 to M7) and
+15% capacity reduction. Besides the partition's summary lines,
+``eco/summary.txt`` gives the mean register arrival on ``clk`` and
+``apb_pclk``.
 
 GDS
 ---

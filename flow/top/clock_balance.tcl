@@ -63,19 +63,38 @@ proc partition_lags {partition_names insertion_fast} {
     return $lags
 }
 
-# Delay buffers ahead of partitions' clk pins, as many as counts gives for
-# each, named PREFIX_PARTITION_N from start on
-proc delay_partitions {counts prefix start} {
+# The Nth delay buffer ahead of a partition's clk pin, placed in a row under
+# the pin
+proc delay_partition {name label step} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    dict for {name count} $counts {
-        set iterm [[$block findInst $name] findITerm clk]
-        for {set step $start} {$step < $start + $count} {incr step} {
-            set pin_box [$iterm getBBox]
-            delay_clock_pin $iterm ${prefix}_${name}_$step \
-                [expr {[$pin_box xMin] + (2 + $step) * $dbu}] [expr {[$pin_box yMin] - 5 * $dbu}]
+    set iterm [[$block findInst $name] findITerm clk]
+    set pin_box [$iterm getBBox]
+    delay_clock_pin $iterm $label \
+        [expr {[$pin_box xMin] + (2 + $step) * $dbu}] [expr {[$pin_box yMin] - 5 * $dbu}]
+}
+
+# The Nth delay buffer ahead of the register tree, beside its input
+proc delay_register_tree {root_iterm label step} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set root_box [[$root_iterm getInst] getBBox]
+    delay_clock_pin $root_iterm $label \
+        [expr {[$root_box xMin] + (2 + $step) * $dbu}] [expr {[$root_box yMin] + 2 * $dbu}]
+}
+
+# The register tree's input on the clk port net: the one load there that is
+# not a partition's spine buffer
+proc register_tree_input {} {
+    set inputs {}
+    foreach iterm [[[ord::get_db_block] findNet clk] getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_spine_* [[$iterm getInst] getName]]} {
+            lappend inputs $iterm
         }
     }
+    if {[llength $inputs] != 1} {
+        error "clock_balance: clk feeds [llength $inputs] loads besides the spine, not the register tree alone"
+    }
+    return [lindex $inputs 0]
 }
 
 # One line a partition: its registers' arrival against the top's mean, in ps

@@ -62,15 +62,8 @@ estimate_parasitics -placement
 # next, and the register tree is delayed behind the port until the
 # partitions' registers line up with the top's.
 set clock_port_net [$block findNet clk]
-set root_input ""
-foreach iterm [$clock_port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend root_input $iterm
-    }
-}
-if {[llength $root_input] != 1} {
-    error "cts: clk drives [llength $root_input] pins after the tree, not its root buffer alone"
-}
+# The tree's root buffer, the only load on the clk port net so far
+set root_iterm [register_tree_input]
 set spine_source $clock_port_net
 foreach name [lsort [dict keys $partition_pins]] {
     set iterm [dict get $partition_pins $name]
@@ -101,12 +94,9 @@ set partition_names [lsort [dict keys $partition_pins]]
 set latest [tcl::mathfunc::max {*}[lmap name $partition_names {pin_arrival $name/clk fast}]]
 set delay_count 0
 foreach name $partition_names {
-    set iterm [dict get $partition_pins $name]
     set step 0
     while {[pin_arrival $name/clk fast] < $latest - 8.0 && $step < 12} {
-        set pin_box [$iterm getBBox]
-        delay_clock_pin $iterm clock_spine_delay_${name}_$step \
-            [expr {[$pin_box xMin] + (2 + $step) * $dbu}] [expr {[$pin_box yMin] - 5 * $dbu}]
+        delay_partition $name clock_spine_delay_${name}_$step $step
         estimate_parasitics -placement
         incr step
         incr delay_count
@@ -115,12 +105,9 @@ foreach name $partition_names {
 
 # Register tree delay: buffers between the clk port and the tree's root
 # until the mean register arrival reaches the partitions' registers
-set root_iterm [lindex $root_input 0]
-set root_box [[$root_iterm getInst] getBBox]
 set tree_delay 0
 while {[register_mean fast] < $latest + [dict get $insertion fast] - 5.0 && $tree_delay < 16} {
-    delay_clock_pin $root_iterm clock_root_delay_$tree_delay \
-        [expr {[$root_box xMin] + (2 + $tree_delay) * $dbu}] [expr {[$root_box yMin] + 2 * $dbu}]
+    delay_register_tree $root_iterm clock_root_delay_$tree_delay $tree_delay
     estimate_parasitics -placement
     incr tree_delay
 }

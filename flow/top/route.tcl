@@ -28,7 +28,6 @@ global_route -congestion_iterations 50 -allow_congestion -congestion_report_file
 # Delay buffers ahead of each partition's clk pin take them back to the
 # registers' mean before any repair.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set partition_names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "reorder_part"} {
@@ -50,22 +49,7 @@ set balance_lines [partition_balance_lines $partition_names $insertion route]
 # the partitions are measured again in the next.
 set buffer_delay 13.0
 set placed 0
-# The register tree's input: its first root delay buffer, or the tree's
-# root buffer on the clk port net when the tree stage placed none
-set root_inst [$block findInst clock_root_delay_0]
-if {$root_inst ne "NULL"} {
-    set root_iterm [$root_inst findITerm A]
-} else {
-    set root_iterm ""
-    foreach iterm [[$block findNet clk] getITerms] {
-        if {[$iterm isInputSignal] && ![string match clock_spine_* [[$iterm getInst] getName]]} {
-            set root_iterm $iterm
-        }
-    }
-    if {$root_iterm eq ""} {
-        error "route: no register tree root on clk"
-    }
-}
+set root_iterm [register_tree_input]
 for {set round 0} {$round < 4} {incr round} {
     set lags [partition_lags $partition_names [dict get $insertion fast]]
     set latest [tcl::mathfunc::min {*}[dict values $lags]]
@@ -84,11 +68,13 @@ for {set round 0} {$round < 4} {incr round} {
     if {[dict size $counts] == 0 && $root_count == 0} break
     set mean_before [register_mean fast]
     global_route -start_incremental
-    delay_partitions $counts clock_spine_route_delay_$round 0
-    set root_box [[$root_iterm getInst] getBBox]
+    dict for {name count} $counts {
+        for {set step 0} {$step < $count} {incr step} {
+            delay_partition $name clock_spine_route_delay_${round}_${name}_$step $step
+        }
+    }
     for {set step 0} {$step < $root_count} {incr step} {
-        delay_clock_pin $root_iterm clock_root_route_delay_${round}_$step \
-            [expr {[$root_box xMin] - (2 + $step) * $dbu}] [expr {[$root_box yMin] + 2 * $dbu}]
+        delay_register_tree $root_iterm clock_root_route_delay_${round}_$step $step
     }
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_balance.rpt
@@ -102,10 +88,11 @@ for {set round 0} {$round < 4} {incr round} {
         lappend balance_lines [format "route: round %d, %d delay buffers ahead of the register tree, %+.1f ps at the fast corner" \
             $round $root_count $gained]
     } else {
+        set after [partition_lags $partition_names [dict get $insertion fast]]
         set gained 0.0
         set added 0
         dict for {name count} $counts {
-            set gained [expr {$gained + [dict get $lags $name] - [dict get [partition_lags [list $name] [dict get $insertion fast]] $name]}]
+            set gained [expr {$gained + [dict get $lags $name] - [dict get $after $name]}]
             incr added $count
         }
         lappend balance_lines [format "route: round %d, %d delay buffers ahead of partitions, %.1f ps each at the fast corner" \
