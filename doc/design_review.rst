@@ -205,9 +205,12 @@ way, with the failing case that called for each.
      - The FIFO macros stand at the west end beside the ``cmd_`` and
        ``apb_`` input zone, so only the 128-bit word read crosses the strip.
        The partition row is raised a row at a time until that gcell row lies
-       at least 0.3 um in the strip (45.36 um), and the second global
-       placement is routability-driven. The die grows to 319.248 x
-       159.624 um to keep the 45 um strip.
+       at least 0.3 um in the strip, and the second global placement is
+       routability-driven. The die first grew to 319.248 x 159.624 um to
+       keep a 45 um strip; with the macros west, that left about 780
+       horizontal tracks across them for 776 nets, so the strip's floor is
+       now 54 um and the die 337.392 x 168.696 um (run record Top level,
+       wider strip).
      - Trials A to G of the run record Top level, routable floorplan (38
        gcells over capacity after 30 rounds with the fix); global routing
        of every later top run

@@ -194,7 +194,7 @@ The die is derived from the partition's outline, read from its LEF.
        common grid of the M5 tracks and the placement sites)
    * - Die width
      - Four partitions, three channels and 2.5 um at each end, rounded up to
-       0.432 um, or wider if the strip needs it
+       0.432 um, or wider if the strip needs it (it does)
    * - Die height
      - Half the width
    * - Partition row
@@ -203,31 +203,45 @@ The die is derived from the partition's outline, read from its LEF.
        holds the partitions' south-edge pins lies at least 0.3 um in the
        strip
    * - Strip
-     - The rest of the height, at least 45 um. Otherwise the die grows.
+     - The rest of the height, at least 54 um. Otherwise the die grows.
 
 The strip's floor comes from its wires. A vertical cut of the strip crosses
 about 790 wires (the 512-bit read chain, the 147-bit descriptor broadcast and
 its valids, the configuration and the sideband), and M4 and M6 give about 36
 horizontal tracks a micron. The Scamper-PD plan, Top strip and die, keeps the
-cut near half of them and plans 45 um, and that is the floor. With the
-measured partition the 2:1 rule alone leaves 41.31 um (a 311.472 x 155.736 um
-die). Global routing overflowed along the partitions' south edge at that
-height (run record Top level, scan to routing, first attempt), where about
-700 pins a partition escape into the strip beside the wires that run its
-length. The die therefore grows until the strip holds 45 um and one row,
-which allows for rounding the partition row down to the row grid::
+cut near half of them and plans 45 um. With the measured partition the 2:1
+rule alone leaves 41.31 um (a 311.472 x 155.736 um die). Global routing
+overflowed along the partitions' south edge at that height (run record Top
+level, scan to routing, first attempt), where about 700 pins a partition
+escape into the strip beside the wires that run its length.
 
-    width = 2 x (5 + 109.35 + 45 + 0.27) = 319.24, rounded up to 319.248 um
+At 45.36 um the FIFO macros at the west end set the floor instead. They are
+33.6 um tall and block M1 to M4, so across the east pair only M6 runs
+horizontally, and above them 9.6 um of every layer: about 780 horizontal
+tracks after the power straps and the 15% reserve, against 776 nets that
+crossed the pair in global routing. Global routing cleared the last
+overflow there only by detours. One register clock net ran 545 um of guides
+round ``u_part0``, up the west end and back along the north margin, for
+54 um between its pins, and its leaf buffers saw the clock 440 ps late, so
+hold repair faced -381 ps. With 5 rip-up rounds in place of 50, 1,519 gcells
+stayed over capacity, nearly all between x = 40 and 60 um (run record Top
+level, wider strip). The floor is therefore 54 um, which leaves 18.2 um
+above the macros and about 1,170 tracks across the pair. The die grows
+until the strip holds 54 um and one row, which allows for rounding the
+partition row down to the row grid::
+
+    width = 2 x (5 + 109.35 + 54 + 0.27) = 337.24, rounded up to 337.392 um
 
 Global routing cuts the die into gcells of 0.57 um from the origin, and the
 partitions' abstracts obstruct M1 to M6, so a gcell row that lies mostly in
 the partitions has next to no capacity. On the row grid the partition row
-would start at 45.09 um, only 0.06 um into the gcell row from 45.03 to
-45.60 um that holds the south-edge pins. That gcell row then had no capacity
-at all, and every route to those pins, and every broadcast trunk that joins
-four of them, overflowed there (run record Top level, routable floorplan).
-One row higher, at 45.36 um, 0.33 um of it lies in the strip, and the north
-margin drops to 4.91 um.
+would once have started at 45.09 um, only 0.06 um into the gcell row from
+45.03 to 45.60 um that holds the south-edge pins. That gcell row then had no
+capacity at all, and every route to those pins, and every broadcast trunk
+that joins four of them, overflowed there (run record Top level, routable
+floorplan). The rule raises the row until 0.3 um of that gcell row lies in
+the strip. With the 54 um floor the row grid gives 54.54 um, which already
+leaves 0.36 um, and the north margin is 4.81 um.
 
 .. list-table:: Outline from the current partition
    :header-rows: 1
@@ -239,16 +253,17 @@ margin drops to 4.91 um.
    * - Channels
      - 6.372
    * - Die
-     - 319.248 x 159.624
+     - 337.392 x 168.696
    * - Strip
-     - 45.36 (die edge to the partitions' south edge)
+     - 54.54 (die edge to the partitions' south edge)
    * - North margin
-     - 4.91
+     - 4.81
    * - West and east ends
-     - 6.480 and 6.372
+     - 15.552 and 15.444
 
-The floorplan prints these on its ``floorplan:`` log lines, and they are the
-outline of trial F in the run record Top level, routable floorplan. The first
+The floorplan prints these on its ``floorplan:`` log lines (run record Top
+level, wider strip). The 45.36 um strip and its 319.248 x 159.624 um die
+were trial F in the run record Top level, routable floorplan. The first
 estimate in the Scamper-PD plan was 347 x 174 um for an 81 x 124 um
 partition. The measured partition is smaller, and the die follows it.
 
@@ -631,14 +646,31 @@ M1 holds the cell pins and rails, and M8 and M9 carry power only. Over the
 partitions only M7 is free, because their abstracts obstruct M1 to M6. Every
 layer keeps 15% of its capacity in reserve in global routing, which takes up
 to 50 rip-up rounds and goes on with whatever overflow remains, for the
-detailed router to settle. Repair runs twice on global-route parasitics, once
-for slew and capacitance and once for setup and hold (5 and 8 ps margins),
-each followed by incremental routing. The kit has no antenna rules and no
+detailed router to settle. Repair (slew and capacitance, then setup and
+hold with 5 and 8 ps margins) runs once, on global-route parasitics read
+back from SPEF, inside one incremental route. Detailed routing takes 12
+rounds at most, as in the partition's flow. The kit has no antenna rules and no
 diode cell, so ``check_antennas`` is run before and after detailed routing
 and is expected to find nothing. Fill is ``FILLERxp5`` and ``FILLER`` only,
 because a decap's M1 can break spacing to wires that are already routed. The
 stage writes ``route.odb`` and counts the router's violations in
 ``route/summary.txt``.
+
+Hand-off gates
+~~~~~~~~~~~~~~
+
+The merge gives each partition ``rd_en = head & pair_ready & read_ok`` in
+the cycle that ``pair_ready`` comes out of the same partition. The placer
+puts that ``AND3`` with the merge, which drives three of its five pins, so
+``pair_ready`` runs to the merge and ``rd_en`` comes back: for ``u_part0``
+about 150 um each way. At global routing that loop missed setup by 403 ps
+(run record Top level, first route). Before any wire is laid, the routing
+stage (``flow/top/handoff.tcl``) moves each partition's ``rd_en`` gate, and
+any buffers between it and the pin, to two rows below the partition's
+``rd_en`` pin, and legalizes. The loop is then a few microns long, and only
+one-way paths cross the strip: ``pair_ready`` to the merge, and ``head`` and
+``read_ok`` from it. The moves go to ``route/handoff.txt``. The script stops
+if a partition's ``rd_en`` does not come from an ``AND3``.
 
 Clock balance after global routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,6 +698,24 @@ each global-route estimate, because the new cells' supply connections leave
 nets marked invalid that repair would otherwise refuse (``EST-0104``). The
 lags before and after, and the buffers of each round, go to
 ``route/clock_balance.txt``. Only then does repair start.
+
+Repair on global-route parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With global-route parasitics estimated live, every move of ``repair_timing``
+reroutes its nets incrementally: on the top, setup repair took about 30
+minutes and hold repair had not finished after 50 (run record Top level,
+first route). The routing stage therefore writes the global-route estimate
+of every net to SPEF once, reads it back at both corners over a placement
+estimate, and repairs inside one incremental route, as the timing ECO does
+with extracted parasitics. A net that repair changes is then estimated
+again from placement, and every other net keeps its global-route figure.
+On the same database, repair_design took 14 s, setup repair 36 s and hold
+repair under 2 minutes this way. The incremental route opens before the
+first move, because a net made by repair outside it crashed the router in
+detailed placement (``grt::GlobalRouter::addDirtyNet``). After repair the
+stage estimates from global routing again and writes the slack before and
+after to ``route/global_route_timing.txt``.
 
 Timing ECO
 ----------

@@ -349,10 +349,22 @@ the row grid, and the die grows to fit it::
 
 Global routing cuts the die into gcells of 0.57 um, and the gcell row that
 holds the partitions' south-edge pins has almost no capacity if it lies
-mostly inside the partitions. The partition row is therefore raised from
-45.09 to 45.36 um, which puts 0.33 um of that gcell row in the strip and
-leaves a 4.91 um north margin. The die measures 319.248 x 159.624 um (run
-record Top level, routable floorplan).
+mostly inside the partitions. The partition row was therefore raised from
+45.09 to 45.36 um, which put 0.33 um of that gcell row in the strip and left
+a 4.91 um north margin, in a 319.248 x 159.624 um die (run record Top level,
+routable floorplan).
+
+With the FIFO macros at the west end, that strip left about 780 horizontal
+tracks across the macros (M6 over them and 9.6 um of every layer above),
+against 776 nets that crossed there, and global routing cleared it only by
+detours of up to 500 um, clock nets among them (run record Top level, wider
+strip). The strip's floor is therefore 54 um plus one row::
+
+    width = 2 x (5 + 109.35 + 54 + 0.27) = 337.24, rounded up to 337.392 um
+
+The partition row then lies at 54.54 um, with 0.36 um of the pin gcell row
+in the strip and a 4.81 um north margin. The die measures 337.392 x
+168.696 um, still inside the first estimate of 347 x 174 um.
 
 Pin edges
 ~~~~~~~~~

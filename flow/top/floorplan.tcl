@@ -42,17 +42,23 @@ if {[lsort [dict keys $fifo_macros]] ne $fifo_names} {
 
 # Die. The partitions stand in a row with 6 um channels and 2.5 um at each
 # end, the die is twice as wide as it is tall, and the strip takes the height
-# left under the partitions and the 5 um north margin. A strip under 45 um
+# left under the partitions and the 5 um north margin. A strip under 54 um
 # widens the die instead. At 41.3 um global routing overflowed along the
 # partitions' south edge, where about 700 pins a partition escape into the
-# strip beside the 790 wires that run its length.
+# strip beside the 790 wires that run its length. At 45.4 um the FIFO macros
+# (33.6 um tall, M1 to M4 blocked) left 9.6 um of every layer above them and
+# M6 alone across them: about 780 horizontal tracks, against 776 nets that
+# crossed the east pair in global routing. Routing cleared that only by
+# detours, one register clock net running 545 um round u_part0 for 54 um of
+# pins (record Top level, wider strip). At 54 um the gap above the macros is
+# 18.2 um and the cut about 1,170 tracks.
 set part_master [$db findMaster reorder_part]
 set part_width [microns [$part_master getWidth]]
 set part_height [microns [$part_master getHeight]]
 set channel 6.0
 set end_margin 2.5
 set north_margin 5.0
-set strip_min 45.0
+set strip_min 54.0
 
 # Partition origins sit on a 0.432 um grid, so that their M5 pins meet the
 # top's M5 tracks and their edges the placement sites.

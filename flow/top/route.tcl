@@ -2,6 +2,7 @@
 source flow/top/corners.tcl
 source flow/scripts/reports.tcl
 source flow/top/clock_balance.tcl
+source flow/top/handoff.tcl
 set top_dir $::env(TOP_DIR)
 set report_dir $top_dir/route
 file mkdir $report_dir
@@ -18,6 +19,24 @@ set_dont_use $::env(PLACE_DONT_USE)
 # pins and rails, and M8 and M9 carry power only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
+
+set block [ord::get_db_block]
+set partition_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "reorder_part"} {
+        lappend partition_names [$inst getName]
+    }
+}
+set partition_names [lsort $partition_names]
+
+# Hand-off gates beside their partition's rd_en pin, before any wire is laid
+set handoff_lines [place_handoff_gates $partition_names]
+detailed_placement
+set file [open $report_dir/handoff.txt w]
+puts $file [join $handoff_lines \n]
+close $file
+puts [join $handoff_lines \n]
+
 pin_access
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
 
@@ -27,14 +46,6 @@ global_route -congestion_iterations 50 -allow_congestion -congestion_report_file
 # earlier, so the partitions' registers ran up to 79 ps ahead of the top's.
 # Delay buffers ahead of each partition's clk pin take them back to the
 # registers' mean before any repair.
-set block [ord::get_db_block]
-set partition_names {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "reorder_part"} {
-        lappend partition_names [$inst getName]
-    }
-}
-set partition_names [lsort $partition_names]
 set insertion [dict create slow [view_insertion $::env(PART_SLOW_LIB)] fast [view_insertion $::env(PART_FAST_LIB)]]
 estimate_parasitics -global_routing
 set balance_lines [partition_balance_lines $partition_names $insertion route]
@@ -108,23 +119,33 @@ puts $file [join $balance_lines \n]
 close $file
 puts [join $balance_lines \n]
 
-# Repair with global-route parasitics
-estimate_parasitics -global_routing
-repair_design
+# Repair with global-route parasitics, written out once and read back.
+# With them estimated live, every move reroutes its nets incrementally:
+# setup repair alone took about 30 minutes and hold repair did not finish
+# in 50 (record Top level, first route). Read from SPEF, only the nets that
+# a move changes are estimated again, from placement, as in the timing ECO.
+# Global routing opens for incremental work before the first move, so that
+# it learns of every net that repair makes.
+estimate_parasitics -global_routing -spef_file $report_dir/global_route.spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $report_dir/global_route_$corner.spef
+}
+tee -file $report_dir/global_route_timing.txt {report_worst_slack -max -digits 1}
+tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -min -digits 1}
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
-
-estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
 check_placement -verbose
+file delete $report_dir/global_route_slow.spef $report_dir/global_route_fast.spef
 
+# The figures after repair, on global-route parasitics of the new routes
+estimate_parasitics -placement
 estimate_parasitics -global_routing
-tee -file $report_dir/global_route_timing.txt {report_worst_slack -max -digits 1}
+tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/global_route_timing.txt {report_tns -digits 1}
 tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -min -digits 1}
 
@@ -133,7 +154,7 @@ tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -min -
 check_antennas -report_file $report_dir/antennas.txt
 
 detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
 check_antennas -report_file $report_dir/antennas.txt
 
 # The database goes out unfilled. The ECO stage removes fill anyway, and
