@@ -7,6 +7,12 @@ TOP_LOG_DIR := $(TOP_DIR)/logs
 VIEW_DIR := $(BUILD)/part_views
 VIEW_STAMP_DIR := $(VIEW_DIR)/stamps
 
+# Timing ECO on the routed top: 1 repairs with extracted parasitics and
+# routes the whole top again, 0 only fills the routed database and writes
+# it out. 0 until the top's ECO has been run once: the routing stage's
+# detailed route alone took over an hour here.
+TOP_ECO_REPAIR ?= 0
+
 # The partition's flow takes 8 threads, so the top keeps to 6
 TOP_THREADS ?= 6
 TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
@@ -94,7 +100,7 @@ $(eval $(call top_stamp,$(TOP_STAMP_DIR)/place.hash,$(TOP_PLACE_INPUTS),,$(PLACE
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/scan.hash,$(TOP_SCAN_INPUTS),,))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/cts.hash,$(TOP_CTS_INPUTS),$(FAST_LIBS),$(PLACE_DONT_USE)))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/route.hash,$(TOP_ROUTE_INPUTS),$(FAST_LIBS),$(PLACE_DONT_USE)))
-$(eval $(call top_stamp,$(TOP_STAMP_DIR)/eco.hash,$(TOP_ECO_INPUTS),$(FAST_LIBS),$(PLACE_DONT_USE)))
+$(eval $(call top_stamp,$(TOP_STAMP_DIR)/eco.hash,$(TOP_ECO_INPUTS),$(FAST_LIBS),$(PLACE_DONT_USE) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/gds.hash,$(TOP_GDS_INPUTS),,$(TOP_GDS_ALLOW_EMPTY)))
 
 # Partition views, one OpenROAD session each
@@ -156,7 +162,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/cts.odb $(TOP_STAMP_DIR)/route.hash
 
 # Timing ECO on the routed database, and the final views
 $(TOP_DIR)/final.odb: $(TOP_DIR)/route.odb $(TOP_STAMP_DIR)/eco.hash
-	$(TOP_ENV) $(TOP_CORNER_ENV) $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOG_DIR)/eco.log 2>&1 \
+	$(TOP_ENV) $(TOP_CORNER_ENV) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_LOG_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(TOP_LOG_DIR)/eco.log; exit 1; }
 	@cat $(TOP_DIR)/eco/summary.txt
 

@@ -14,12 +14,27 @@ set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 
-set eco_spef $eco_report_dir/route.spef
-source flow/scripts/eco_route.tcl
+# With TOP_ECO_REPAIR=0 the routed database is finished as it is: no repair
+# and no second detailed route, only fill and the final files. The routing
+# stage's detailed route of the top took over an hour (record Top level,
+# wider strip), and the ECO's would take as long again, since it routes
+# every net anew.
+if {$::env(TOP_ECO_REPAIR)} {
+    set eco_spef $eco_report_dir/route.spef
+    source flow/scripts/eco_route.tcl
+    set final_drc_file $eco_report_dir/drc.rpt
+} else {
+    puts "eco: no repair (TOP_ECO_REPAIR=0), the routed database is filled and written out"
+    define_process_corner -ext_model_index 0 X
+    filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+        FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+    global_connect
+    check_placement -verbose
+    set final_drc_file $top_dir/route/drc.rpt
+}
 
 set final_dir $top_dir
 set final_report_dir $eco_report_dir
-set final_drc_file $eco_report_dir/drc.rpt
 source flow/scripts/write_final.tcl
 
 # Mean register arrival of each clock, for the tree's balance against the partitions

@@ -153,8 +153,9 @@ tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -min -
 # find nothing and there is nothing to repair with
 check_antennas -report_file $report_dir/antennas.txt
 
+# The layers are set_routing_layers' above
 detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
+    -drc_report_iter_step 5 -droute_end_iter 12 -verbose 1
 check_antennas -report_file $report_dir/antennas.txt
 
 # The database goes out unfilled. The ECO stage removes fill anyway, and
