@@ -157,6 +157,14 @@ so it is zeroed. Views from the other two databases carry the tree, and their
 insertion delay is the one that the top's clock spine balances to. Every top
 figure that rests on views without extracted wires is an estimate.
 
+For a routed database the script extracts, writes the SPEF and reads it
+back. ``extract_parasitics`` alone leaves the timer with no wire at all: the
+views of the partition's final database were first written so, with an
+insertion delay of 141.2 to 217.0 ps at the slow corner against 263 to
+421 ps with the SPEF read, and every top run up to the run record Top
+level, wider strip rests on those views. Flat timing, which reads both
+levels' SPEF, showed the gap.
+
 Synthesis
 ~~~~~~~~~
 
@@ -731,6 +739,19 @@ keeps its routing stage's layers (signals M2 to M7, clocks M4 to M7) and
 15% capacity reduction. Besides the partition's summary lines,
 ``eco/summary.txt`` gives the mean register arrival on ``clk`` and
 ``apb_pclk``.
+
+The repair runs only with ``TOP_ECO_REPAIR=1``. By default (0) the stage
+fills the routed database with fillers of all three Vt flavours and writes
+the final files from it, with the routing stage's router report, and makes
+no repair. The ECO routes every net again, and the routing stage's detailed
+route of the top alone took over an hour (run record Top level, wider
+strip), so the top's ECO with repair has not yet been run. A form that
+clears only the wires of the nets that repair touches was tried on the
+partition's routed database. After repair (292 hold buffers) it found no
+net that still had a wire and whose pins had changed, so every wire stayed,
+and the router's first round stood at 682,792 violations at 90%, as when
+old wires were kept beside new guides in the partition's flow. It was
+dropped.
 
 GDS
 ---

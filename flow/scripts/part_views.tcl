@@ -94,8 +94,16 @@ if {$view eq "lef"} {
         set_propagated_clock [all_clocks]
     }
     if {$routed} {
+        # extract_parasitics alone leaves the timer with no wire at all:
+        # views written so gave the partition 141 to 217 ps of insertion at
+        # the slow corner, against 263 to 421 ps with its SPEF read (record
+        # Top level, wider strip). The SPEF is therefore written and read back.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        set spef_file $view_dir/reorder_part_$view.spef.tmp
+        write_spef $spef_file
+        read_spef $spef_file
+        file delete $spef_file
     } else {
         estimate_parasitics -placement
     }
