@@ -505,3 +505,48 @@ lists were copies outside ``build/``, named on make's command line
 ``make ir-split`` was not run: the top has no sign-off run with an IR
 figure yet.
 
+
+Runs on the routed top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below were made on the top's final database, netlist and SPEF of
+the run record Top level, wider strip (routed, no timing ECO), with the
+partition's final files of the run record Partition, timing ECO and first
+sign-off, all as copies outside ``build/`` named on make's command line as
+above, and ``TOP_SPEF``, ``PART_SPEF`` and ``FLAT_PROPAGATED=1`` for flat
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command and inputs
+     - Result
+   * - ``make targets-part``
+     - pass, as in the table above
+   * - ``make targets-top`` on the final database with its SPEF
+     - pass, die 337.392 x 168.696 um (2.000 to 1), partitions in one row
+       4.81 um under the north edge over a 54.54 um strip, channels 6.372 um
+       with no cell, 2,423 pins on their edges, SLVT 0.2% (56 of 25,781
+       cells), insertion 419.9 to 482.9 ps and skew 63.0 ps at the 5,771
+       flops on ``clk``, the 8 FIFO macro clock pins at 232.4 to 435.2 ps,
+       and ``apb_pclk`` 93.2 to 98.5 ps at 179 flops (slow corner, extracted)
+   * - ``make xcheck`` on both final netlists
+     - pass, 34 control outputs known in all 401 cycles after reset
+   * - ``make scan-shift`` on both final netlists and both chain lists
+     - pass, 17 chains of 177 to 1,213 flops, 0 failed
+   * - ``make bist-netlist`` on both final netlists
+     - pass, ``test_bist_done`` 787 cycles after the start, fail map 0 over
+       36 macros
+   * - ``make flat-timing`` on both final netlists with both SPEF
+     - FAIL in every mode. ``func`` and ``bist``: setup -316.1 ps at the slow
+       corner and -46.4 ps at the fast corner, hold -86.5 ps slow and
+       -56.1 ps fast. ``shift``: setup passes, hold -86.5 ps slow and
+       -56.4 ps fast. The partitions' registers get ``clk`` at 546.7 to
+       806.7 ps at the slow corner against 461.7 to 524.8 ps for the top's
+       (342.8 to 517.0 against 284.4 to 334.0 ps fast): the views that the
+       top was balanced on had no partition wires (Top-level flow, Partition
+       views)
+   * - ``make ir-split`` on both whole sign-off runs (u_part0 as head)
+     - FAIL, partition VSS 1.635% against its share of 0.6%, top VSS 2.564%
+       against 1.8%, both levels 4.2% at the virus power and 5.25% at 1.25
+       times, against 3%

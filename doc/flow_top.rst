@@ -775,9 +775,10 @@ Placed top
 ~~~~~~~~~~
 
 The placement figures of the current scripts are in the run record Top
-level, first route: 20,952 cells of the top's own after placement and repair,
-taps aside, 25.7% of the strip and margin rows, and setup +80.7 ps at the
-slow corner with ideal clocks. An earlier table here came from a placement
+level, wider strip: 20,982 cells of the top's own after placement and
+repair, taps aside, 20.0% of the strip and margin rows, and setup +119.8 ps
+at the slow corner with ideal clocks. On the 45.36 um strip (run record Top
+level, first route) they were 20,952 cells, 25.7% and +80.7 ps. An earlier table here came from a placement
 on the first floorplan that no run record holds, and is gone.
 
 Global routing trials
@@ -804,7 +805,9 @@ trials that followed were judged by global routing of the placed database
      - 49,330
      - 38 after 30 rounds
 
-The second row is what the scripts now do.
+The second row is what the scripts did until the strip was widened to
+54 um (run record Top level, wider strip): there global routing left no
+gcell over capacity after 3 rounds, in 1 min 10 s.
 
 Clock spine
 ~~~~~~~~~~~
@@ -856,15 +859,22 @@ Repair added 1,522 hold buffers. At the fast corner the FIFO macros came out
 Not done
 --------
 
-The top has not been through routing yet. On the frozen RTL and the routed
-partition's views, the routing stage's clock balance works, and setup repair
-with global-route parasitics ended at -196.2 ps, but hold repair was still
-running when the run record Top level, first route was written, so no routed
-timing, router violation count, GDS or sign-off run is given here.
+The top is routed, streamed and through a whole sign-off run (run record Top
+level, wider strip), but it has had no timing ECO: ``TOP_ECO_REPAIR=1`` has
+not been run on the top, so setup (-35.4 ps), hold (-11.9 ps) and 246 slew
+pins stay as the routing stage left them. The top was built on partition
+views written without the partition's wires; ``part_views.tcl`` now reads
+the SPEF, and the top has not been rebuilt on the new views, so its figures,
+unlike flat timing's, rest on views that are about 120 to 200 ps short of the
+partition's insertion delay.
+
+The routing stage's clock balance adds buffers either ahead of the
+partitions or ahead of the register tree in one round, never both, and ended
+with the partitions 8.7 to 41.8 ps early at the fast corner.
 
 The top is repaired in ``func`` only, with the test pins free. In ``shift`` the
 output FIFO's registers behind clock gates are untimed by OpenSTA, because an
 ICG whose ``SE`` is held at 1 passes no edge there, and sign-off times them.
 
-No static IR analysis has been run on the top's grid, and the bump list has
-not yet been read by a sign-off run.
+The tie-high net of the FIFO macros' ``wmask_in`` and reset_control's set
+pins is one ``TIEHIx1`` for 272 pins, which breaks the slew limit.

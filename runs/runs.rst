@@ -138,3 +138,13 @@ are given from the stage that judges them.
      - 5
      - not reached
      - 36,513 (72%, after the tree, partitions counted)
+   * - `Top level, wider strip <top_route_4.rst>`__
+     - ce41c44
+     - scamper_top
+     - GDS and a whole sign-off run, no timing ECO (21 pass, 6 fail, 2 open)
+     - -35.4 (sign-off, on the partition views)
+     - -353.6
+     - -11.9 (sign-off, slow); flat timing -86.5
+     - 0 after 3 rounds
+     - 0 router violations; sign-off DRC 8 markers inside the partitions; LVS passes
+     - 36,647 (65%, partitions and macros counted)

@@ -22,3 +22,27 @@ reorder_part,setup_slack_ns,0.022126
 reorder_part,synth_cells,11976
 reorder_part,timed_endpoints,24783
 reorder_part,wire_length_um,179606
+scamper_top,bench_primitives_per_cycle,2
+scamper_top,bench_virus_end_ns,1851.5
+scamper_top,bench_virus_part0_end_ns,1851.5
+scamper_top,bench_virus_part0_start_ns,1651.5
+scamper_top,bench_virus_part1_end_ns,3206.5
+scamper_top,bench_virus_part1_start_ns,3006.5
+scamper_top,bench_virus_part2_end_ns,4561.5
+scamper_top,bench_virus_part2_start_ns,4361.5
+scamper_top,bench_virus_part3_end_ns,5916.5
+scamper_top,bench_virus_part3_start_ns,5716.5
+scamper_top,bench_virus_start_ns,1651.5
+scamper_top,cell_area_um2,4042.73
+scamper_top,core_area_um2,56298.6
+scamper_top,die_area_um2,56916.7
+scamper_top,excepted_endpoints,744
+scamper_top,exceptions,24
+scamper_top,hold_slack_ns,-0.06558
+scamper_top,max_delays_ns,1
+scamper_top,period_ns,1
+scamper_top,power_mw,118.996
+scamper_top,setup_slack_ns,-0.03539
+scamper_top,synth_cells,18498
+scamper_top,timed_endpoints,45925
+scamper_top,wire_length_um,480121

@@ -146,3 +146,198 @@ worst setup slack from +24.4 to -133.8 ps, at the inverter of ``read_ok``
 that now drives gates 235 um apart (43 fF), which ``repair_design`` buffers
 in the routing stage. Placement estimates here are far from global routing,
 which gave -411.0 ps at ``u_part0/rd_en`` before the move.
+
+Floorplan to clock tree on the 54 um strip
+------------------------------------------
+
+::
+
+    floorplan: partition 71.820 x 109.350 um, die 337.392 x 168.696 um, strip 54.54 um, north margin 4.81 um, channels 6.372 um
+    power_sources: 14 VDD and 14 VSS bumps, 76 and 76 source points, build/scamper_top/pdn/power_sources.toml
+    place-top: 20982 cells of the top's own (taps aside), 3513 um2 in 17526 um2 of rows, 20.0% of the rows
+    place-top: setup WNS 119.8 ps, TNS 0.0 ps at the slow corner
+    scan: 5764 core flops in 16 chains, 177 APB flops in chain 16
+
+The partitions now stand 15.55 um from the west edge and 15.44 um from the
+east edge. The FIFO macros keep their places (15.66 to 59.93 um, 2.16 um
+up).
+
+.. list-table:: After the clock tree
+   :header-rows: 1
+
+   * - Item
+     - Slow
+     - Fast
+   * - Setup WNS
+     - +12.7 ps
+     - +274.8 ps
+   * - Hold WNS
+     - +29.2 ps
+     - +9.8 ps
+   * - ``clk`` register mean
+     - 414.4 ps
+     - 257.3 ps
+   * - Partitions' registers against it
+     - -6.1 to +9.9 ps
+     - -9.3 to -4.8 ps
+   * - FIFO macro ``rclk`` against it (target -30 ps)
+     - +4.9 to +10.3 ps
+     - -4.3 to +0.5 ps
+
+15 spine delay buffers, the register tree behind 1 root delay buffer, and
+1,368 hold buffers (1,627 on the 45.36 um strip).
+
+Routing
+-------
+
+Eight threads. The hand-off gates moved before global routing::
+
+    handoff: u_part0/rd_en at x 40.6 um: place5261 from 142.4, _24684_ from 165.7
+    handoff: u_part1/rd_en at x 118.8 um: _24681_ from 165.6
+    handoff: u_part2/rd_en at x 197.0 um: _24678_ from 176.1
+    handoff: u_part3/rd_en at x 275.2 um: place5260 from 177.2, _24686_ from 176.4
+
+Global routing took 1 min 10 s, 3 rip-up rounds, and left no gcell over
+capacity (19 min 15 s and 5 gcells on the 45.36 um strip). The clock balance
+then ran its four rounds::
+
+    route: fast register mean 287.3 ps, partitions against it: u_part0 -35.9, u_part1 -28.2, u_part2 -9.3, u_part3 +3.4
+    route: round 0, 6 delay buffers ahead of partitions, 14.5 ps each at the fast corner
+    route: round 1, 1 delay buffers ahead of the register tree, +16.8 ps at the fast corner
+    route: round 2, 4 delay buffers ahead of partitions, 2.2 ps each at the fast corner
+    route: round 3, 1 delay buffers ahead of the register tree, +14.2 ps at the fast corner
+    route: 12 delay buffers in all
+    route: slow register mean 507.5 ps, partitions against it: u_part0 +24.1, u_part1 +2.5, u_part2 -23.8, u_part3 -58.6
+    route: fast register mean 318.4 ps, partitions against it: u_part0 -8.7, u_part1 -17.8, u_part2 -28.5, u_part3 -41.8
+
+The balance alternates: a round either delays partitions or the register
+tree, never both, so with 39 ps between the earliest and latest partition
+each register-tree round leaves the others early, and the four rounds end
+with every partition 8.7 to 41.8 ps early at the fast corner. This is left
+as it is here and listed.
+
+Repair on the SPEF of the global-route estimate (``route/global_route_timing.txt``)::
+
+    before repair: worst slack max -391.9, worst slack min -30.8
+    repair_design: 121 slew violations, 33 cells resized, 16 buffers
+    repair_timing -setup: 131 endpoints, -112.6 to +5.8 ps (27 resized, 1 cloned)
+    repair_timing -hold: 1,145 endpoints, 1,798 hold buffers
+    after repair, global-route parasitics: worst slack max -71.6, tns max -2924.1, worst slack min 7.2
+
+Setup met on the SPEF and placement estimates that repair judges by, and
+missed by 71.6 ps once the hold buffers had been routed globally. The first
+attempt at this stage stopped at ``detailed_route``: ``-bottom_routing_layer``
+is refused by this OpenROAD (``DRT-0509``), and the layers come from
+``set_routing_layers`` now.
+
+Detailed routing: 13,253 violations after the first round (about 20 minutes),
+1,752 after the second (about 22 minutes), at 18.6 GB.
+
+Detailed routing went on: 29 violations after the fourth round, 2 after the
+next and 0 after the sixth; the router took 1 h 12 min in all (8 h 38 min of
+CPU), with a peak of 19.0 GB::
+
+    route: 0 router violations
+
+An ECO that clears only the wires of the nets that repair touches was tried
+on the partition's routed database before the top's ECO stage was run
+(6 threads): after repair (292 hold buffers) it found no net that still had
+a wire and whose pins had changed, kept every wire, and the router's first
+round stood at 682,792 violations at 90%. It was stopped. The top's ECO
+would therefore route every net again, about as long as the routing stage,
+so the top's final database is written without it (``TOP_ECO_REPAIR=0``,
+now the default): fill and the final files only.
+
+.. image:: top_route_4.png
+
+Final database
+--------------
+
+``eco/summary.txt`` (extracted, both corners)::
+
+    final: slow setup WNS   -35.4 ps  TNS     -69.8 ps  hold WNS   -11.9 ps  TNS     -18.7 ps
+    final: fast setup WNS   206.6 ps  TNS       0.0 ps  hold WNS    -6.4 ps  TNS   -1898.5 ps
+    final: 0 router violations
+    final: 246 slew or capacitance violations at the slow corner
+    final: clk register arrival, mean 461.2 ps slow, 288.4 ps fast
+    final: apb_pclk register arrival, mean 103.2 ps slow, 61.5 ps fast
+
+Worst setup: ``u_merge.read_ok`` to ``u_merge.head_seq[9]`` (-35.4 ps), the
+register whose inverter now drives the four hand-off gates along the strip.
+Worst hold at the fast corner: ``eng2_prim_data`` inputs into ``u_part2``
+(-6.4 ps). 36,647 um2 of design area (65% by ``report_design_area``, the
+partitions and macros counted), 25,781 cells of the top's own. Of the 246
+slew pins at the slow corner, 187 are the outputs of placement buffers into
+long strip wires (up to 467 ps) and most of the rest hang on one tie-high
+net: ``TIEHIx1`` ``_29489_`` drives the four FIFO macros' ``wmask_in`` and
+reset_control's set and data pins, 272 pins, up to 895.6 ps.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/scamper_top.toml -j 12 --record`` on that final
+database and GDS, with the configuration of commit ce41c44 (before the
+crossing entries), about 36 minutes, DRC the longest at 2,150 s::
+
+    SIGNOFF FAIL scamper_top (not signed off): 21 passed; failed: equiv, rtl, crossings, drc, electrical, levels; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, size, design, structure, placement, grid, coverage, bench,
+macros, parasitics, gatesim (16 runs), corners, power, routing, mutants, LVS,
+clocks, constrained, SDC, exceptions and goals. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, and what followed
+   * - slack (open)
+     - setup -35.4 ps at SS (27 endpoints, 353.6 ps in all); hold -11.9 ps
+       SS, -6.4 ps TT, -4.6 ps FF; removal -65.6 ps in shift at SS
+     - no timing ECO; the worst setup is ``read_ok`` to ``head_seq``, the
+       worst hold ``cfg_scissor_ymax[6]`` into ``u_part0``, the removal
+       ``rst_n`` into the core reset synchronizer in shift
+   * - ir (open)
+     - VDD 2.30% (16.1 mV at ``place5574``), VSS 2.56% (17.9 mV at the
+       clock tap buffer of ``u_row0_slice1``), at most 1.8%
+     - u_part0 as head; the other heads are below
+   * - electrical
+     - 246 pins over 320 ps at SS, worst 895.6 ps
+     - one ``TIEHIx1`` for 272 pins, and 187 placement buffers into long
+       wires; no ECO
+   * - drc
+     - 8 markers of M4.S.2 (M4 spacing), all inside the partitions, at the
+       same two places in each copy that a window held: (44.22, 3.36) and
+       (44.22, 66.34) um of the partition
+     - the partition's own run judged a sample of its windows that held
+       neither; 116 of the die's 578 windows ran here
+   * - crossings
+     - 124 crossings in func and bist with no entry
+     - the top's configuration had no ``[[crossing]]`` entry at all, though
+       the control chapter listed them; entries added (commit 6175bbb), and
+       ``--only crossings`` then passed, 9 of 9 items
+   * - equiv, rtl
+     - 16 of 2,580 macro inputs differ: ``u_part*/test_scan_in[*]``
+     - the layout's chain segments drive the partitions' scan inputs, where
+       the RTL wires the ports; held at 0 in the functional comparison beside
+       the scan enable (commit 6175bbb), ``--only equiv,rtl`` then passed,
+       6 of 6 items each
+   * - levels
+     - ``reorder_part``'s report says FAIL
+     - the partition's run fails ir, clocks and electrical
+
+The ``--only`` runs are not sign-off runs, and the whole run has not been
+repeated with the new entries.
+
+IR with each partition as head
+------------------------------
+
+``signoff run signoff/scamper_top.toml -j 1 -D virus_head=N --only power,ir``
+for N = 1 to 3, beside the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head
+     - VDD
+     - VSS

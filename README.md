@@ -11,37 +11,44 @@ top `scamper_top` with the batch splitter, the state-bundle FIFO, the in-order
 merge, the APB configuration slave and the BIST sequencer. Every memory is the
 kit's two-port `fakeregfile_128x64`, 36 in all.
 
-![Top level after its clock tree](runs/top_route_3.png)
+![Top level, routed](runs/top_route_4.png)
 
-The picture shows `scamper_top` after its clock tree on the routed
-partition's views (record [Top level, first route](runs/top_route_3.rst)):
-the four partitions (dark blue, as black boxes) in a row under the north edge
-with 6.4 um channels, and the 45.4 um strip below them with the state-FIFO
-macros, the APB control (purple) and the splitter (green) at the west end and
-the in-order merge and output FIFO (orange) across the east half towards the
-`rast_` pins. The routed partition itself is pictured in
-[Partition, timing ECO and first sign-off](runs/part_signoff_1.rst).
+The picture shows the routed `scamper_top` (record [Top level, wider
+strip](runs/top_route_4.rst)): the four partitions (dark blue, as black
+boxes) in a row under the north edge with 6.4 um channels, and the 54.5 um
+strip below them with the state-FIFO macros, the APB control (purple) and
+the splitter (green) at the west end and the in-order merge and output FIFO
+(orange) across the east half towards the `rast_` pins. The routed partition
+itself is pictured in [Partition, timing ECO and first sign-off](runs/part_signoff_1.rst).
 
 ## Status
 
-The design is not signed off. The partition `reorder_part` is routed to its
-final database and GDS and has had its first whole sign-off run: 23 checks
-pass, DRC, LVS, timing in every mode and corner (setup +22.1 ps, hold
-+4.0 ps), gate-level simulation, equivalence, crossings and mutants among
-them, and three fail: static IR drop (1.64% against 0.6%), port skew
-(100 ps against 50 ps) and slew (31 pins over 320 ps) ([Partition, timing
-ECO and first sign-off](runs/part_signoff_1.rst)). The top `scamper_top` is
-synthesized, placed, scan-stitched and given its clock tree on the routed
-partition's views, and is in its routing stage; it has no GDS and no whole
-sign-off run yet ([Top level, first route](runs/top_route_3.rst)). On the
-RTL the sign-off command passes its function checks at both levels
-(testbench, coverage and mutants, with the survivors and their reasons listed
-in the verification chapter), and CI runs them with coverage. The project's
-own checks pass on the top's clock-tree netlist with the partition's final
-netlist: the four-state reset check, the scan shift through all 17 chains,
-the memory BIST of all 36 macros and the floorplan and Vt targets. Flat
-timing on the same netlists, without parasitics, misses hold by up to 118 ps.
-Every known miss stands in `signoff/pending` with its figure.
+The design is not signed off. Both levels are routed to GDS and each has
+had a whole sign-off run, recorded in `runs/signoff.csv`. The partition
+`reorder_part` passes 23 checks, DRC, LVS and timing in every mode and
+corner (setup +22.1 ps, hold +4.0 ps) among them, and fails static IR drop
+(1.64% against 0.6%), port skew (100 ps against 50 ps) and slew (31 pins)
+([Partition, timing ECO and first sign-off](runs/part_signoff_1.rst)). The
+top `scamper_top`, routed with no router violation on a 54.5 um strip, has
+no timing ECO yet; its run passes 21 checks, LVS, gate-level simulation,
+clocks and the SDC checks among them. It misses setup by 35.4 ps and hold by
+11.9 ps on the partition's views, static IR drop (2.56% against 1.8%) and
+slew (246 pins); DRC finds 8 M4 spacing markers inside the partitions; the
+levels check fails because the partition is not signed off; and crossings,
+equivalence and RTL match failed on settings that the configuration lacked,
+which pass now in runs of those checks alone ([Top level, wider
+strip](runs/top_route_4.rst)). The partition views that the top
+was built on were written without the partition's wires, so its insertion
+delay was about 120 to 200 ps short. Flat timing of both final netlists with
+their SPEF, which does not rest on the views, misses setup by 316.1 ps and
+hold by 86.5 ps; the view script is mended, and the top waits to be rebuilt
+on the new views. On the RTL the sign-off command passes its function checks
+at both levels (testbench, coverage and mutants, with the survivors and
+their reasons listed in the verification chapter), and CI runs them with
+coverage. The project's own checks pass on the final netlists of both
+levels: the four-state reset check, the scan shift through all 17 chains,
+the memory BIST of all 36 macros and the floorplan and Vt targets. Every
+known miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 683d1a9: the RTL of both levels is
 frozen as it stands there, and the run table records it. The last change
@@ -55,20 +62,20 @@ failing test, named in its commit.
 | Throughput | 2.0 primitives per cycle | 2.000 | bench `+test=workload`, commit fb4a3c0 |
 | Read latency, head partition to `rast_` | at most 6 cycles | 5 cycles by design (read-data pipeline); not measured separately | |
 | Partition setup slack, slow corner, 1.0 GHz | not negative after routing | +22.1 ps, sign-off, every mode | [part_signoff_1](runs/part_signoff_1.rst), fbeabd2 |
-| Top setup slack, slow corner, 1.0 GHz | not negative after routing | +15.7 ps after its clock tree; -196.2 ps at global route after repair (estimates); not routed yet | [top_route_3](runs/top_route_3.rst) |
-| Hold | not negative at any corner | partition +4.0 ps, sign-off, every mode and corner; top +9.7 ps (fast) after its tree and -413.5 ps at global route before hold repair, estimates | [part_signoff_1](runs/part_signoff_1.rst), [top_route_3](runs/top_route_3.rst) |
-| Floorplan | 2:1, partitions in a row on the north edge | 319.2 x 159.6 um, four partitions of 71.8 x 109.4 um, strip 45.4 um | [top_route_3](runs/top_route_3.rst), `make targets` |
+| Top setup slack, slow corner, 1.0 GHz | not negative after routing | -35.4 ps, sign-off, routed, no timing ECO, on the partition's views; flat timing of both levels -316.1 ps | [top_route_4](runs/top_route_4.rst) |
+| Hold | not negative at any corner | partition +4.0 ps, sign-off, every mode and corner; top -11.9 ps (slow) and -4.6 ps (fast), sign-off, on the views; flat timing -86.5 ps (slow) and -56.4 ps (fast) | [part_signoff_1](runs/part_signoff_1.rst), [top_route_4](runs/top_route_4.rst) |
+| Floorplan | 2:1, partitions in a row on the north edge | 337.4 x 168.7 um, four partitions of 71.8 x 109.4 um, strip 54.5 um | [top_route_4](runs/top_route_4.rst), `make targets` |
 | Partition utilization | 56% | 63.2% routed (4,842 of 7,659 um2) | [part_signoff_1](runs/part_signoff_1.rst), `make targets` |
-| Channels between partitions | at most 10 um | 6.4 um | [top_route_3](runs/top_route_3.rst), `make targets` |
-| SLVT share | at most 32% of cells | 0.4% (partition, 61 of 17,288 cells, routed) and 0.3% (top, 65 of 24,197 cells, after its tree) | [part_signoff_1](runs/part_signoff_1.rst), [top_route_3](runs/top_route_3.rst), `make targets` |
-| Pin edges | engines north, command and APB west, rasterizer east | 2,423 top pins, none misplaced; the partition's held by `make check-floorplan` | [top_route_3](runs/top_route_3.rst), `make targets` |
-| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition routed on M2 to M6; top grid built so, top not routed | [part_signoff_1](runs/part_signoff_1.rst) |
-| Static IR drop | 3% at 1.25 times the virus power | partition 1.64% (VSS) at the virus power, against its share of 0.6%; top not run | [part_signoff_1](runs/part_signoff_1.rst) |
-| DRC, LVS | no error beyond a stock block's | partition passes both; top not run | [part_signoff_1](runs/part_signoff_1.rst) |
+| Channels between partitions | at most 10 um | 6.4 um | [top_route_4](runs/top_route_4.rst), `make targets` |
+| SLVT share | at most 32% of cells | 0.4% (partition, 61 of 17,288 cells) and 0.2% (top, 56 of 25,781 cells), both routed | [part_signoff_1](runs/part_signoff_1.rst), [top_route_4](runs/top_route_4.rst), `make targets` |
+| Pin edges | engines north, command and APB west, rasterizer east | 2,423 top pins, none misplaced; the partition's held by `make check-floorplan` | [top_route_4](runs/top_route_4.rst), `make targets` |
+| Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 | [part_signoff_1](runs/part_signoff_1.rst), [top_route_4](runs/top_route_4.rst) |
+| Static IR drop | 3% at 1.25 times the virus power | partition 1.64% (VSS) against its share of 0.6%; top 2.56% (VSS) with u_part0 as head against 1.8%, both at the virus power | [part_signoff_1](runs/part_signoff_1.rst), [top_route_4](runs/top_route_4.rst) |
+| DRC, LVS | no error beyond a stock block's | partition passes both in its own run; the top passes LVS, and its DRC finds 8 M4 spacing markers inside the partitions, at two spots that the partition's own sample of windows missed | [part_signoff_1](runs/part_signoff_1.rst), [top_route_4](runs/top_route_4.rst) |
 
 Partition cells: 11,976 at synthesis with `BATCH_TABLE_DEPTH` 60 and 17,288
 routed, against a plan of about 20,000. The top's own logic: 18,498 at
-synthesis and 24,197 after its clock tree, against a plan of 14,000. The run
+synthesis and 25,781 routed, against a plan of 14,000. The run
 records in [runs/](runs/runs.rst) give the causes.
 
 ## Tools
