@@ -180,7 +180,10 @@ A second review of the plan, also by reading alone, found the cases below.
        cells move. The top's IR check is to run on each window, and each
        must meet 1.8%.
      - Run ``+test=workload`` (``virus_part0_start_ns`` to
-       ``virus_part3_end_ns``). No IR run so far.
+       ``virus_part3_end_ns``). The top's IR ran on all four windows (run
+       record Top level, wider strip): VSS 2.56% with every head, at the
+       same point beside the west FIFO macros, and VDD 2.26% to 2.33%. All
+       four miss 1.8%, and the head does not move the worst point.
 
 Changes to the architecture made during implementation are entered the same
 way, with the failing case that called for each.

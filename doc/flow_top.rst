@@ -507,8 +507,13 @@ their spans, and runs global placement a second time, timing-driven and
 routability-driven. The routability mode spreads the cells where the
 estimated congestion is high, and on the west-end floorplan it cut the first
 pass of global routing from 70,962 to 47,775 gcells over capacity (trials D
-and D2 in the run record Top level, routable floorplan). ``repair_design``
-fixes slew, capacitance and long wires, and ``repair_timing`` (two passes at
+and D2 in the run record Top level, routable floorplan). Each tied pin then
+gets a tie cell of its own 0.5 um away (``repair_tie_fanout``): synthesis
+leaves one ``TIEHIx1`` for the FIFO macros' ``wmask_in`` and reset_control's
+set and data pins, 272 pins, and ``repair_design`` does not buffer a tie net,
+so the routed top had up to 895.6 ps of slew there (run record Top level,
+wider strip; no top run has been placed with the tie cells yet).
+``repair_design`` fixes slew, capacitance and long wires, and ``repair_timing`` (two passes at
 most) sizes the cells of any failing path, since synthesis left every cell at
 its first size. The first placement had none to fix. Timing is reported at
 the slow corner with the ``func`` constraints and the partitions' slow views,
@@ -876,5 +881,6 @@ The top is repaired in ``func`` only, with the test pins free. In ``shift`` the
 output FIFO's registers behind clock gates are untimed by OpenSTA, because an
 ICG whose ``SE`` is held at 1 passes no edge there, and sign-off times them.
 
-The tie-high net of the FIFO macros' ``wmask_in`` and reset_control's set
-pins is one ``TIEHIx1`` for 272 pins, which breaks the slew limit.
+The routed top still has one ``TIEHIx1`` for the 272 tied pins of the FIFO
+macros and reset_control, which breaks the slew limit; the placement stage's
+tie cells come in with the next placement.

@@ -341,3 +341,73 @@ for N = 1 to 3, beside the whole run:
    * - Head
      - VDD
      - VSS
+   * - u_part0 (the whole run)
+     - 2.30% (16.1 mV at ``place5574``)
+     - 2.56% (17.9 mV)
+   * - u_part1
+     - 2.33% (16.3 mV at ``place5574``)
+     - 2.56% (17.9 mV)
+   * - u_part2
+     - 2.26% (15.8 mV at ``u_part2``)
+     - 2.56% (17.9 mV)
+   * - u_part3
+     - 2.26% (15.8 mV at ``u_part2``)
+     - 2.56% (17.9 mV)
+
+The worst VSS point is the same in all four: the clock tap buffer of
+``u_state_fifo.u_row0_slice1`` at (33.8, 34.0) um, beside the top of the
+west macro pair, so the top's worst drop is local to the strip's grid by the
+macros and does not follow the head. The partition's own run found its worst
+points where the grid keeps its vias 1.08 um from the macros; the top's FIFO
+macros have the same halo. Not traced further here.
+
+Project checks
+--------------
+
+On copies of both final netlists, databases and SPEF (chapter Project
+checks, Runs on the routed top): ``targets`` at both levels, ``xcheck``,
+``scan-shift`` (17 chains) and ``bist-netlist`` (36 macros) pass. Flat
+timing fails in every mode::
+
+    flat-timing: func slow: setup WNS -316.1 ps, TNS -133047.0 ps
+    flat-timing: func slow: hold WNS -86.5 ps, TNS -5581.4 ps
+    flat-timing: func slow: clk insertion at the top registers 461.7 to 524.8 ps (5775 pins)
+    flat-timing: func slow: clk insertion at the parts registers 546.7 to 806.7 ps (13656 pins)
+    flat-timing: func fast: setup WNS -46.4 ps, TNS -51.2 ps
+    flat-timing: func fast: hold WNS -56.1 ps, TNS -13122.6 ps
+
+The partitions' registers come up to 280 ps after the top's. The views give
+the partition 141.2 to 217.0 ps of insertion at the slow corner; the
+partition's own targets check, on its SPEF, 263.4 to 421.4 ps. Reading the
+partition's final database in a session like the view script's, the first
+2,000 registers' clock arrived at 146 to 213 ps with ``extract_parasitics``
+alone, and ``report_net clk`` gave no wire capacitance; with the SPEF
+written and read back, 231 to 401 ps. So the view script gave the timer no
+wires, and every top stage and the top's sign-off timing rest on views that
+are too fast inside the partition. ``part_views.tcl`` now writes the SPEF and
+reads it back (commit 97e9e4a). Views written by it from the same final
+database into a scratch folder, one corner a session, give the partition
+225.0 to 401.3 ps of insertion at the slow corner (141.2 to 217.0 before)
+and 144.5 to 284.6 ps at the fast corner (82.0 to 127.5 before). The top has
+not been rebuilt on them.
+
+``make ir-split`` on the two whole runs::
+
+    ir-split: both levels 4.2 % at the virus power, 5.249 % at 1.25 times, limit 3 %: FAIL
+
+Not done
+--------
+
+* The top's timing ECO (``TOP_ECO_REPAIR=1``).
+* The top rebuilt from placement on views written with the partition's
+  wires, which the flow now does.
+* A whole sign-off run with the crossing entries and the held scan inputs.
+* The clock balance that alternates between partitions and register tree.
+* The tie-high net: the placement stage now gives each tied pin its own tie
+  cell (``repair_tie_fanout``, 0.5 um from the pin). On this record's placed
+  database that made 272 ``TIEHIx1`` and 17 ``TIELOx1`` cells (the latter
+  on the ``test_scan_out`` ports, which the scan stage removes) and left the
+  placement legal; the top has not yet been placed, routed or signed off
+  with it.
+* The FIFO macros' clock pins: 232.4 to 435.2 ps at the slow corner against
+  the registers' mean of 449.8 ps, where the plan asks for about 30 ps early.
