@@ -141,7 +141,7 @@ are given from the stage that judges them.
    * - `Top level, wider strip <top_route_4.rst>`__
      - ce41c44
      - scamper_top
-     - GDS and a whole sign-off run, no timing ECO (21 pass, 6 fail, 2 open)
+     - GDS and two whole sign-off runs, no timing ECO (21 pass, 6 fail, 2 open; then 24 pass, 5 open with the crossing entries of 6175bbb)
      - -35.4 (sign-off, on the partition views)
      - -353.6
      - -11.9 (sign-off, slow); flat timing -86.5

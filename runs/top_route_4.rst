@@ -326,8 +326,15 @@ clocks, constrained, SDC, exceptions and goals. The misses:
      - ``reorder_part``'s report says FAIL
      - the partition's run fails ir, clocks and electrical
 
-The ``--only`` runs are not sign-off runs, and the whole run has not been
-repeated with the new entries.
+The ``--only`` runs are not sign-off runs. The whole run was then repeated
+on the same database and GDS with the configuration of commit 6175bbb and
+the pending rows of this record (``-j 13 --record``, about 34 minutes)::
+
+    SIGNOFF OPEN scamper_top (not signed off): 24 passed; open: ir, drc, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Crossings (9 of 9 items), equiv and rtl (6 of 6 each) pass in it, the
+other figures are those of the first run, and ``runs/signoff.csv`` kept
+its rows.
 
 IR with each partition as head
 ------------------------------
@@ -401,7 +408,6 @@ Not done
 * The top's timing ECO (``TOP_ECO_REPAIR=1``).
 * The top rebuilt from placement on views written with the partition's
   wires, which the flow now does.
-* A whole sign-off run with the crossing entries and the held scan inputs.
 * The clock balance that alternates between partitions and register tree.
 * The tie-high net: the placement stage now gives each tied pin its own tie
   cell (``repair_tie_fanout``, 0.5 um from the pin). On this record's placed

@@ -30,13 +30,14 @@ corner (setup +22.1 ps, hold +4.0 ps) among them, and fails static IR drop
 (1.64% against 0.6%), port skew (100 ps against 50 ps) and slew (31 pins)
 ([Partition, timing ECO and first sign-off](runs/part_signoff_1.rst)). The
 top `scamper_top`, routed with no router violation on a 54.5 um strip, has
-no timing ECO yet; its run passes 21 checks, LVS, gate-level simulation,
+no timing ECO yet; its first whole run passes 21 checks, LVS, gate-level simulation,
 clocks and the SDC checks among them. It misses setup by 35.4 ps and hold by
 11.9 ps on the partition's views, static IR drop (2.56% against 1.8%) and
 slew (246 pins); DRC finds 8 M4 spacing markers inside the partitions; the
 levels check fails because the partition is not signed off; and crossings,
-equivalence and RTL match failed on settings that the configuration lacked,
-which pass now in runs of those checks alone ([Top level, wider
+equivalence and RTL match failed on settings that the configuration lacked.
+With those settings added, a second whole run on the same layout passes 24
+checks, and those five misses stay open ([Top level, wider
 strip](runs/top_route_4.rst)). The partition views that the top
 was built on were written without the partition's wires, so its insertion
 delay was about 120 to 200 ps short. Flat timing of both final netlists with
