@@ -508,7 +508,7 @@ routability-driven. The routability mode spreads the cells where the
 estimated congestion is high, and on the west-end floorplan it cut the first
 pass of global routing from 70,962 to 47,775 gcells over capacity (trials D
 and D2 in the run record Top level, routable floorplan). Each tied pin then
-gets a tie cell of its own 0.5 um away (``repair_tie_fanout``): synthesis
+gets a tie-high cell of its own 0.5 um away (``repair_tie_fanout``): synthesis
 leaves one ``TIEHIx1`` for the FIFO macros' ``wmask_in`` and reset_control's
 set and data pins, 272 pins, and ``repair_design`` does not buffer a tie net,
 so the routed top had up to 895.6 ps of slew there (run record Top level,

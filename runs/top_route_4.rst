@@ -411,9 +411,10 @@ Not done
 * The clock balance that alternates between partitions and register tree.
 * The tie-high net: the placement stage now gives each tied pin its own tie
   cell (``repair_tie_fanout``, 0.5 um from the pin). On this record's placed
-  database that made 272 ``TIEHIx1`` and 17 ``TIELOx1`` cells (the latter
-  on the ``test_scan_out`` ports, which the scan stage removes) and left the
-  placement legal; the top has not yet been placed, routed or signed off
-  with it.
+  database that made 272 ``TIEHIx1`` cells and left the placement legal. The
+  same trial also split the one ``TIELOx1`` into 17, one for each
+  ``test_scan_out`` port, which the scan stage rewires and whose tie cells it
+  deletes, so the stage leaves the tie-low net alone. The top has not yet
+  been placed, routed or signed off with the tie cells.
 * The FIFO macros' clock pins: 232.4 to 435.2 ps at the slow corner against
   the registers' mean of 449.8 ps, where the plan asks for about 30 ps early.

@@ -51,10 +51,3 @@ puts "eco: wires of $cleared nets cleared, guides kept"
 
 # Twelve rounds at most, as in the routing stage, and what is left is reported
 detailed_route -output_drc $eco_report_dir/drc.rpt -drc_report_iter_step 4 -droute_end_iter 12 -verbose 1
-
-# Fillers of every Vt flavour, because hold repair places RVT buffers and
-# a gap beside one takes an RVT filler
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
-    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
-check_placement -verbose

@@ -1,7 +1,14 @@
-# Final database, DEF, netlist and SPEF of a routed level, with its timing
-# summary. The caller sets final_dir, final_report_dir and final_drc_file,
-# after the ECO has defined the extraction corner.
+# Fill, then the final database, DEF, netlist and SPEF of a routed level,
+# with its timing summary. The caller sets final_dir, final_report_dir and
+# final_drc_file, after the ECO has defined the extraction corner.
 source flow/scripts/reports.tcl
+
+# Fillers of every Vt flavour, because hold repair places RVT buffers and
+# a gap beside one takes an RVT filler
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
 
 # The database and the DEF go out before extraction, which drops the
 # router's patches

@@ -26,10 +26,6 @@ if {$::env(TOP_ECO_REPAIR)} {
 } else {
     puts "eco: no repair (TOP_ECO_REPAIR=0), the routed database is filled and written out"
     define_process_corner -ext_model_index 0 X
-    filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
-        FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-    global_connect
-    check_placement -verbose
     set final_drc_file $top_dir/route/drc.rpt
 }
 

@@ -48,9 +48,10 @@ global_placement -timing_driven -routability_driven -density $density
 # One tie cell for each tied pin, beside it. Synthesis left one TIEHIx1 for
 # the FIFO macros' wmask_in and reset_control's set and data pins, 272 pins,
 # and the routed top had up to 895.6 ps of slew on that net (record Top
-# level, wider strip). repair_design does not buffer tie nets.
+# level, wider strip). repair_design does not buffer tie nets. The one
+# TIELOx1 drives only the test_scan_out ports, which the scan stage rewires,
+# deleting that tie cell.
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
-repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
 # Electrical repair, one setup pass, and legal positions
 estimate_parasitics -placement
