@@ -175,9 +175,10 @@ is not written.
        count, less the physical-only cells in ``LEVEL.v``
    * - SPEF
      - ``LEVEL.spef``
-     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
-     - the level's name, and at least as many nets as the database has routed
-       signal nets
+     - ``final.spef``, which the final stage extracts with the platform's
+       ``rcx_patterns.rules`` and flat timing reads, copied
+     - the level's name, at least as many nets as the database has routed
+       signal nets, and rules with one extraction corner
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model``, one corner per session, with that corner's

@@ -89,9 +89,9 @@ $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).physical.v &: $(HANDOFF_DB_D
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/verilog.log; exit 1; }
 	@grep '^handoff:' $(HANDOFF_DIR)/$(1)/logs/verilog.log
 
-$(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_DB_DIR_$(1))/final.odb $(EXTRACTION_RULES) $(HANDOFF_SCRIPT) \
-        | $(HANDOFF_DIR)/$(1)/logs
-	$$(HANDOFF_ENV_$(1)) VIEW=spef EXTRACTION_RULES=$(EXTRACTION_RULES) \
+$(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_DB_DIR_$(1))/final.spef $(HANDOFF_DB_DIR_$(1))/final.odb $(EXTRACTION_RULES) \
+        $(HANDOFF_SCRIPT) | $(HANDOFF_DIR)/$(1)/logs
+	$$(HANDOFF_ENV_$(1)) VIEW=spef EXTRACTION_RULES=$(EXTRACTION_RULES) LEVEL_SPEF=$$< \
 	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/$(1)/logs/spef.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/spef.log; exit 1; }
 	@grep '^handoff:' $(HANDOFF_DIR)/$(1)/logs/spef.log

@@ -225,7 +225,8 @@ if {$view eq "lef"} {
     puts "handoff: $physical_file, $instance_count instances ($physical_count of [join $physical_masters {, }])"
 
 } elseif {$view eq "spef"} {
-    # The script writes exactly one corner, so rules with more must fail here
+    # The SPEF that the final stage extracted, which flat timing reads too.
+    # Its rules must hold one corner, because only that one is handed off.
     set rules $::env(EXTRACTION_RULES)
     if {![regexp {\nDensityRate\s+([0-9]+)\s+([0-9 ]+)\n} [read_text $rules] -> corner_count model_indices]} {
         error "handoff: $rules has no DensityRate line"
@@ -233,15 +234,12 @@ if {$view eq "lef"} {
     if {$corner_count != 1} {
         error "handoff: $rules holds $corner_count extraction corners, and only one is written"
     }
-    define_process_corner -ext_model_index [lindex $model_indices 0] X
-    extract_parasitics -ext_model_file $rules
 
     set spef_file $out_dir/$level.spef
-    write_spef $spef_file.tmp
-    if {![file exists $spef_file.tmp]} {
-        error "handoff: extraction gave no SPEF"
-    }
-    set text [read_text $spef_file.tmp]
+    set text [read_text $::env(LEVEL_SPEF)]
+    set file [open $spef_file.tmp w]
+    puts -nonewline $file $text
+    close $file
     if {![regexp "\\*DESIGN \"$level\"" $text]} {
         error "handoff: $spef_file is not for $level"
     }
