@@ -54,6 +54,90 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets -obstruction_aware
 set_propagated_clock [all_clocks]
+
+# Far sinks. The builder clustered two output FIFO registers, each far from
+# the rest of its clock gate's registers, into leaves whose buffers stood 70
+# and 55 um away (sink to driver, along x and y). Routed, the 70 um leaf
+# carried 24.5 fF of wire and gave 99.5 ps of clock slew at the typical
+# corner, against 60 ps, at its register (record Top level, second closure
+# build). Every other leaf reaches its sinks within 40 um. A register more
+# than 40 um from its leaf buffer moves to the nearest leaf buffer of the
+# same tree, found by tracing both up through buffers and inverters to the
+# cell that roots the tree, if that buffer is nearer.
+proc clock_root {inst} {
+    while {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+    }
+    return [$inst getName]
+}
+proc pin_distance {a b} {
+    lassign [$a getAvgXY] - ax ay
+    lassign [$b getAvgXY] - bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set leaf_drivers [dict create]
+set far_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend registers $iterm
+        }
+    }
+    if {$driver eq "" || [llength $registers] == 0
+        || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
+    set root [clock_root [$driver getInst]]
+    dict lappend leaf_drivers $root $driver
+    foreach iterm $registers {
+        if {[pin_distance $iterm $driver] > 40.0} {
+            lappend far_sinks [list $iterm $driver $root]
+        }
+    }
+}
+set far_lines {}
+foreach far $far_sinks {
+    lassign $far iterm driver root
+    set best $driver
+    foreach candidate [dict get $leaf_drivers $root] {
+        if {[pin_distance $iterm $candidate] < [pin_distance $iterm $best]} {
+            set best $candidate
+        }
+    }
+    set line [format "cts: far sink %s, %.1f um from %s" [[$iterm getInst] getName] \
+        [pin_distance $iterm $driver] [[$driver getInst] getName]]
+    if {$best ne $driver} {
+        $iterm disconnect
+        $iterm connect [$best getNet]
+        append line [format ", moved to %s at %.1f um" [[$best getInst] getName] [pin_distance $iterm $best]]
+    } else {
+        append line ", no nearer leaf of its tree"
+    }
+    lappend far_lines $line
+}
+lappend far_lines "cts: [llength $far_sinks] registers more than 40 um from their leaf buffer"
+set file [open $report_dir/far_sinks.txt w]
+puts $file [join $far_lines \n]
+close $file
+puts [join $far_lines \n]
 estimate_parasitics -placement
 
 # Partition spine. A partition's own tree takes its insertion delay from the

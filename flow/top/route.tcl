@@ -137,15 +137,27 @@ foreach corner {slow fast} {
 }
 tee -file $report_dir/global_route_timing.txt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -min -digits 1}
-# The margins are what extraction of the detailed routes took from the
-# global-route figures after repair (record Top level, closure build). Hold
-# went from +17.0 to -15.3 ps and setup from -41.2 to -94.9 ps, and 40 pins
-# were still over the slew limit (399 ps) after a 20% slew margin. Meeting
-# them here leaves few nets to the repair after detailed routing.
+# The setup and slew margins are what extraction of the detailed routes
+# took from the global-route figures after repair (record Top level, closure
+# build): setup went from -41.2 to -94.9 ps, and 40 pins were still over the
+# slew limit (399 ps) after a 20% slew margin.
+#
+# Hold aims 15 ps high, and its buffers go only where setup keeps 40 ps
+# beyond the buffer's delay. With a 40 ps hold margin and the default setup
+# margin of 0, hold repair found 11,145 endpoints below the margin, where
+# only -7.0 ps was missed, and put two buffers (69 ps) on each of the worst
+# paths, rast_ready to rast_data: setup went from +42.0 ps after its repair
+# to -79.4 ps on the new global routes, and ended at -42.3 ps at sign-off
+# (record Top level, second closure build). Hold is repaired again on the
+# extracted wires after detailed routing, where that build found 548
+# endpoints and 4.7 ps to repair. At a 20 ps hold margin, hold repair
+# stopped at its default ceiling of buffers (RSZ-0060, 5,720 buffers, 20% of
+# the instances) with 1.1% of area added, so the ceiling is lifted; the
+# repair still ends at its own pass limits.
 global_route -start_incremental
 repair_design -max_wire_length 100 -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100
-repair_timing -hold -hold_margin 40
+repair_timing -hold -hold_margin 15 -setup_margin 40 -max_buffer_percent 100
 repair_design -max_wire_length 100 -slew_margin 40 -cap_margin 20
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt

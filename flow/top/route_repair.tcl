@@ -19,11 +19,17 @@ foreach inst [$block getInsts] {
 # Buffer removal is left out, because each removed buffer joins two routed
 # nets into one that must be routed again. Setup goes before hold, so that
 # hold buffers go only where setup leaves room.
+#
+# Moved and new cells' nets are estimated from placement here, until they
+# are routed. With a 5 ps setup margin, setup read +7.4 ps after repair and
+# -36.2 ps once those nets were routed and extracted (record Top level,
+# second closure build), so setup aims 20 ps high, and hold buffers go only
+# where setup keeps those 20 ps beyond the buffer's delay.
 set design_args {-slew_margin 20 -cap_margin 10}
 global_route -start_incremental
 repair_design {*}$design_args
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -setup_margin 20
 repair_design {*}$design_args
 
 # Only new and resized cells may move in legalization
