@@ -6,8 +6,8 @@ the top against the partition's Liberty view, counts only the top's own
 registers for skew, traces no scan chain and leaves several floorplan targets
 of the specification to us. It also runs no memory BIST on the netlist, and
 it judges each level's IR drop against that level's share alone, while the
-specification's limit is on the sum. Six short checks in ``scripts/`` cover
-that ground. They take their inputs as make variables, default to the latest
+specification's limit is on the sum. Seven short checks in ``scripts/``
+cover that ground. They take their inputs as make variables, default to the latest
 database, netlist or sign-off report of each level, and write everything
 under ``build/checks/``.
 
@@ -41,8 +41,13 @@ under ``build/checks/``.
      - At each rail, the top's drop at the partition pins plus the
        partition's drop, and the top's drop at its own cells, stay within
        3% at 1.25 times the virus power, and each level within its share
+   * - ``make pin-edges``
+     - Python
+     - Every signal pin of each level's hand-off LEF touches one die edge,
+       the edge that the pin stage plans for its port; writes the tables of
+       pins by edge and layer for the integration notes
 
-``make checks`` runs all six and ``make checks-faults`` runs the planted
+``make checks`` runs all seven and ``make checks-faults`` runs the planted
 faults below. The makefile is ``scripts/checks.mk``. On this machine the X
 check takes about a minute, the scan shift about ten (every chain is shifted
 through all 1,277 edges with the whole netlist switching), the six flat timing
@@ -155,6 +160,12 @@ which shows whether the two trees are balanced against each other. A session
 fails on negative setup or hold slack, and also when no register-to-register
 path crosses the boundary, which would mean that the partitions were not
 linked.
+
+In shift mode a session then lets ``test_scan_en`` go, gives it an input
+delay of 0 on ``clk``, and prints its latest and earliest arrival at the
+registers of each clock, for the integration notes. Sign-off holds the pin
+constant in every mode, so this is the only timing of its change. It comes
+after the pass or fail figures and does not change them.
 
 Flat timing uses no Liberty view of the partition, so it does not share the
 view's faults. For example ``write_timing_model`` counts the clock port's
@@ -385,6 +396,13 @@ writes them.
        while the own cells pass, ``scamper_top VDD NOT RUN, no partition
        rows``, and ``reorder_part NOT RUN, the ir check of ... gives no
        ir_drop_pct figure``
+   * - ``pin-edges-fault``
+     - the clean case ``tests/cases/pin_edges/good.lef`` must pass, and
+       three must fail: ``off_edge.lef`` with ``out_b`` in the middle of the
+       die, and the clean case with ``out_b`` planned on the west edge or
+       given no plan
+     - ``pin out_b touches no edge``, ``out_b on east, plan west`` and
+       ``out_b on east, plan none``
 
 Results
 -------

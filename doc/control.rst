@@ -18,10 +18,10 @@ Each raw reset pin goes to a two-stage reset synchronizer (``reset_sync``)
 and nothing else. Its two flops clear asynchronously when the pin falls and
 release on the clock, so a pulse of any length resets the domain. These are
 the only flops that a pin clears. Every other register resets synchronously,
-because ASAP7 scan flops have no asynchronous reset. We first used a plain
-two-flop synchronizer, whose output followed the pin two edges late. A
-two-cycle pulse then reached the splitter only after the front end had left
-reset, and the front end's first command was accepted and then cleared.
+because ASAP7 scan flops have no asynchronous reset. A plain two-flop
+synchronizer, whose output follows the pin two edges late, would not serve:
+a two-cycle pulse would reach the splitter only after the front end had left
+reset, and the front end's first command would be accepted and then cleared.
 
 On ``clk`` the synchronizer output feeds five registers, one for the top's own
 logic (``core_rst_n``) and one for each partition (``part_rst_n``). They carry

@@ -105,8 +105,8 @@ and every layer below for signals, so no chip wiring may cross it. The
 specification's IR-drop limit is counted from the bumps inward, and the drop
 in the package and the bumps themselves belongs to the chip.
 
-Port edges
-----------
+Pins by edge
+------------
 
 =====  ===================================================================
 Edge   Ports
@@ -119,7 +119,22 @@ south  ``test_``, ``clk``, ``rst_n``
 
 The engines should therefore sit north of the block, in order, with the
 command front end and the APB master to the west and the rasterizer to the
-east.
+east. The tables below list every signal pin of each level by edge, with its
+layers and where along the edge it lies. ``make pin-edges`` writes them from
+the hand-off LEF of each level and fails if a pin touches no edge of the die
+or lies on another edge than the pin stage's plan gives its port
+(``make pin-edges-doc`` copies them here). Pins on M4 and M6 leave the block
+east or west and pins on M5 north or south.
+
+The block
+~~~~~~~~~
+
+.. include:: pin_edges_top.rst
+
+The partition
+~~~~~~~~~~~~~
+
+.. include:: pin_edges_partition.rst
 
 Test access
 -----------
@@ -133,10 +148,41 @@ speed on all 36 macros at once and reports through ``STATUS``, ``BIST_FAIL0``,
 overwrites every macro, so a core reset must follow it before any traffic.
 The block accepts no command until then.
 
-Scan has 17 chains. Chains 0 to 15 are on ``clk`` and chain 16 is on
-``apb_pclk``. Shift runs at 100 MHz on both clocks with ``test_mode`` and
-``test_scan_en`` high. In ``test_mode`` the reset pins reach the registers
-without synchronizers, so the tester controls both resets.
+Scan has 17 chains, from ``test_scan_in[N]`` to ``test_scan_out[N]``.
+Chains 0 to 15 are on ``clk``: chain N runs through 360 or 361 of the top's
+own flops and ends in chain N mod 4 of partition ``u_part`` N div 4 (851 or
+852 flops), 1,211 to 1,213 flops in all. Chain 16 is on ``apb_pclk`` and holds the 177 flops of the APB
+domain. Every flop inverts (ASAP7's scan flop has only an inverted output),
+so a chain of odd length returns its input inverted. The lengths are those
+of the scan stage's stitching lists of the top build in the README and the
+partition, which ``make scan-shift`` flushes through the final netlists of
+both levels.
+
+Shift runs at 100 MHz on both clocks with ``test_mode`` and ``test_scan_en``
+high. In ``test_mode`` the reset pins reach the registers without
+synchronizers, so the tester controls both resets, and ``rst_n`` must stay
+high while ``test_scan_en`` is high.
+
+Sign-off holds ``test_scan_en`` constant in every mode (1 in shift, 0 in
+function and BIST), so its change between shift and capture is not a timed
+path. Flat timing of the final netlists (``make flat-timing``, shift mode)
+measures it with the pin let go. On the final netlists of the build in the
+run record Top level, second closure build, ``test_scan_en`` reaches:
+
+==========================  ===================  ===================
+Registers                   Slow (SS)            Fast (FF)
+==========================  ===================  ===================
+on ``clk``, both levels     177.3 to 3,002.7 ps  102.4 to 1,818.1 ps
+on ``apb_pclk``             384.8 to 1,084.3 ps  211.1 to 656.3 ps
+==========================  ===================  ===================
+
+The long end is the top's own scan-enable net: the electrical repair
+buffered its loads as a chain, not as a balanced tree, and its worst path
+passes eight hold buffers at the pin and then 44 ``BUFx16f`` buffers. The
+tester
+should therefore change ``test_scan_en`` with the clocks stopped, or at
+least 3.1 ns before the next ``clk`` edge and 1.1 ns before the next
+``apb_pclk`` edge. Launch-on-shift at 1 GHz is not supported.
 
 Hand-off views
 --------------

@@ -22,8 +22,8 @@ $(CHECK_DIR)/netlists/$(PART).v: $(PART_DB) scripts/write_netlist.tcl
 
 .PHONY: checks checks-faults xcheck xcheck-fault
 
-checks: xcheck targets flat-timing scan-shift bist-netlist ir-split
-checks-faults: xcheck-fault targets-fault scan-shift-fault bist-netlist-fault ir-split-fault
+checks: xcheck targets flat-timing scan-shift bist-netlist ir-split pin-edges
+checks-faults: xcheck-fault targets-fault scan-shift-fault bist-netlist-fault ir-split-fault pin-edges-fault
 
 # Kit cell models, one copy per flavour. The kit ships RVT only, so each copy
 # renames the cells and the UDPs. Flop and latch outputs get 10 ps, because at
@@ -124,7 +124,7 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
-	@grep -h -E '^flat-timing: \S+ \S+: (setup|hold) WNS|: (pass|FAIL)' $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
+	@grep -h -E '^flat-timing: \S+ \S+: ((setup|hold) WNS|test_scan_en )|: (pass|FAIL)' $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
 	@! grep -q -E '^flat-timing: \S+ \S+: FAIL' $(addprefix $(FLAT_DIR)/,$(addsuffix .log,$(FLAT_RUNS)))
 
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: scripts/flat_timing.tcl $(TOP_NETLIST) $(PART_NETLIST) $(STD_LIBS) $(FAST_LIBS) $(MACRO_LIBS)
@@ -230,3 +230,47 @@ ir-split-fault: scripts/ir_split.py $(wildcard $(IR_CASES)/*.json $(IR_CASES)/*/
 	    echo "ir-split passed a report without its figure"; exit 1; fi
 	grep -E '^ir-split: reorder_part NOT RUN, .* no ir_drop_pct figure' $(IR_FAULT_DIR)/missing.log
 	@echo "ir-split-fault: failed as it should"
+
+# Pins by edge and layer, from each level's hand-off LEF, checked against
+# the plan of the pin stages (flow/scripts/pins.tcl, flow/top/pins.tcl). The
+# tables go into the integration notes: make pin-edges-doc copies them to
+# doc/, where they are committed.
+.PHONY: pin-edges pin-edges-doc pin-edges-fault
+PIN_EDGE_DIR := $(CHECK_DIR)/pin_edges
+PIN_EDGE_PLAN_$(TOP) := --plan eng=north --plan cmd_=west --plan apb_=west --plan rast_=east \
+    --plan test_=south --plan clk=south --plan rst_n=south
+PIN_EDGE_PLAN_$(PART) := --plan eng_=north --plan '*=south'
+PIN_EDGE_CASES := tests/cases/pin_edges
+
+pin-edges: $(PIN_EDGE_DIR)/$(TOP).rst $(PIN_EDGE_DIR)/$(PART).rst
+
+define pin_edge_rule
+$(PIN_EDGE_DIR)/$(1).rst: $(HANDOFF_DIR)/$(1)/$(1).lef scripts/pin_edges.py
+	@mkdir -p $$(@D)
+	python3 scripts/pin_edges.py $$< $(1) $$@ $(PIN_EDGE_PLAN_$(1))
+endef
+$(foreach level,$(TOP) $(PART),$(eval $(call pin_edge_rule,$(level))))
+
+pin-edges-doc: pin-edges
+	cp $(PIN_EDGE_DIR)/$(TOP).rst doc/pin_edges_top.rst
+	cp $(PIN_EDGE_DIR)/$(PART).rst doc/pin_edges_partition.rst
+
+# The check passes the clean case, and fails a pin that touches no edge and a
+# pin on an edge other than its planned one, or with no plan at all
+pin-edges-fault: scripts/pin_edges.py $(wildcard $(PIN_EDGE_CASES)/*.lef)
+	@mkdir -p $(CHECK_FAULT_DIR)
+	python3 scripts/pin_edges.py $(PIN_EDGE_CASES)/good.lef small $(CHECK_FAULT_DIR)/pin_edges.rst \
+	    --plan in=north --plan out=east
+	if python3 scripts/pin_edges.py $(PIN_EDGE_CASES)/off_edge.lef small $(CHECK_FAULT_DIR)/pin_edges.rst \
+	    --plan in=north --plan out=east 2> $(CHECK_FAULT_DIR)/pin_edges_off.log; then \
+	    echo "pin-edges passed a pin off the die edge"; exit 1; fi
+	grep -q 'pin out_b touches no edge' $(CHECK_FAULT_DIR)/pin_edges_off.log
+	if python3 scripts/pin_edges.py $(PIN_EDGE_CASES)/good.lef small $(CHECK_FAULT_DIR)/pin_edges.rst \
+	    --plan in=north --plan out=west 2> $(CHECK_FAULT_DIR)/pin_edges_plan.log; then \
+	    echo "pin-edges passed a pin off its planned edge"; exit 1; fi
+	grep -q 'out_b on east, plan west' $(CHECK_FAULT_DIR)/pin_edges_plan.log
+	if python3 scripts/pin_edges.py $(PIN_EDGE_CASES)/good.lef small $(CHECK_FAULT_DIR)/pin_edges.rst \
+	    --plan in=north 2> $(CHECK_FAULT_DIR)/pin_edges_none.log; then \
+	    echo "pin-edges passed a pin with no plan"; exit 1; fi
+	grep -q 'out_b on east, plan none' $(CHECK_FAULT_DIR)/pin_edges_none.log
+	@echo "pin-edges-fault: clean case passes, three bad cases fail"

@@ -110,6 +110,40 @@ if {$propagated} {
     }
 }
 
+# Scan enable. Sign-off holds test_scan_en constant in every mode, so the
+# time its change takes to reach the scan flops is measured here, for the
+# integration notes: in shift mode it is let go and given an input delay of
+# 0 on clk, so that an arrival is the delay from the port, and its latest
+# and earliest arrival at the registers of each clock, partitions' included,
+# are reported. The hold check from clk to apb_pclk is a false path, so the
+# earliest arrival at the apb_pclk registers is read from the unconstrained
+# paths. This comes after the figures above, which it does not change.
+if {$mode eq "shift"} {
+    set port [get_ports test_scan_en]
+    if {[llength $port] != 1} {
+        stop "no test_scan_en port"
+    }
+    unset_case_analysis $port
+    set_input_delay 0 -clock clk $port
+    foreach clock {clk apb_pclk} {
+        set ends [all_registers -edge_triggered -data_pins -clock $clock]
+        foreach {delay label} {max latest min earliest} {
+            set paths [find_timing_paths -path_delay $delay -from $port -to $ends -group_path_count 1]
+            if {[llength $paths] == 0} {
+                set paths [find_timing_paths -path_delay $delay -from $port -to $ends -group_path_count 1 -unconstrained]
+            }
+            if {[llength $paths] == 0} {
+                stop "no path from test_scan_en to the $clock registers"
+            }
+            set path [lindex $paths 0]
+            puts [format "%s: test_scan_en %s arrival at the %s registers %.1f ps from the port, at %s" $tag $label \
+                $clock [expr {[$path data_arrival_time] * 1e12}] [get_full_name [$path pin]]]
+        }
+    }
+    report_checks -path_delay max -from $port -to [all_registers -edge_triggered -data_pins -clock clk] \
+        -fields {fanout cap slew} -digits 1
+}
+
 if {$setup < 0 || $hold < 0} {
     puts "$tag: FAIL"
     exit 1
