@@ -167,21 +167,20 @@ Sign-off holds ``test_scan_en`` constant in every mode (1 in shift, 0 in
 function and BIST), so its change between shift and capture is not a timed
 path. Flat timing of the final netlists (``make flat-timing``, shift mode)
 measures it with the pin let go. On the final netlists of the build in the
-run record Top level, second closure build, ``test_scan_en`` reaches:
+run record Top level, third closure build, ``test_scan_en`` reaches:
 
 ==========================  ===================  ===================
 Registers                   Slow (SS)            Fast (FF)
 ==========================  ===================  ===================
-on ``clk``, both levels     177.3 to 3,002.7 ps  102.4 to 1,818.1 ps
-on ``apb_pclk``             384.8 to 1,084.3 ps  211.1 to 656.3 ps
+on ``clk``, both levels     168.8 to 2,926.7 ps  88.4 to 1,771.6 ps
+on ``apb_pclk``             336.0 to 1,020.1 ps  182.5 to 623.3 ps
 ==========================  ===================  ===================
 
 The long end is the top's own scan-enable net: the electrical repair
 buffered its loads as a chain, not as a balanced tree, and its worst path
-passes eight hold buffers at the pin and then 44 ``BUFx16f`` buffers. The
-tester
-should therefore change ``test_scan_en`` with the clocks stopped, or at
-least 3.1 ns before the next ``clk`` edge and 1.1 ns before the next
+passes six hold buffers at the pin and then 44 ``BUFx16f`` buffers. The
+tester should therefore change ``test_scan_en`` with the clocks stopped, or
+at least 3.0 ns before the next ``clk`` edge and 1.1 ns before the next
 ``apb_pclk`` edge. Launch-on-shift at 1 GHz is not supported.
 
 Hand-off views

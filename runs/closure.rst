@@ -6,7 +6,8 @@ The first full pass took both levels to GDS and listed every sign-off miss
 `Top level, wider strip <top_route_4.rst>`_). Later runs are in `Partition,
 closure build <part_closure_1.rst>`_, `Partition, second closure build
 <part_closure_2.rst>`_, `Top level, closure build <top_closure_1.rst>`_ and
-`Top level, second closure build <top_closure_2.rst>`_.
+`Top level, second closure build <top_closure_2.rst>`_ and `Top level,
+third closure build <top_closure_3.rst>`_.
 This table follows each class of miss from that pass to its cause, the fix
 and the run that judged the fix. A class whose fix has not been judged yet
 says so.
@@ -99,7 +100,9 @@ says so.
      - not judged: the rebuilt top was lost after detailed routing, where
        40 pins were over the limit (399 ps) before repair (top_closure_1);
        none over after repair on the extracted wires (top_closure_2), but
-       the 17 scan outputs are driven from their AND2x4 gates with no buffer
+       the 17 scan outputs are driven from their AND2x4 gates with no buffer;
+       a ``BUFx4`` after each (27f81af): electrical passes
+       (top_closure_3)
    * - Routing, LVS
      - partition
      - 0 router violations, LVS clean (part_signoff_1)
@@ -135,7 +138,12 @@ says so.
        the merge kept (2361436) and repair on the extracted wires in the
        routing session (2eef001, a245c5b), setup -42.3 ps at
        ``rast_ready`` to ``rast_data``, behind two hold buffers of the 40 ps
-       global-route hold margin, and hold +12.2 ps (top_closure_2)
+       global-route hold margin, and hold +12.2 ps (top_closure_2); with
+       hold repair at 15 ps and kept 40 ps clear of setup (2820bbe), the
+       hold buffers are gone from those paths, but setup is -56.4 ps on the
+       path itself (76 endpoints, TNS -1,289 ps) and hold passes
+       (top_closure_3); a later clock at the ``rast_data`` registers has
+       room (187 ps to their ports) and is not yet tried
    * - Removal
      - top, shift
      - -65.6 ps, ``rst_n`` to the core synchronizer (top_route_4)
@@ -150,13 +158,17 @@ says so.
      - partition views written without wires
      - views read back the SPEF (97e9e4a)
      - setup fails, -78.4 ps at the slow corner in func and bist (-54.2 ps
-       across the boundary); hold passes, +6.2 ps at worst (top_closure_2)
+       across the boundary); hold passes, +6.2 ps at worst (top_closure_2);
+       -88.1 ps (-43.2 ps across the boundary), hold +6.2 ps
+       (top_closure_3)
    * - Levels
      - top
      - fails while the partition is not signed off (top_route_4)
      - the partition's misses above
      - follows the partition
-     - pass, on the partition's GDS of the same build (top_closure_2)
+     - pass, on the partition's GDS of the same build (top_closure_2);
+       not judged in top_closure_3, whose run found no partition run in
+       ``build/signoff``
    * - Clocks
      - top
      - FIFO macro clocks up to 217 ps early, ``clk`` port net with 141 ps
@@ -165,4 +177,8 @@ says so.
      - measured FIFO taps and a port buffer (a615589)
      - FIFO macro clocks 28.4 to 33.4 ps early at the fast corner after the
        tree, port skew 20.4 ps; two clock pins of one output FIFO leaf at
-       99.5 ps slew against 60 ps, cause not yet read (top_closure_2)
+       99.5 ps slew against 60 ps (top_closure_2): the tree builder had
+       put a register 70 um from its leaf buffer, where 24.5 fF of wire
+       slowed the edge; registers over 40 um from their leaf move to the
+       nearest leaf of the same tree (2820bbe): clock slew 26.7 ps at worst,
+       port skew 20.7 ps, clocks passes (top_closure_3)

@@ -238,3 +238,13 @@ are given from the stage that judges them.
      - 0
      - 0 router violations; sign-off DRC passes (116 windows), LVS clean
      - 5,319 (67%)
+   * - `Top level, third closure build <top_closure_3.rst>`__
+     - 2820bbe
+     - scamper_top
+     - final database and GDS, whole sign-off: fails on setup, two stale pending rows and levels (no partition run in its folder)
+     - -56.4 (sign-off); -25.6 (global route, after repair); -57.5 (extracted, before repair)
+     - -1,289 (sign-off)
+     - +10.0 (sign-off)
+     - 0
+     - 0 router violations; sign-off DRC passes (116 windows), LVS clean
+     - 4,600 (66%)

@@ -11,10 +11,10 @@ top `scamper_top` with the batch splitter, the state-bundle FIFO, the in-order
 merge, the APB configuration slave and the BIST sequencer. Every memory is the
 kit's two-port `fakeregfile_128x64`, 36 in all.
 
-![Top level, routed](runs/top_closure_2.png)
+![Top level, routed](runs/top_closure_3.png)
 
-The picture shows the routed `scamper_top` (record [Top level, second
-closure build](runs/top_closure_2.rst)): the four partitions (dark blue, as
+The picture shows the routed `scamper_top` (record [Top level, third
+closure build](runs/top_closure_3.rst)): the four partitions (dark blue, as
 black boxes) in a row under the north edge with 6.4 um channels, and the
 54.5 um strip below them with the state-FIFO macros, the APB control
 (purple) and the splitter (green) at the west end and the in-order merge and
@@ -32,20 +32,24 @@ commit 2eef001 and gave the same figures as the recorded build D
 static IR drop 0.47% against its 0.6% share, and timing in every mode and
 corner (setup +1.1 ps, hold +6.2 ps).
 
-The top `scamper_top` was built on the routed partition's views, routed,
-repaired on its extracted wires and signed off at commit a245c5b ([Top
-level, second closure build](runs/top_closure_2.rst)). Its sign-off gives
-**SIGNOFF OPEN**, every failing check on its pending row: routing, DRC, LVS, the grid, IR drop (1.18% at worst over
-the four head windows, against 1.8%), hold, removal and the levels check
-pass, but setup misses by 42.3 ps on the `rast_ready` paths, the 17 scan
-outputs have no port buffer, and two clock pins of one output FIFO leaf are
-over the clock slew limit. Flat timing of both final netlists misses setup
-by 78.4 ps at the slow corner, and the IR split, the targets, the four-state
-reset check and the scan and BIST netlist runs are in the table below. On
-the RTL the sign-off command passes its function checks at both levels
-(testbench, coverage and mutants, with the survivors and their reasons
-listed in the verification chapter), and CI runs them with coverage. Every
-known miss stands in `signoff/pending` with its figure.
+The top `scamper_top` was rebuilt from placement at commit 2820bbe on the
+routed partition's views ([Top level, third closure build](runs/top_closure_3.rst)),
+with global-route hold repair kept clear of setup-critical paths and far
+clock sinks moved to a near leaf. Its sign-off gives **SIGNOFF FAIL**:
+setup misses by 56.4 ps on the `rast_ready` to `rast_data` paths (76
+endpoints, open on its pending row); the scan-output and clock-slew misses
+of the last build are gone, so their pending rows were removed; and the
+levels check found no partition run in its folder, so that run also left
+the partitions' power out of its power and IR figures. Routing, DRC, LVS,
+the grid, hold (+10.0 ps), removal and the function checks pass. Flat
+timing of both final netlists misses setup by 88.1 ps at the slow corner.
+The last build with the partition's run in place ([Top level, second
+closure build](runs/top_closure_2.rst), commit a245c5b) gave SIGNOFF OPEN
+with IR drop 1.18% against 1.8%. On the RTL the sign-off command passes its
+function checks at both levels (testbench, coverage and mutants, with the
+survivors and their reasons listed in the verification chapter), and CI
+runs them with coverage. Every known miss stands in `signoff/pending` with
+its figure.
 
 **RTL freeze** is declared at commit 683d1a9: the RTL of both levels is
 frozen as it stands there, and the run table records it. The last change
@@ -65,8 +69,8 @@ into the increment's carry chain, eight gates after `pair_ready`.
 | Throughput | 2.0 primitives per cycle, no bubble at batch boundaries | 2.000; 0 bubble cycles at 63 judged boundaries | bench `+test=workload`, commit 2361436 |
 | Read latency, head partition to `rast_` | at most 6 cycles | 5 cycles, worst over 1,024 beats | bench `+test=workload`, `FIGURE read_latency_cycles`, commit 2361436 |
 | Partition setup slack, slow corner, 1.0 GHz | not negative after routing | +1.1 ps, sign-off, every mode | [part_closure_2](runs/part_closure_2.rst), 05db17e, repeated at 2eef001 |
-| Top setup slack, slow corner, 1.0 GHz | not negative after routing | -42.3 ps, sign-off, 164 endpoints, the worst from `rast_ready`; flat timing of both levels -78.4 ps | [top_closure_2](runs/top_closure_2.rst), a245c5b |
-| Hold | not negative at any corner | partition +6.2 ps and top +12.2 ps, sign-off, every mode and corner; flat timing +6.2 ps at worst | [part_closure_2](runs/part_closure_2.rst), [top_closure_2](runs/top_closure_2.rst) |
+| Top setup slack, slow corner, 1.0 GHz | not negative after routing | -56.4 ps, sign-off, 76 endpoints, the worst from `rast_ready`; flat timing of both levels -88.1 ps | [top_closure_3](runs/top_closure_3.rst), 2820bbe |
+| Hold | not negative at any corner | partition +6.2 ps and top +10.0 ps, sign-off, every mode and corner; flat timing +6.2 ps at worst | [part_closure_2](runs/part_closure_2.rst), [top_closure_3](runs/top_closure_3.rst) |
 | Floorplan | 2:1, partitions in a row on the north edge | 337.4 x 168.7 um, four partitions of 71.8 x 109.4 um, strip 54.5 um | [top_closure_2](runs/top_closure_2.rst), `make targets` |
 | Partition utilization | 56% | 62.8% routed (4,810 of 7,659 um2) | [part_closure_2](runs/part_closure_2.rst), `make targets` |
 | Channels between partitions | at most 10 um | 6.4 um | [top_closure_2](runs/top_closure_2.rst), `make targets` |
@@ -82,8 +86,11 @@ into the increment's carry chain, eight gates after `pair_ready`.
 Partition cells: 11,976 at synthesis with `BATCH_TABLE_DEPTH` 60 and 16,757
 placed in the routed database (sign-off's count), against a plan of about
 20,000. The top's own logic: 18,629 at
-synthesis and 40,954 routed, against a plan of 14,000, of which 16,697 are
-hold buffers, most of them on the partitions' engine-link inputs. The run
+synthesis and 31,077 placed cells routed (partitions and macros among
+them), against a plan of 14,000, of which 6,797 are hold buffers
+([Top level, third closure build](runs/top_closure_3.rst)); the build
+before held 40,954 cells with 16,697 hold buffers, most of them on the
+partitions' engine-link inputs. The run
 records in [runs/](runs/runs.rst) give the causes.
 
 ## Tools
