@@ -78,7 +78,7 @@ def parse_macro(path, macro):
             layer = None
         elif key in ("FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE", "DIRECTION",
                      "PORT", "END", "SHAPE", "ANTENNAGATEAREA", "ANTENNADIFFAREA",
-                     "CLASS", "POLYGON", "VIA", "PROPERTY"):
+                     "POLYGON", "VIA", "PROPERTY"):
             if key in ("POLYGON", "VIA") and pin is not None and pins[pin][0] not in ("POWER", "GROUND"):
                 raise LefError(f"{path}:{number}: pin {pin} has a {key}, which is not read")
         else:

@@ -110,7 +110,7 @@ are the specification's and are never edited.
 | `make bench` | every testbench run on Verilator |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make place` | both levels through global placement |
-| `make checks` | the project's own checks: four-state reset simulation, scan shift, memory BIST on the netlists, flat timing, floorplan and Vt targets, and the IR split between the levels |
+| `make checks` | the project's own checks: four-state reset simulation, scan shift, memory BIST on the netlists, flat timing (with the scan-enable arrival in shift mode), floorplan and Vt targets, the IR split between the levels, and the pins by edge of each level's hand-off LEF |
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, netlists with and without physical cells, SPEF, Liberty at three corners and SDC for each mode (integration notes, Hand-off views) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` at each level, then `make checks` (hours, outside CI) |
 | `signoff run signoff/reorder_part.toml` | sign-off of the partition |
