@@ -24,6 +24,8 @@ all: place
 # one failed, and the summary at the end fails unless all of them passed and
 # both verdicts are PASS.
 SIGNOFF_CORES ?= 4
+# --record renews runs/signoff.csv from this run, after a change that moves its figures
+SIGNOFF_ARGS ?=
 SIGNOFF_STEP_DIR := $(BUILD)/signoff/steps
 
 # The top is timed and signed off on views of the routed partition
@@ -64,7 +66,7 @@ signoff-flow-top: route-top
 
 # OPEN exits 0, but is not signed off
 signoff-run-$(PART) signoff-run-$(TOP): signoff-run-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$*
 	@jq -e '.verdict == "PASS"' $(BUILD)/signoff/$*/report.json > /dev/null
 	@mkdir -p $(SIGNOFF_STEP_DIR) && touch $(SIGNOFF_STEP_DIR)/run-$*
 

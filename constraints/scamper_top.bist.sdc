@@ -27,6 +27,17 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports test_scan_en]
 set_case_analysis 1 [get_ports test_bist_mode]
 
+# BIST select. bist_mode changes only when no macro port is used in the
+# next cycle: a launch waits for the fence and an idle block, and the first
+# BIST access follows two cycles later. A finish waits until every BIST engine
+# is done, and the fence keeps the function stopped after it. At that first
+# edge the macros ignore their pins, so the paths from bist_mode through the
+# BIST muxes have two cycles. Both mux inputs of each enable are low then, so
+# the enables hold low while the select settles. The assertion in
+# sram_2p_wrap checks this in every run of the bench on the RTL.
+set_multicycle_path 2 -setup -from [get_cells {bist_mode$_SDFF_PN0_}]
+set_multicycle_path 1 -hold -from [get_cells {bist_mode$_SDFF_PN0_}]
+
 # Clock crossings. clk and apb_pclk are asynchronous. Every crossing is a
 # toggle handshake or a held register behind a sync_2ff, so the path is
 # bounded to one core period and has no hold check.

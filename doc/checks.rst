@@ -150,7 +150,13 @@ partition's SPEF four times, once under each of ``u_part0`` to ``u_part3``
 (``constraints/scamper_top.MODE.sdc``, with ``scamper_top.io.sdc`` in
 ``func`` and ``bist``). With both netlists routed the clocks are propagated
 and ``clock_tree_built`` is set first, so the port budgets count from the
-registers' mean arrival as in sign-off.
+registers' mean arrival as in sign-off. That mean is taken over the top's own
+registers, as in the top's sign-off, where each partition is a single cell.
+The session reads the SDC with ``at_mean_arrival`` replaced by its own
+``top_mean_arrival``, which leaves the partitions' registers out and prints
+the reference register it chose. Over all registers the mean came out 78 ps
+later at the slow corner, and the command inputs missed their 450 ps budget
+by 16.1 ps only for that reason (record Top level, fifth closure build).
 
 Each session prints the setup and hold WNS and TNS of the whole design, the
 worst path of each group, and the three worst register-to-register paths of
@@ -350,7 +356,10 @@ is not signed off. A few things are arranged on purpose:
 - The partition is signed off first, because the top's ``levels`` check
   needs the partition's whole run on the same GDS.
 
-``SIGNOFF_CORES`` (default 4) is passed to both ``signoff`` runs.
+``SIGNOFF_CORES`` (default 4) is passed to both ``signoff`` runs, and so is
+``SIGNOFF_ARGS`` (default empty). ``SIGNOFF_ARGS=--record`` renews
+``runs/signoff.csv`` from the run, which the ``record`` check needs after a
+change that moves the figures by more than 2%.
 
 Planted faults
 --------------

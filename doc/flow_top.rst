@@ -528,6 +528,21 @@ The exceptions are these, each with its reason in the file:
   ``rst_n`` stays high while ``test_scan_en`` is high (``make scan-shift``;
   ``make scan-shift-fault`` pulses it low and must fail).
 - The case analysis of each mode, as in the table.
+- In ``func`` and ``bist`` the paths from the ``bist_mode`` register through
+  the BIST muxes of all 36 macros have two cycles for setup, with hold at the
+  launch edge. ``bist_mode`` changes only when no macro port is used in the
+  next cycle. A launch waits for the fence and an idle block, and the first
+  BIST access comes two cycles later. A finish waits for every BIST engine,
+  and the fence holds the function until the next core reset. At the first
+  edge the macros ignore their pins, and each enable has both mux inputs low.
+  An assertion in ``sram_2p_wrap`` checks that all four port enables are low
+  in the cycle after every change, in every run of the bench on the RTL.
+  With ``idle`` left out of ``bist_launch`` in a copy of ``scamper_control``,
+  the ``bist`` run stopped on it at 774 ns in ``u_part0``'s bank 1. The
+  path is not seen by the top's sign-off, where the partitions hold
+  ``bist_mode`` by case analysis, but flat timing showed it at -33.2 ps at the
+  slow corner, from the register to ``u_part3``'s far bank (record Top level,
+  fifth closure build).
 
 There is no false path beyond the hold checks of these bounded paths.
 

@@ -142,7 +142,9 @@ Test access
 Memory BIST is started by a write of ``BIST_START`` in ``CONTROL`` or by
 ``test_bist_start``. A tester can also hold ``test_bist_mode`` high for the
 whole session to hand every macro to its BIST muxes, and it must be low in
-function. The BIST waits until the block has drained, then runs March C- at
+function. It may change only while the block is drained and no BIST runs,
+since the paths from the BIST select through the muxes are timed over two
+cycles. The BIST waits until the block has drained, then runs March C- at
 speed on all 36 macros at once and reports through ``STATUS``, ``BIST_FAIL0``,
 ``BIST_FAIL1``, ``test_bist_done`` and ``test_bist_fail``. The BIST
 overwrites every macro, so a core reset must follow it before any traffic.

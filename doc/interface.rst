@@ -409,7 +409,10 @@ and ``test_bist_done`` rise when every macro has finished, within 1,600
 cycles of the start, and ``BIST_FAIL``, ``test_bist_fail`` and the fail map
 show which macros read a wrong bit. They hold until the next core reset.
 ``test_bist_mode`` hands every macro to the BIST muxes for the whole test
-session. It doesn't start the test.
+session. It doesn't start the test. It may change only while the block is
+drained and no BIST runs, and it is held for the whole session, because the
+BIST muxes' select is timed over two cycles and every macro port must be idle
+in the cycle after it changes.
 
 Partition ports
 ---------------

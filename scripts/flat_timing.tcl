@@ -43,13 +43,58 @@ if {$top_spef ne "" && $part_spef ne ""} {
     stop "one level has a SPEF and the other has none"
 }
 
-# The SDC counts port budgets from the mean register arrival once the tree is built
+# The SDC counts port budgets from the mean register arrival once the tree is
+# built. In the top's sign-off each partition is one cell, so that mean is
+# taken over the top's own registers. Here the partitions' registers would
+# join it and move it about 80 ps later at the slow corner, and every input
+# budget with it, so at_mean_arrival is read as top_mean_arrival below, which
+# leaves them out.
 set propagated [expr {[info exists ::env(FLAT_PROPAGATED)] && $::env(FLAT_PROPAGATED)}]
 if {$propagated} {
     set ::clock_tree_built 1
 }
+proc top_mean_arrival {clock} {
+    if {!$::propagated} {
+        return [list -clock $clock]
+    }
+    set_propagated_clock [all_clocks]
+    set latencies [::clock_arrival::latencies]
+    if {![dict exists $latencies $clock]} {
+        stop "no register latency for $clock"
+    }
+    set pins {}
+    dict for {pin corners} [dict get $latencies $clock] {
+        if {![string match u_part* [get_full_name $pin]]} {
+            dict set pins $pin [lindex [dict values $corners] 0]
+        }
+    }
+    if {![dict size $pins]} {
+        stop "no top register on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    set nearest ""
+    dict for {pin time} $pins {
+        if {$nearest eq "" || abs($time - $mean) < abs([dict get $pins $nearest] - $mean)} {
+            set nearest $pin
+        }
+    }
+    puts [format "%s: %s port budgets count from %s, %.1f ps, the mean of %d top registers" $::tag $clock \
+        [get_full_name $nearest] [expr {[dict get $pins $nearest] * 1e12}] [dict size $pins]]
+    return [list -clock $clock -reference_pin $nearest]
+}
 foreach sdc $::env(FLAT_SDC) {
-    read_sdc $sdc
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {[regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text] == 0} {
+        read_sdc $sdc
+        continue
+    }
+    set copy [file tempfile copy_name flat_[file tail $sdc]]
+    puts -nonewline $copy $text
+    close $copy
+    read_sdc $copy_name
+    file delete $copy_name
 }
 if {$propagated} {
     set_propagated_clock [all_clocks]

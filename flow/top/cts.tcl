@@ -130,6 +130,7 @@ foreach net [$block getNets] {
     }
 }
 set far_lines {}
+set far_leaves {}
 foreach far $far_sinks {
     lassign $far iterm driver root
     set best $driver
@@ -146,8 +147,46 @@ foreach far $far_sinks {
         append line [format ", moved to %s at %.1f um" [[$best getInst] getName] [pin_distance $iterm $best]]
     } else {
         append line ", no nearer leaf of its tree"
+        if {[lsearch -exact $far_leaves $driver] < 0} {
+            lappend far_leaves $driver
+        }
     }
     lappend far_lines $line
+}
+
+# A leaf with a far sink and no nearer leaf moves to the centre of its
+# sinks. The builder leaves a leaf buffer at its branch point, which can be
+# at one end of its sinks: the payload gate's leaf that drove rast_data[0]
+# stood at the west end of its six registers, 48.3 um from the farthest,
+# which saw 64.3 ps of clock slew at the typical corner against 60 ps (record
+# Top level, fifth closure build). From the centre the longest wire is about
+# half as long, and the rest of the distance is driven by the leaf's parent.
+proc farthest_sink {output} {
+    set distance 0.0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set distance [expr {max($distance, [pin_distance $iterm $output])}]
+        }
+    }
+    return $distance
+}
+foreach output $far_leaves {
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set before [farthest_sink $output]
+    set leaf [$output getInst]
+    set box [$leaf getBBox]
+    $leaf setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$box getDX]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$box getDY]) / 2}]
+    lappend far_lines [format "cts: leaf %s moved to the centre of its sinks, farthest sink %.1f um (was %.1f um)" \
+        [$leaf getName] [farthest_sink $output] $before]
 }
 lappend far_lines "cts: [llength $far_sinks] registers more than 40 um from their leaf buffer"
 set file [open $report_dir/far_sinks.txt w]
