@@ -28,6 +28,11 @@ under ``build/checks/``.
      - OpenSTA
      - No negative setup or hold slack in any mode at either corner, timed
        flat across the four partitions
+   * - ``make liberty-vs-flat``
+     - OpenSTA
+     - At the slow and fast corners, every port's worst setup and hold slack
+       in the top's hand-off Liberty model lies within 20 ps of flat timing
+       of the same netlists
    * - ``make targets``
      - OpenROAD
      - Utilization, channels, partition row, die aspect, pin edges and
@@ -47,7 +52,7 @@ under ``build/checks/``.
        the edge that the pin stage plans for its port; writes the tables of
        pins by edge and layer for the integration notes
 
-``make checks`` runs all seven and ``make checks-faults`` runs the planted
+``make checks`` runs all eight and ``make checks-faults`` runs the planted
 faults below. The makefile is ``scripts/checks.mk``. On this machine the X
 check takes about a minute, the scan shift about ten (every chain is shifted
 through all 1,277 edges with the whole netlist switching), the six flat timing
@@ -180,6 +185,25 @@ fanout, port budgets as such or the exceptions, which sign-off covers at
 each level. Until both levels are routed the sessions say so in their
 output: clocks are ideal and no parasitics are read, so every figure is an
 estimate.
+
+Liberty against flat timing
+---------------------------
+
+``scripts/liberty_vs_flat.tcl`` times the same plain constraints twice at one
+corner, once flat on both final netlists with their SPEF, as flat timing
+does, and once on the top's hand-off Liberty model, placed in a shell module
+with the top's ports. The shell is written from the header of the top's
+netlist. The constraints are the two clocks, asynchronous to each other and
+propagated, a ``BUFx4_ASAP7_75t_L`` on every input, 10 fF on every output,
+and every port at the edge of its clock with a delay of 0. There is no
+derate, uncertainty or case analysis, because the model has none. The slack
+of a port is then the time that its paths leave inside the block, and the
+model must give the flat figure within 20 ps (2% of the period, the
+tolerance of sign-off's record) for setup and for hold, at every port that
+either session times. The first session writes its slacks to
+``build/checks/liberty/flat_CORNER.tsv`` and the second compares.
+``make liberty-vs-flat-fault`` compares the fast model with slow flat timing,
+which must fail.
 
 Floorplan targets
 -----------------

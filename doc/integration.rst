@@ -22,7 +22,8 @@ in reset. A front end that kept its state would resume in the middle of a
 stream whose earlier part the block has dropped.
 
 ``rst_n`` is sampled by a synchronizer on ``clk`` and every register resets
-synchronously, so ``clk`` must run while ``rst_n`` is low. The core leaves
+synchronously, so ``clk`` must run while ``rst_n`` is low, for at least two
+``clk`` cycles. ``apb_presetn`` likewise needs two ``apb_pclk`` cycles. The core leaves
 reset three cycles after ``rst_n`` rises, and ``cmd_ready`` then stays low
 until the APB side has reloaded the configuration into the core.
 ``apb_presetn`` can be asserted on its own. The core then keeps running on
@@ -282,5 +283,4 @@ fifth closure build the top's three models passed their checks, with
 written 602.4 and 493.0 ps (typical 465.1 to 624.0 ps, fast 383.9 to
 513.6 ps; run record Top level, fifth closure build). The top's views have not been
 written as a whole from a signed-off database, since the top is not signed
-off; its figures are in that record and in the README. The minimum width of ``rst_n`` is not yet given in the
-Scamper-PD interface.
+off; its figures are in that record and in the README.

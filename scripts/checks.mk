@@ -22,8 +22,8 @@ $(CHECK_DIR)/netlists/$(PART).v: $(PART_DB) scripts/write_netlist.tcl
 
 .PHONY: checks checks-faults xcheck xcheck-fault
 
-checks: xcheck targets flat-timing scan-shift bist-netlist ir-split pin-edges
-checks-faults: xcheck-fault targets-fault scan-shift-fault bist-netlist-fault ir-split-fault pin-edges-fault
+checks: xcheck targets flat-timing liberty-vs-flat scan-shift bist-netlist ir-split pin-edges
+checks-faults: xcheck-fault targets-fault liberty-vs-flat-fault scan-shift-fault bist-netlist-fault ir-split-fault pin-edges-fault
 
 # Kit cell models, one copy per flavour. The kit ships RVT only, so each copy
 # renames the cells and the UDPs. Flop and latch outputs get 10 ps, because at
@@ -135,6 +135,43 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: scripts/flat_timing.tcl $
 	    FLAT_PROPAGATED=$(FLAT_PROPAGATED) sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	    || { grep '^flat-timing' $(FLAT_DIR)/$*.log || tail -20 $(FLAT_DIR)/$*.log; true; }
 	@grep -q -E '^flat-timing: \S+ \S+: (pass|FAIL)$$' $(FLAT_DIR)/$*.log || { echo "flat-timing $*: did not finish"; exit 1; }
+
+# The top's hand-off Liberty against flat timing of the same netlists, at the
+# slow and fast corners. The fault compares the fast model with slow flat
+# timing and must fail.
+LIBERTY_DIR := $(CHECK_DIR)/liberty
+LIBERTY_CORNERS := slow fast
+LIBERTY_LIBS_slow := $(STD_LIBS) $(MACRO_LIBS)
+LIBERTY_LIBS_fast := $(FAST_LIBS) $(MACRO_LIBS)
+LIBERTY_ENV = COMPARE_CORNER=$(1) COMPARE_LIBS="$(LIBERTY_LIBS_$(1))" TOP_NETLIST=$(TOP_NETLIST) \
+    COMPARE_TSV=$(LIBERTY_DIR)/flat_$(1).tsv
+
+.PHONY: liberty-vs-flat liberty-vs-flat-fault $(addprefix liberty-vs-flat-,$(LIBERTY_CORNERS))
+
+liberty-vs-flat: $(addprefix liberty-vs-flat-,$(LIBERTY_CORNERS))
+	@grep -h '^liberty-vs-flat: ' $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_DIR)/model_$(corner).log)
+	@! grep -q -E '^liberty-vs-flat: \S+ model: FAIL' $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_DIR)/model_$(corner).log)
+
+$(LIBERTY_DIR)/flat_%.tsv: scripts/liberty_vs_flat.tcl $(TOP_NETLIST) $(PART_NETLIST) $(TOP_SPEF) $(PART_SPEF)
+	@mkdir -p $(@D)
+	$(call LIBERTY_ENV,$*) COMPARE_STEP=flat PART_NETLIST=$(PART_NETLIST) TOP_SPEF=$(TOP_SPEF) PART_SPEF=$(PART_SPEF) \
+	    sta -no_splash -exit scripts/liberty_vs_flat.tcl > $(LIBERTY_DIR)/flat_$*.log 2>&1 \
+	    || { tail -5 $(LIBERTY_DIR)/flat_$*.log; exit 1; }
+
+$(addprefix liberty-vs-flat-,$(LIBERTY_CORNERS)): liberty-vs-flat-%: $(LIBERTY_DIR)/flat_%.tsv $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib
+	$(call LIBERTY_ENV,$*) COMPARE_STEP=model MODEL_LIB=$(HANDOFF_DIR)/$(TOP)/$(TOP)_$*.lib \
+	    sta -no_splash -exit scripts/liberty_vs_flat.tcl > $(LIBERTY_DIR)/model_$*.log 2>&1 || true
+	@grep -q -E '^liberty-vs-flat: \S+ model: (pass|FAIL)$$' $(LIBERTY_DIR)/model_$*.log \
+	    || { tail -5 $(LIBERTY_DIR)/model_$*.log; echo "liberty-vs-flat $*: did not finish"; exit 1; }
+
+liberty-vs-flat-fault: $(LIBERTY_DIR)/flat_slow.tsv $(HANDOFF_DIR)/$(TOP)/$(TOP)_fast.lib
+	@mkdir -p $(CHECK_FAULT_DIR)
+	if $(call LIBERTY_ENV,slow) COMPARE_STEP=model MODEL_LIB=$(HANDOFF_DIR)/$(TOP)/$(TOP)_fast.lib \
+	    sta -no_splash -exit scripts/liberty_vs_flat.tcl > $(CHECK_FAULT_DIR)/liberty_vs_flat.log 2>&1; then \
+	    echo "liberty-vs-flat passed the fast model against slow flat timing"; exit 1; fi
+	grep -E '^liberty-vs-flat: slow model: setup slack, model minus flat, worst \+[0-9.]+ ps .*: FAIL$$' \
+	    $(CHECK_FAULT_DIR)/liberty_vs_flat.log
+	@echo "liberty-vs-flat-fault: failed as it should"
 
 # Scan shift through every chain of both levels' netlists together
 SHIFT_DIR := $(CHECK_DIR)/scan_shift
