@@ -33,8 +33,9 @@ set_case_analysis 1 [get_ports test_bist_mode]
 # is done, and the fence keeps the function stopped after it. At that first
 # edge the macros ignore their pins, so the paths from bist_mode through the
 # BIST muxes have two cycles. Both mux inputs of each enable are low then, so
-# the enables hold low while the select settles. The assertion in
-# sram_2p_wrap checks this in every run of the bench on the RTL.
+# the enables hold low while the select settles. An assertion in
+# reorder_part and in state_fifo checks this in every run of the bench on
+# the RTL.
 set_multicycle_path 2 -setup -from [get_cells {bist_mode$_SDFF_PN0_}]
 set_multicycle_path 1 -hold -from [get_cells {bist_mode$_SDFF_PN0_}]
 

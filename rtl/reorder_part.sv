@@ -240,4 +240,14 @@ module reorder_part
   // Scan is stitched in the layout, which replaces this tie
   assign test_scan_out = '0;
 
+  // BIST select check
+  // The paths from bist_mode through the BIST muxes are timed over two
+  // cycles, so no macro port may be used in the cycle after it changes.
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    assert (!(rst_n && $past(rst_n) && bist_mode != $past(bist_mode))
+            || !(wr0_en || wr1_en || rd0_en || rd1_en || bist_wr_en || bist_rd_en));
+  end
+`endif
+
 endmodule

@@ -45,17 +45,4 @@ module sram_2p_wrap
     .wmask_in  ({MACRO_BITS{1'b1}})
   );
 
-  // Select checks
-  // The paths from bist_mode through these muxes are timed as two-cycle
-  // paths, so every macro port must be idle in the cycle after bist_mode
-  // changes, when a macro pin can still be settling.
-  logic bist_mode_last;
-
-  always @(posedge clk) begin
-    bist_mode_last <= bist_mode;
-    if (bist_mode != bist_mode_last) begin
-      assert (!(wr_en || bist_wr_en || rd_en || bist_rd_en));
-    end
-  end
-
 endmodule

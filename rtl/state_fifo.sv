@@ -215,4 +215,14 @@ module state_fifo
     .fail    (bist_fail)
   );
 
+  // BIST select check
+  // The paths from bist_mode through the BIST muxes are timed over two
+  // cycles, so no macro port may be used in the cycle after it changes.
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    assert (!(rst_n && $past(rst_n) && bist_mode != $past(bist_mode))
+            || !(macro_wr_en != '0 || macro_rd_en != '0 || bist_wr_en || bist_rd_en));
+  end
+`endif
+
 endmodule
