@@ -429,6 +429,11 @@ writes them.
        while the own cells pass, ``scamper_top VDD NOT RUN, no partition
        rows``, and ``reorder_part NOT RUN, the ir check of ... gives no
        ir_drop_pct figure``
+   * - ``liberty-vs-flat-fault``
+     - the top's fast Liberty model compared with flat timing at the slow
+       corner
+     - ``setup slack, model minus flat, worst +982.8 ps at test_scan_en (at
+       most 20): FAIL``
    * - ``pin-edges-fault``
      - the clean case ``tests/cases/pin_edges/good.lef`` must pass, and
        three must fail: ``off_edge.lef`` with ``out_b`` in the middle of the
@@ -440,170 +445,10 @@ writes them.
 Results
 -------
 
-The runs below were made on the databases of the working tree at commit
-bd559dc, before routing. The partition had its clock tree (``cts.odb``), and
-the top was stitched (``scan.odb``) with no tree.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command and inputs
-     - Result
-   * - ``make xcheck`` on both ``synth.v`` netlists
-     - pass, 34 outputs known in all 401 cycles
-   * - ``make xcheck`` on the netlists of ``scamper_top/scan.odb`` and
-       ``reorder_part/cts.odb``
-     - FAIL, ``test_scan_out[0]`` to ``[15]`` are X from reset on
-   * - ``make scan-shift`` on the same netlists and both ``scan/chains.txt``
-     - pass, 17 chains of 1,211 to 1,213 flops (177 on ``apb_pclk``), 1,105
-       output bits compared
-   * - ``make targets-part`` on ``reorder_part/cts.odb``
-     - pass, utilization 61.8% (4,733 of 7,659 um2), SLVT 0.3% (45 of
-       16,017 cells), insertion 277.0 to 361.6 ps and skew 84.6 ps at the
-       3,406 flops (slow corner, placement estimate)
-   * - ``make targets-top`` on ``scamper_top/scan.odb``
-     - not passed, because the tree is missing. Die 311.472 x 155.736 um
-       (2.000 to 1), partitions in one row 5.08 um under the north edge
-       over a 41.31 um strip (first floorplan), channels 6.372 um with no
-       cell, 2,423 pins
-       on their edges, SLVT 0% of 21,989 cells
-   * - ``make flat-timing`` on the same netlists, no SPEF, ideal clocks
-     - FAIL on hold in every mode. Setup WNS +210.8 ps (``func`` and
-       ``bist``, slow) and +770.0 ps (``shift``, slow). Hold WNS -10.6 ps
-       at the slow corner and -11.5 ps at the fast corner
-
-The BIST run and the IR split came later, on the working tree at commit
-5bb515f. Both levels had their clock trees, and the netlists were written by
-``scripts/write_netlist.tcl`` from ``scamper_top/cts.odb`` and
-``reorder_part/cts.odb``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command and inputs
-     - Result
-   * - ``make bist-netlist`` on the netlists of both ``cts.odb``
-     - pass, ``test_bist_done`` 787 cycles after the start, fail map 0 over
-       36 macros, 61 s
-   * - ``make bist-netlist-fault`` on the same netlists
-     - fails as it should, macro 23 alone in the map, 52 s
-   * - ``make bist-netlist`` with ``+fault_macro=u_state_fifo.u_row1_slice0
-       +fault_bit=0``
-     - FAIL, macro 34 alone in the map, which shows that the state-bundle
-       FIFO's macros are reached too
-   * - ``make ir-split-fault`` on the reports in ``tests/cases/ir_split/``
-     - fails as it should. The clean pair passes at 0.4123% (partition,
-       ``VDD``) and 1.521% (top, ``VSS``), 2.417% at 1.25 times
-   * - ``make ir-split`` on the default reports
-     - FAIL, both levels ``NOT RUN``, since no whole sign-off run exists
-       yet
-
-The X on ``test_scan_out`` is real. Each partition chain ends on a flop
-without a reset (for example ``u_buffer.u_bank0_slice0.wr_addr[5]`` on chain
-0), and in functional mode its value reaches the port. Either the last flop
-of each partition chain must be one with a reset, or the top must hold the
-scan outputs at 0 while ``test_mode`` is low. Chain 16 ends on
-``apb_pslverr``, which is reset, and is known.
-
-The hold misses are at the top's own input ports (``apb_presetn`` into the
-APB reset synchronizer, removal -9.5 ps, and ``test_scan_in[16]`` into
-``apb_pready``), where the top has had no hold repair yet. Register-to-register
-paths across the boundary had +33.9 ps of hold and +704.8 ps of setup at the
-fast corner. None of these figures counts wire or clock tree, so they stand
-only until both levels are routed.
-
-Runs on the routed partition
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The runs below were made on the partition's final database and netlist of
-the run record Partition, timing ECO and first sign-off, and on the top's
-clock-tree database and netlist of the run record Top level, first route,
-with the scripts of that record's commit. The netlists, databases and chain
-lists were copies outside ``build/``, named on make's command line
-(``TOP_NETLIST``, ``PART_NETLIST``, ``TOP_CHAINS``, ``PART_CHAINS``,
-``TOP_DB``, ``PART_DB``). The top's netlist was written by
-``scripts/write_netlist.tcl``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command and inputs
-     - Result
-   * - ``make targets-part`` on the final database with its SPEF
-     - pass, utilization 63.2% (4,842 of 7,659 um2), SLVT 0.4% (61 of 17,288
-       cells), insertion 263.4 to 421.4 ps and skew 158.0 ps at the 3,406
-       flops (slow corner, extracted), the 8 macro clock pins at 242.9 to
-       315.4 ps
-   * - ``make targets-top`` on the top's clock-tree database
-     - pass, die 319.248 x 159.624 um (2.000 to 1), partitions in one row
-       4.91 um under the north edge over a 45.36 um strip, channels 6.372 um
-       with no cell, 2,423 pins on their edges, SLVT 0.3% (65 of 24,197
-       cells), insertion 506.2 to 576.3 ps and skew 70.0 ps at the 5,771
-       flops on ``clk`` (slow corner, placement estimate)
-   * - ``make xcheck`` on the top's clock-tree netlist and the partition's
-       final netlist
-     - pass, 34 control outputs known in all 401 cycles after reset
-   * - ``make scan-shift`` on the same netlists and both ``scan/chains.txt``
-     - pass, 17 chains of 177 to 1,213 flops, 0 failed, 1,105 output bits
-       compared
-   * - ``make bist-netlist`` on the same netlists
-     - pass, ``test_bist_done`` 787 cycles after the start, fail map 0 over
-       36 macros
-   * - ``make flat-timing`` on the same netlists, no SPEF, clocks propagated
-       through both trees (``FLAT_PROPAGATED=1``)
-     - FAIL on hold in every mode: -118.0 ps at the slow corner and -78.2 ps
-       at the fast corner, -78.2 ps from register to register across the
-       boundary. Setup passes (+62.2 ps in ``func`` at the slow corner).
-       Without wires the top's tree, balanced with wire estimates, reaches
-       its registers at 137 to 156 ps at the fast corner against 153 to
-       258 ps for the partitions', so these figures stand only until the
-       top is routed and extracted
-
-``make ir-split`` was not run: the top has no sign-off run with an IR
-figure yet.
-
-
-Runs on the routed top
-~~~~~~~~~~~~~~~~~~~~~~
-
-The runs below were made on the top's final database, netlist and SPEF of
-the run record Top level, wider strip (routed, no timing ECO), with the
-partition's final files of the run record Partition, timing ECO and first
-sign-off, all as copies outside ``build/`` named on make's command line as
-above, and ``TOP_SPEF``, ``PART_SPEF`` and ``FLAT_PROPAGATED=1`` for flat
-timing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command and inputs
-     - Result
-   * - ``make targets-part``
-     - pass, as in the table above
-   * - ``make targets-top`` on the final database with its SPEF
-     - pass, die 337.392 x 168.696 um (2.000 to 1), partitions in one row
-       4.81 um under the north edge over a 54.54 um strip, channels 6.372 um
-       with no cell, 2,423 pins on their edges, SLVT 0.2% (56 of 25,781
-       cells), insertion 419.9 to 482.9 ps and skew 63.0 ps at the 5,771
-       flops on ``clk``, the 8 FIFO macro clock pins at 232.4 to 435.2 ps,
-       and ``apb_pclk`` 93.2 to 98.5 ps at 179 flops (slow corner, extracted)
-   * - ``make xcheck`` on both final netlists
-     - pass, 34 control outputs known in all 401 cycles after reset
-   * - ``make scan-shift`` on both final netlists and both chain lists
-     - pass, 17 chains of 177 to 1,213 flops, 0 failed
-   * - ``make bist-netlist`` on both final netlists
-     - pass, ``test_bist_done`` 787 cycles after the start, fail map 0 over
-       36 macros
-   * - ``make flat-timing`` on both final netlists with both SPEF
-     - FAIL in every mode. ``func`` and ``bist``: setup -316.1 ps at the slow
-       corner and -46.4 ps at the fast corner, hold -86.5 ps slow and
-       -56.1 ps fast. ``shift``: setup passes, hold -86.5 ps slow and
-       -56.4 ps fast. The partitions' registers get ``clk`` at 546.7 to
-       806.7 ps at the slow corner against 461.7 to 524.8 ps for the top's
-       (342.8 to 517.0 against 284.4 to 334.0 ps fast): the views that the
-       top was balanced on had no partition wires (Top-level flow, Partition
-       views)
-   * - ``make ir-split`` on both whole sign-off runs (u_part0 as head)
-     - FAIL, partition VSS 1.635% against its share of 0.6%, top VSS 2.564%
-       against 1.8%, both levels 4.2% at the virus power and 5.25% at 1.25
-       times, against 3%
+The checks of the release build, made by ``make signoff`` on the final
+netlists, databases and SPEF of both levels, are in the run record Release
+1.0. All pass but two, which stand in ``signoff/pending``: flat timing
+(setup -7.6 ps at the slow corner on the batch hand-off loop, hold -1.8 ps
+in shift at the fast corner) and the top's Liberty model against flat timing
+(up to 42.3 ps more slack in the model). The planted faults of the BIST and
+Liberty checks were run on that build too, and failed as they should.

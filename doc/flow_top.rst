@@ -901,29 +901,48 @@ the make rule says so.
 Results
 -------
 
-The top's figures rest on Liberty views of the partition, which leave out
-the paths inside it, and on the register file's typical-only view. From the
-run record Top level, first route on, the partition's views come from its
-final, extracted database; before it, from its clock-tree database with
-estimated wires.
+The figures below are those of the release build (run record Release 1.0),
+made by ``make signoff`` from an empty build folder at commit 821b84c. The
+top's figures rest on Liberty views of the partition, which leave out the
+paths inside it, and on the register file's typical-only view.
 
-Placed top
-~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-The placement figures of the current scripts are in the run record Top
-level, second closure build: 22,304 cells of the top's own after placement
-and repair, taps aside, 3,741 um2 in 17,526 um2 of strip and margin rows
-(21.3%), and setup +79.8 ps at the slow corner with ideal clocks.
+   * - Point
+     - Setup, slow
+     - Hold, fast
+     - Notes
+   * - placement
+     - +150.3 ps
+     - not judged
+     - ideal clocks
+   * - clock tree
+     - +25.3 ps
+     - +9.8 ps
+     - one far sink left (``rast_data[0]``), its leaf moved to the centre of its sinks
+   * - detailed route, extracted, before repair
+     - -24.4 ps
+     - 0.0 ps
+     - 0 router violations
+   * - final database, extracted
+     - +3.1 ps
+     - +6.2 ps
+     - after two repair rounds; 0 pins over the slew or capacitance limits, 33,622 placed cells
+   * - sign-off
+     - +3.1 ps
+     - +10.8 ps
+     - every mode and corner
 
 Global routing trials
 ~~~~~~~~~~~~~~~~~~~~~
 
 On the first floorplan, with the FIFO macros at the east end, global routing
 left 11,590 gcells over capacity after one pass, along the partitions' south
-edge and in the strip's upper half, and the run stopped there (run record
-Top level, scan to routing, first attempt). The floorplan and placement
-trials that followed were judged by global routing of the placed database
-(run record Top level, routable floorplan):
+edge and in the strip's upper half (run record Top level, scan to routing,
+first attempt). The floorplan and placement trials that followed were
+judged by global routing of the placed database (run record Top level,
+routable floorplan):
 
 .. list-table:: Gcells over capacity
    :header-rows: 1
@@ -939,78 +958,16 @@ trials that followed were judged by global routing of the placed database
      - 49,330
      - 38 after 30 rounds
 
-The second row is what the scripts did until the strip was widened to
-54 um (run record Top level, wider strip): there global routing left no
-gcell over capacity after 3 rounds, in 1 min 10 s.
+The strip was then widened to 54 um, and global routing left no gcell over
+capacity after 3 rounds (run record Top level, wider strip).
 
-Clock spine
-~~~~~~~~~~~
+Open items
+----------
 
-The partition spine was first run on the previous RTL, before the change to
-the core reset pipeline, with the partition's views from its clock-tree
-database (run record Top level, routable floorplan); the table below is that
-run. The run on the frozen RTL and the routed partition's views, with
-``u_part0`` on the port net, is in the run record Top level, first route:
-16 spine delay buffers, the register tree behind 2 root delay buffers, the
-partitions within -15.6 to -13.9 ps of the registers at the fast corner,
-setup +15.7 ps and hold +9.7 ps.
+The misses that remain are listed in ``signoff/pending`` with their figures
+and causes, and the README gives the state of each target.
 
-.. list-table:: Top after the clock tree
-   :header-rows: 1
-
-   * - Item
-     - Slow
-     - Fast
-   * - Partition insertion delay from its views
-     - 251 ps
-     - 155 ps
-   * - Spine arrival at the partitions' ``clk`` pins, 20 delay buffers in
-       all
-     -
-     - 182.4 ps
-   * - Mean register arrival on ``clk`` behind 8 delay buffers, before repair
-     -
-     - 336.5 ps
-   * - Mean register arrival on ``clk`` after repair
-     - 560.8 ps
-     - 340.8 ps
-   * - Partitions' registers against the top's
-     - -5.7 to +12.8 ps
-     - -6.3 to -2.0 ps
-   * - FIFO macro ``rclk`` against the registers (target -30 ps)
-     - -18.6 to +14.7 ps
-     - -15.4 to +3.6 ps
-   * - Setup WNS, TNS
-     - +9.6 ps, 0 ps
-     - +233.6 ps, 0 ps
-   * - Hold WNS, TNS
-     - +21.2 ps, 0 ps
-     - +9.3 ps, 0 ps
-
-Repair added 1,522 hold buffers. At the fast corner the FIFO macros came out
-15 to 34 ps later than their target of 30 ps before the registers.
-
-Not done
---------
-
-The top is built on views of the routed partition and repaired on its own
-extracted wires (run record Top level, second closure build), but it misses
-setup by 42.3 ps at the slow corner, on the ``rast_ready`` paths behind two
-hold buffers each from the 40 ps hold margin of global-route repair. A build
-with that margin lower has not been routed. A diagnostic global route with
-20 ps stopped in hold repair at the resizer's buffer limit (``RSZ-0060``), so
-the margin needs a run of its own, or the repair after detailed routing
-needs to remove such buffers.
-
-In that build the 17 ``test_scan_out`` ports were driven straight from the
-scan stage's ``AND2x4`` output gates, which sign-off's port buffer check
-fails. The scan stage now puts a ``BUFx4`` after each gate. It was run on
-that build's placed database, and the scan shift simulation of its netlist
-passes on all 17 chains, but it has not been routed. Two clock pins of one
-output FIFO leaf are at 99.5 ps slew at the typical corner. That leaf's
-buffer stands beside four of its registers, and the fifth is 57 um west of
-it. Why it is on that leaf has not been read yet.
-
-The top is repaired in ``func`` only, with the test pins free. In ``shift`` the
-output FIFO's registers behind clock gates are untimed by OpenSTA, because an
-ICG whose ``SE`` is held at 1 passes no edge there, and sign-off times them.
+The top is repaired in ``func`` only, with the test pins free. In ``shift``
+the output FIFO's registers behind clock gates are untimed by OpenSTA,
+because an ICG whose ``SE`` is held at 1 passes no edge there, and sign-off
+times them.

@@ -63,19 +63,20 @@ The block has its own synchronizers for every crossing and needs no phase
 relation between the two clocks.
 
 The port budgets count from the mean clock arrival at the block's registers.
-In the top's second closure build (run record of that name) the mean arrival
-from the ``clk`` and ``apb_pclk`` pins was:
+In the release build (run record Release 1.0) the mean arrival from the
+``clk`` and ``apb_pclk`` pins at the registers on the block's ports was:
 
 =======  ============  ============  ============
 Clock    Slow (SS)     Typical (TT)  Fast (FF)
 =======  ============  ============  ============
-clk      603.1 ps      463.1 ps      381.6 ps
-apb      103.1 ps      76.7 ps       61.5 ps
+clk      598.9 ps      466.3 ps      388.5 ps
+apb      87.3 ps       64.4 ps       51.4 ps
 =======  ============  ============  ============
 
-The registers on the block's ports lie within 20.4 ps of that mean, and all
-registers within 68.3 ps of one another (slow corner). These figures belong
-to a build that is not signed off.
+The registers on the block's ports lie within 31.4 ps of that mean at the
+slow corner (28.2 ps typical, 25.8 ps fast), and all ``clk`` registers
+within 91.1 ps of one another (585.2 to 676.3 ps, slow). These are signed-off
+figures of both levels.
 
 ==================  ===========  ===========  =====================================
 Ports               Input (ns)   Output (ns)  Notes
@@ -169,14 +170,14 @@ high while ``test_scan_en`` is high.
 Sign-off holds ``test_scan_en`` constant in every mode (1 in shift, 0 in
 function and BIST), so its change between shift and capture is not a timed
 path. Flat timing of the final netlists (``make flat-timing``, shift mode)
-measures it with the pin let go. On the final netlists of the build in the
-run record Top level, fifth closure build, ``test_scan_en`` reaches:
+measures it with the pin let go. On the final netlists of the release build
+(run record Release 1.0), ``test_scan_en`` reaches:
 
 ==========================  ===================  ===================
 Registers                   Slow (SS)            Fast (FF)
 ==========================  ===================  ===================
-on ``clk``, both levels     205.0 to 3,136.3 ps  98.2 to 1,900.5 ps
-on ``apb_pclk``             395.0 to 808.2 ps    224.3 to 465.8 ps
+on ``clk``, both levels     191.0 to 3,154.0 ps  91.3 to 1,933.7 ps
+on ``apb_pclk``             355.4 to 673.0 ps    211.2 to 394.2 ps
 ==========================  ===================  ===================
 
 The long end is the top's own scan-enable net: the electrical repair
@@ -184,7 +185,7 @@ buffered its loads as a chain, not as a balanced tree (in the third closure
 build its worst path passed six hold buffers at the pin and then 44
 ``BUFx16f`` buffers). The tester should therefore change ``test_scan_en``
 with the clocks stopped, or at least 3.2 ns before the next ``clk`` edge
-and 1.1 ns before the next ``apb_pclk`` edge. Launch-on-shift at 1 GHz is not supported.
+and 0.7 ns before the next ``apb_pclk`` edge. Launch-on-shift at 1 GHz is not supported.
 
 Hand-off views
 --------------
@@ -238,7 +239,9 @@ is not written.
        clock-to-output arcs, an insertion delay on every clock whose minimum
        is no larger than its maximum, delays at the smallest load between
        zero and the longest clock period, a mean delay below that of the next
-       slower corner, and the file reads back in OpenSTA
+       slower corner, and the file reads back in OpenSTA; the top's slow and
+       fast models, each port's slack against flat timing of the same
+       netlists (``make liberty-vs-flat``)
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.bist.sdc``
      - the mode's files in ``constraints/``, read with ``read_sdc`` and
@@ -253,8 +256,7 @@ and all three Liberty corners are timed on it with their own cell libraries
 to ``clk``. They have no driving cell, uncertainty or case analysis. Note that
 ``write_timing_model`` sets any derate aside while it builds a model, so the
 models carry none. In the top's models the four partitions are black boxes
-bound to the partition's view of the same corner. The top's models have not
-been compared with flat timing of the same netlist.
+bound to the partition's view of the same corner.
 
 The SDC files are written on the final database with its SPEF read and the
 clocks propagated, as in sign-off, because each port budget is written against
@@ -269,18 +271,21 @@ derate, which the timing models lack.
 Status of the views
 -------------------
 
-The partition's views were built from its signed-off database and are the
-views the top was built on. For the top, ``make handoff-top`` wrote the GDS,
-LEF, both netlists, the SPEF and the SDC files on the second closure build,
-but its check stopped the slow Liberty model, in which
-``write_timing_model`` gave ``clk`` a minimum insertion delay (513.2 ps)
-above its maximum (384.9 ps). The tool ranks the sinks by their whole
-latency, the internal latency of a partition's ``clk`` pin included, and
-then writes the network delay without it, so the maximum was that of the
-partitions' pins. The script now writes each clock's whole latency. On the
-fifth closure build the top's three models passed their checks, with
-``clk`` at 602.4 to 814.6 ps rising in the slow model, where the tool had
-written 602.4 and 493.0 ps (typical 465.1 to 624.0 ps, fast 383.9 to
-513.6 ps; run record Top level, fifth closure build). The top's views have not been
-written as a whole from a signed-off database, since the top is not signed
-off; its figures are in that record and in the README.
+``make handoff`` wrote every view of both levels from the release build
+(run record Release 1.0), and every view passed its check. The partition's
+views are those the top was built and signed off on. The top's three
+Liberty models give ``clk`` 510.3 to 706.2 ps of insertion delay, rising, at
+the slow corner (396.1 to 542.4 ps typical, 329.6 to 457.9 ps fast), as
+``report_clock_latency`` gives it with the partitions' internal latency;
+``write_timing_model`` alone wrote a maximum of 384.6 ps, below the minimum.
+
+``make liberty-vs-flat`` compares the top's models with flat timing of the
+same netlists (chapter Project checks, Liberty against flat timing). It
+fails: at the slow corner the model gives up to 42.3 ps more setup slack
+than flat timing (at ``rst_n``) and 21.2 ps more hold slack (at
+``rast_data[49]``), and at the fast corner 27.8 ps more setup slack (at
+``rast_data[206]``), against 20 ps. The models are therefore optimistic at
+the ports by up to 42.3 ps, and a chip team that times the block by its
+models should allow 45 ps of margin at its ports, or time it flat with the
+hand-off netlists and SPEF. The cause inside the model writer has not been
+found.

@@ -5,9 +5,9 @@ Scamper-PD draws its worst static current when all four partitions write a
 primitive every cycle while the head partition reads both banks, and the
 state FIFO reads and writes. This page gives the power of that workload at
 each level, the grids that carry it and the static drop they leave, from
-the sign-off runs of the second closure builds (records Partition, second
-closure build, repeated at commit 2eef001, and Top level, second closure
-build, commit a245c5b).
+the sign-off runs of the release build (run record Release 1.0, commit
+821b84c), with ``-D virus_head=N --only power,ir`` for the heads other than
+``u_part0``.
 
 Every power figure below counts each ``fakeregfile_128x64`` at 1.2 mW, the
 statement of work's estimate for one read and one write per cycle, and the
@@ -44,7 +44,7 @@ entry a cycle (design review R10).
 
 Sign-off annotates the activity of the window on the final netlist of each
 level. It annotated 100% of the partition's 56,003 pins and 100% of the
-top's 121,725 pins. The activity comes from a run without cell delays, so
+top's 107,065 pins. The activity comes from a run without cell delays, so
 glitch power is left out.
 
 Power
@@ -64,23 +64,23 @@ Power is at the typical corner, at 1.0 GHz, over the window with
      - 97.91 (4 FIFO macros and the 4 partitions at 23.13 mW each)
    * - Clock
      - 3.52
-     - 4.50
+     - 5.51
    * - Registers
      - 4.19
-     - 6.73
+     - 7.85
    * - Logic
      - 4.15
-     - 12.97
+     - 12.58
    * - Total
      - 23.13
-     - 122.11
+     - 123.85
    * - Leakage, included above
      - 1.05
-     - 0.56
+     - 0.55
 
 The top counts every partition at the head partition's 23.13 mW, in every
 window, so the partitions are counted at the virus's worst. With the other
-partitions as head the top's total is 122.3, 120.6 and 120.6 mW.
+partitions as head the top's total is 123.9, 122.1 and 122.1 mW.
 
 Grids
 -----
@@ -145,20 +145,20 @@ top (bumps to the partition pins and to its own cells).
      - 0.439% (3.07 mV at a read-data clock buffer)
      - 0.6%
    * - top, ``u_part0``
-     - 1.171% (8.20 mV at buffer ``wire6782``, (216.1, 53.2) um)
-     - 1.152% (8.06 mV at ``u_part3``'s pins)
+     - 1.193% (8.35 mV at buffer ``wire6609``, (216.1, 53.2) um)
+     - 1.159% (8.11 mV at ``u_part3``'s pins)
      - 1.8%
    * - top, ``u_part1``
-     - 1.176% (8.23 mV, same buffer)
-     - 1.152%
+     - 1.190% (8.33 mV, same buffer)
+     - 1.158%
      - 1.8%
    * - top, ``u_part2``
-     - 1.162% (8.14 mV, same buffer)
-     - 1.153%
+     - 1.173% (8.21 mV, same buffer)
+     - 1.158%
      - 1.8%
    * - top, ``u_part3``
-     - 1.153% (8.07 mV at ``u_part0``'s pins)
-     - 1.154%
+     - 1.183% (8.28 mV, same buffer)
+     - 1.158%
      - 1.8%
 
 The drops of the two levels add only at the partitions, so ``make
@@ -172,25 +172,24 @@ its own cells, adds the partition's own drop and scales the sum by 1.25.
      - At the partition cells, 1.25 times
      - At the top's own cells, 1.25 times
    * - VDD
-     - 2.036% (``u_part0`` pins 1.154% + partition 0.474%)
-     - 1.464% (``wire6782``)
+     - 2.038% (``u_part2`` pins 1.156% + partition 0.474%)
+     - 1.492% (``wire6609``)
    * - VSS
-     - 1.989% (``u_part3`` pins 1.152% + partition 0.439%)
-     - 1.174% (the clock tap buffer beside the west FIFO macros)
+     - 1.997% (``u_part3`` pins 1.159% + partition 0.439%)
+     - 1.190% (the clock tap buffer beside the west FIFO macros)
 
-With each of the other heads the worst sum is 2.036%, 2.034% and 2.034%.
+With each of the other heads the worst sum is 2.038%, 2.032% and 2.032%.
 Every rail at every head is within 3%.
 
-.. image:: ../runs/top_closure_2_vdd.png
+.. image:: ../runs/release_1_0_vdd.png
 
 The top's VDD map with ``u_part0`` as head, 0 to 10 mV. The partitions are
 drawn by their pins only, and the drop inside them is the partition's own
 map.
 
-.. image:: ../runs/part_closure_2_vdd.png
+.. image:: ../runs/release_1_0_part_vdd.png
 
-The partition's VDD map, 0 to 5 mV (record Partition, second closure
-build).
+The partition's VDD map, 0 to 5 mV (run record Release 1.0).
 
 Not analysed
 ------------

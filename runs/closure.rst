@@ -8,8 +8,8 @@ closure build <part_closure_1.rst>`_, `Partition, second closure build
 <part_closure_2.rst>`_, `Top level, closure build <top_closure_1.rst>`_ and
 `Top level, second closure build <top_closure_2.rst>`_, `Top level,
 third closure build <top_closure_3.rst>`_, `Top level, fourth closure build
-<top_closure_4.rst>`_ and `Top level, fifth closure build
-<top_closure_5.rst>`_.
+<top_closure_4.rst>`_, `Top level, fifth closure build
+<top_closure_5.rst>`_ and `Release 1.0 <release_1_0.rst>`_.
 This table follows each class of miss from that pass to its cause, the fix
 and the run that judged the fix. A class whose fix has not been judged yet
 says so.
@@ -172,7 +172,14 @@ says so.
        across the boundary); hold passes, +6.2 ps at worst (top_closure_2);
        -88.1 ps (-43.2 ps across the boundary), hold +6.2 ps
        (top_closure_3); -33.2 ps, all across the boundary, hold +4.1 ps
-       (top_closure_5); open
+       (top_closure_5). Two of its causes then fixed: the paths from the
+       ``bist_mode`` register through the BIST muxes are two-cycle paths
+       with an RTL assertion (821b84c), and the port budgets count from the
+       top's own registers as in the top's sign-off (11ded37). Left: setup
+       -7.6 ps on the batch hand-off loop from ``u_part0/pair_ready``, hold
+       -1.8 ps in shift at ``u_part2``'s credit input, both the 5% derate
+       on the partition's own tree and wires that its views leave out
+       (release_1_0); open
    * - Levels
      - top
      - fails while the partition is not signed off (top_route_4)
@@ -200,4 +207,6 @@ says so.
        71.6 ps after the mean (top_closure_4); it now leaves clock gates
        alone (9b9535f): port skew 29.1 ps, but ``rast_data[0]``, 48.3 um
        from the only leaves of its gate's tree, has 64.3 ps of clock slew
-       at the typical corner against 60 ps (top_closure_5); open
+       at the typical corner against 60 ps (top_closure_5). A leaf with such
+       a sink now moves to the centre of its sinks (11ded37): 49.5 ps at
+       ``rast_data[0]``, port skew 31.4 ps, clocks passes (release_1_0)

@@ -268,3 +268,13 @@ are given from the stage that judges them.
      - 0
      - 0 router violations; sign-off DRC passes, LVS clean
      - 4,739 (66%)
+   * - `Release 1.0 <release_1_0.rst>`__
+     - 821b84c
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, SIGNOFF PASS at both; own checks pass but flat timing
+     - partition +1.1, top +3.1 (sign-off); flat -7.6
+     - 0 (sign-off); flat -32.5
+     - partition +6.2, top +10.8 (sign-off); flat -1.8 (shift, fast)
+     - 0
+     - 0 router violations; sign-off DRC passes, LVS clean at both levels
+     - partition 4,810 (63%), top 4,775 (66%)
