@@ -36,7 +36,7 @@ Verdicts
      - SIGNOFF PASS, 29 checks passed
    * - ``scamper_top``
      - SIGNOFF PASS, 29 checks passed, record renewed
-     - @TOPREL@
+     - SIGNOFF PASS, 30 checks passed, ``levels`` and ``record`` among them
 
 The partition's netlist is byte for byte that of build D (record Partition,
 second closure build), and so are its figures: setup +1.1 ps, hold +6.2 ps,
