@@ -5,8 +5,9 @@ Release 1.0
 from a clean clone with an empty build folder, on 15 cores: the partition
 at ``THREADS=8`` and the top at ``TOP_THREADS=12``. It rebuilt both levels to
 GDS, ran ``signoff`` at each level and ``make checks``. Wall time: partition
-synthesis to views 21 min, top synthesis to GDS 1 h 54 min, the two sign-off
-runs 16 min, the checks about 20 min. ``signoff run signoff/NAME.toml
+synthesis to views 21 min, top synthesis to GDS 1 h 29 min, the two sign-off
+runs 24 min (the top's beside the partition's ``--release`` run), the checks
+19 min, 2 h 33 min in all. ``signoff run signoff/NAME.toml
 --release`` followed at both levels, the partition's while the top was
 routed. ``make handoff`` wrote the views of both levels from the same
 databases.

@@ -23,8 +23,8 @@ and output FIFO (orange) across the east half towards the `rast_` pins.
 
 Release 1.0 is commit 821b84c. Its figures come from one `make signoff`
 from a clean checkout with an empty build folder (record [Release
-1.0](runs/release_1_0.rst)), which rebuilt both levels to GDS in 2 h 15 min (partition 21 min, top 1 h 54 min
-from synthesis to GDS), ran `signoff` at both levels and the project's own checks, followed by
+1.0](runs/release_1_0.rst)), which rebuilt both levels to GDS in 1 h 50 min (partition 21 min to its views,
+top 1 h 29 min from synthesis to GDS), ran `signoff` at both levels and the project's own checks, followed by
 `signoff run signoff/NAME.toml --release` at both levels.
 
 **Both levels give SIGNOFF PASS** in that run: `reorder_part` (28 checks
