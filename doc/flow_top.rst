@@ -537,14 +537,11 @@ The exceptions are these, each with its reason in the file:
   edge the macros ignore their pins, and each enable has both mux inputs low.
   An assertion in ``reorder_part`` and one in ``state_fifo`` check that every
   macro port enable is low in the cycle after every change, in every run of
-  the bench on the RTL. Both stand under ``ifndef SYNTHESIS``, so that the
-  netlists are those of the RTL without them. A first version in
-  ``sram_2p_wrap`` kept the last ``bist_mode`` in a register of its own,
-  which synthesis removed but which renumbered the partition's netlist and
-  moved its sign-off to a port skew of 77.3 ps; it also fired on the random
-  start of the gate-level runs, since the wrapper has no reset. With
-  ``idle`` left out of ``bist_launch`` in a copy of ``scamper_control``, the
-  ``bist`` run stopped on the assertion in ``u_part0`` at 774 ns. The
+  the bench on the RTL. Both stand under ``ifndef SYNTHESIS`` and keep no
+  register of their own, so that the netlists are exactly those of the RTL
+  without them (run record Release 1.0 shows why). With ``idle`` left out of
+  ``bist_launch`` in a copy of ``scamper_control``, the ``bist`` run stopped
+  on the assertion in ``u_part0`` at 774 ns. The
   path is not seen by the top's sign-off, where the partitions hold
   ``bist_mode`` by case analysis, but flat timing showed it at -33.2 ps at the
   slow corner, from the register to ``u_part3``'s far bank (record Top level,

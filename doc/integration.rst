@@ -64,7 +64,7 @@ relation between the two clocks.
 
 The port budgets count from the mean clock arrival at the block's registers.
 In the release build (run record Release 1.0) the mean arrival from the
-``clk`` and ``apb_pclk`` pins at the registers on the block's ports was:
+``clk`` and ``apb_pclk`` pins at the block's registers was:
 
 =======  ============  ============  ============
 Clock    Slow (SS)     Typical (TT)  Fast (FF)
@@ -74,8 +74,8 @@ apb      87.3 ps       64.4 ps       51.4 ps
 =======  ============  ============  ============
 
 The registers on the block's ports lie within 31.4 ps of that mean at the
-slow corner (28.2 ps typical, 25.8 ps fast), and all ``clk`` registers
-within 91.1 ps of one another (585.2 to 676.3 ps, slow). These are signed-off
+slow corner (28.2 ps typical, 25.8 ps fast), and the top's own ``clk``
+registers within 91.1 ps of one another (585.2 to 676.3 ps, slow). These are signed-off
 figures of both levels.
 
 ==================  ===========  ===========  =====================================

@@ -23,6 +23,25 @@ across the east half.
 
 The partition, with the eight macros in four columns of two.
 
+First attempt
+-------------
+
+The same command at commit 11ded37 did not give a release. There the
+BIST-select assertion stood in ``sram_2p_wrap`` and kept the last
+``bist_mode`` in a register of its own. Synthesis removed the register but
+renumbered the partition's netlist, and the partition that came out of the
+same flow failed sign-off on port skew (77.3 ps against 50 ps, 110 of 1,196
+port registers over), IR drop (VSS 0.759% against 0.6%) and setup
+(-12.2 ps, ``rd_en`` to a macro read enable). The assertion also fired on
+the random start of every gate-level run, since the wrapper has no reset.
+The top of that attempt failed ``gatesim`` for the same reason, ``levels``
+for the partition's verdict, and ``clocks`` only for the pending row that
+then had nothing under it (clock slew 49.2 ps at worst); every other check
+passed, setup at +6.7 ps. Commit 821b84c moved the
+assertion into ``reorder_part`` and ``state_fifo`` under ``ifndef
+SYNTHESIS``, with ``$past`` and gated by two cycles of released reset, and
+the partition's netlist was then byte for byte that of build D again.
+
 Verdicts
 --------
 

@@ -31,8 +31,8 @@ top 1 h 29 min from synthesis to GDS), ran `signoff` at both levels and the proj
 passed) and `scamper_top` (29 checks passed, the partition's run of the same
 build under `levels`). The `--release` runs gave SIGNOFF PASS for
 `reorder_part` and SIGNOFF PASS (30 checks passed) for `scamper_top`.
-The design is not signed off as a whole, because the project's own flat timing of both netlists misses
-setup by 7.6 ps at the slow corner on the batch hand-off loop across the
+The design is not signed off as a whole, because the project's own flat
+timing of both netlists misses setup by 7.6 ps at the slow corner on the batch hand-off loop across the
 partition boundary, and the top's hand-off Liberty model gives port slacks up to
 42.3 ps more optimistic than flat timing. Both stand in `signoff/pending` with
 their causes.
@@ -59,16 +59,20 @@ their causes.
 Closed in this release: clock slew at the top (the leaf buffer of a far
 register now moves to the centre of its sinks: 49.5 ps at the worst pin, was
 64.3 ps), and the flat-timing path from the BIST select, now a two-cycle path
-with an assertion in the RTL (doc/flow_top.rst, Constraints). Open, each
+with an assertion in the RTL (Top-level flow, Constraints). Open, each
 with its figure and cause in `signoff/pending`: flat timing (-7.6 ps on the
 batch hand-off loop from `u_part0/pair_ready`, which sign-off times at
 +3.1 ps through the partition's Liberty view, since the view leaves out the
 5% derate on the partition's own clock tree and wires; -1.8 ps of hold in
 shift), and the top's Liberty model, which is up to 42.3 ps more optimistic
-at its ports than flat timing of the same netlists. The partition's cell count at synthesis is 11,976
-(16,757 placed) against a plan of about 20,000; the top's own logic is
-19,172 cells at synthesis and 33,622 placed cells routed, most of the
-difference being hold buffers, against a plan of 14,000.
+at its ports than flat timing of the same netlists.
+
+The partition has 11,976 cells at synthesis (16,757 placed) against a plan
+of about 20,000. The top's own logic has 19,172 cells at synthesis against a
+plan of 14,000, and the routed top 33,622 placed cells, partitions and
+macros among them. In the fifth closure build most of that growth was hold
+buffers (5,623 by the resizer's count); they were not counted in the
+release build.
 
 ## Tools
 
