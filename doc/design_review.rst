@@ -1,10 +1,10 @@
 Scamper-PD design review
 ========================
 
-The plan was reviewed against the statement of work before any design work,
-by reviewers who had no part in it and worked concrete cases through it. Each
-finding below is fixed in the plan and the specification, and each names the
-test or run that covers it. Bench runs are named by their plusargs and case
+The plan was reviewed by reading it against the statement of work before
+any design work, working concrete cases through it. Each finding below is
+fixed in the plan and the specification, and each names the test or run
+that covers it. Bench runs are named by their plusargs and case
 files by their name in ``tests/cases``.
 
 .. list-table::
