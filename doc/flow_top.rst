@@ -361,6 +361,16 @@ each output. It leaves out ports under case analysis, so ``test_mode`` and
 ``clk`` gets its buffers from the clock tree. The floorplan fails if any other
 port still reaches a partition pin directly.
 
+After the first placement and its repair, each buffer that a port drives
+alone, or that alone drives a port, is moved just inside its pin, and the
+short net between them is marked ``dont_touch`` so that later repair leaves
+it unbuffered. The top's Liberty model counts the wire between a port and its
+buffer as a lumped load on the buffer, without the wire's resistance. In
+release 1.0 the output buffer of ``rast_data[206]`` stood far from its pin,
+and the model came out 27.8 ps optimistic in setup against flat timing
+(chapter Project checks, Liberty against flat timing). Placement moved 2,400
+buffers this way, for 1% of wire length in the legalized placement.
+
 Power grid
 ----------
 
@@ -710,14 +720,37 @@ registers' mean arrival at the fast corner, which gives the macro inputs
 their hold margin and the read path more time (Scamper-PD plan, Hold at the
 macro pins). The candidates are the ungated tree nets within 200 um whose
 load nearest the macro, plus 15 ps for the tap buffer, arrives before that
-target. The latest eight are tried in turn, each measured with the tap
-buffer on it, and the first that does not pass the target keeps the tap
-(the earliest of them if none is in time). ``BUFx4``
-delay buffers then go ahead of the tap buffer until the pins come within
-half a buffer of the target. Within the first 80 um no net ran early enough,
-and three of the four taps came out on the registers' mean. Chosen by the
+target. They are tried latest first, each measured with the tap buffer on
+it, and the first that does not pass the target keeps the tap (the earliest
+measured if none is in time). ``BUFx4`` delay buffers then go ahead of the
+tap buffer until the pins come within half a buffer of the target. Within
+the first 80 um no net ran early enough, and three of the four taps came out
+on the registers' mean. While only the latest eight candidates were tried,
+``u_row0_slice1`` stayed on the mean (4.3 ps early at the fast corner, run
+record Release 1.1). Chosen by the
 nearest load alone, without measuring, the taps were scattered from 7 ps
 early to 35 ps late, because the wire from a distant net adds its own delay.
+
+Hand-off loop registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``pair_ready`` and ``last_pair`` leave registers in the partitions and end at
+the merge's head registers (``head``, ``head_seq``, ``head_seq_plus``,
+``read_ok``, ``slots``, ``outstanding`` and the rest), after the hand-off
+gate beside the partition and the wire along the strip. At the slow corner
+the partitions' registers take the clock later than the top's, so this half
+of the loop launches late and captures early, and flat timing missed it by
+7.6 ps in release 1.0. The other half, from ``head`` and ``read_ok``
+through ``rd_en`` into the partition, kept 163 ps through the views in the
+same build. So every top register that a ``pair_ready`` or ``last_pair``
+pin reaches takes its clock 25 ps after the registers' mean at the slow
+corner. The registers of each leaf get a ``BUFx4`` of their own at their
+centre, and further ``BUFx4`` ahead of it until their mean arrival comes
+within 6 ps of that target. The registers are found by a query of the
+timing graph, 51 of them on 18 leaves in release 1.1's build, and each
+leaf's arrival before and after goes to ``cts/loop_skew.txt``. Some of them
+(``read_ok``, ``slot_ok``, ``slots``) also take ``rast_ready``, and 25 ps
+keeps them inside the 50 ps port skew limit.
 
 Repair
 ~~~~~~
@@ -741,6 +774,15 @@ mode's bound (10,000 ps) in place of the functional 1,000 ps. At 1,000 ps
 these paths read up to -141.8 ps at global routing and held half of the
 TNS that repair went after (run record Top level, closure build).
 
+The partitions' clock pins also take extra hold uncertainty in the flow, 10%
+of the longest insertion delay in the partition's fast view (21 ps in
+release 1.0's view). The view's hold arcs hold the partition's own clock
+latency and input paths without their 5% derate, which flat timing applies,
+and flat timing missed hold by 1.8 ps from ``eng2_bat_credit`` into
+``u_part2`` (run record Release 1.0). With the margin, hold repair puts
+its delay on the input paths ahead of the partition pins. Sign-off reads the
+mode files alone and sees no such margin.
+
 Routing
 -------
 
@@ -759,8 +801,24 @@ global-route figures in run record Top level, closure build (setup -41.2 to
 cuts wires at 100 um too. Detailed routing takes 12 rounds at most, as in
 the partition's flow. The kit has no antenna rules and no diode cell, so
 ``check_antennas`` is run before and after detailed routing and is expected
-to find nothing. The stage writes the routed database as
-``route_detailed.odb`` and then repairs on its extracted wires (below).
+to find nothing. The stage writes the database that goes into detailed
+routing as ``route_global.odb``, the routed database as
+``route_detailed.odb``, and then repairs on its extracted wires (below).
+
+Detailed routing does not repeat from run to run at 12 threads. Three
+builds of the code of release 1.0 (the release build, a rebuild at b90a673,
+and a rebuild in this release's work) gave the same figures through global
+routing, -306.8 ps of setup before repair and +10.1 ps after it, and hold
+-40.3 and +12.4 ps, but three different routed databases: setup on the
+extracted wires before repair came out at -24.4, -25.9 and -25.6 ps, and
+hold at 0.0, +0.5 and +0.7 ps, with 498,217 um of wire in the last. The
+first step that differs between builds is therefore the router itself, on
+the same placement and global routes. ``route_global.odb`` lets two builds
+be compared at the router's input. Between the release build and its
+rebuild the spread carried through to sign-off: setup +3.1 and +3.3 ps,
+hold +10.8 and +10.3 ps, and flat hold in shift -1.8 and -6.5 ps. The
+margins of release 1.1 (the loop registers' 25 ps, the partitions' extra
+hold uncertainty) are several times that spread.
 
 The hold margin of 40 ps turned out too large. In run record Top level,
 second closure build, it put two hold buffers (69 ps) on each of the worst paths from
@@ -828,7 +886,13 @@ level, routable floorplan). The routing stage therefore balances the clock
 again right after the first global route, with global-route parasitics.
 ``BUFx4`` delay buffers go ahead of each partition's ``clk`` pin until its
 registers, the pin's arrival plus the view's insertion delay, reach the
-top's mean arrival at the fast corner within half a buffer. Where a
+top's mean arrival within half a buffer, counted as the mean of the slow
+and the fast corner's lag. Until release 1.1 the lag was that of the fast
+corner alone. A ``BUFx4`` delay buffer takes about 1.9 times as long at the
+slow corner as at the fast one, and the register tree about 1.53 times, so
+a partition behind many delay buffers came out late at the slow corner:
+``u_part0``, behind eleven, by 40.2 ps, which the hand-off loop from its
+``pair_ready`` paid in full (run record Release 1.1). Where a
 partition comes out later than the registers, the round also delays the
 register tree, at the input of its first root delay buffer, and gives every
 other partition what it then lacks. Rounds that delayed either the tree or

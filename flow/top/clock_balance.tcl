@@ -52,15 +52,31 @@ proc delay_clock_pin {iterm name x y} {
 }
 
 # How far each partition's registers (the clk pin's arrival plus the view's
-# insertion delay) run ahead of the mean of the top's registers at the fast
+# insertion delay) run ahead of the mean of the top's registers at one
 # corner, in ps
-proc partition_lags {partition_names insertion_fast} {
-    set mean [register_mean fast]
+proc partition_lags_at {corner partition_names insertion} {
+    set mean [register_mean $corner]
     set lags [dict create]
     foreach name $partition_names {
-        dict set lags $name [expr {$mean - [pin_arrival $name/clk fast] - $insertion_fast}]
+        dict set lags $name [expr {$mean - [pin_arrival $name/clk $corner] - $insertion}]
     }
     return $lags
+}
+
+# The same lags and the register mean, each the mean of the slow and fast
+# corner's figures
+proc partition_lags_both {partition_names insertion} {
+    set slow [partition_lags_at slow $partition_names [dict get $insertion slow]]
+    set fast [partition_lags_at fast $partition_names [dict get $insertion fast]]
+    set lags [dict create]
+    foreach name $partition_names {
+        dict set lags $name [expr {([dict get $slow $name] + [dict get $fast $name]) / 2}]
+    }
+    return $lags
+}
+
+proc register_mean_both {} {
+    return [expr {([register_mean slow] + [register_mean fast]) / 2}]
 }
 
 # The Nth delay buffer ahead of a partition's clk pin, placed in a row under

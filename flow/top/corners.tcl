@@ -37,6 +37,22 @@ proc read_constraints {} {
     # bound here. Timed at 1 ns these paths read up to -141.8 ps at global
     # routing and held half of the TNS that repair went after.
     set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+
+    # Partition inputs. Flat timing derates the partition's own clock tree
+    # late and its input paths early by 5%, which its views leave out, and
+    # missed hold by 1.8 ps from eng2_bat_credit into u_part2 (record Release
+    # 1.0). The partitions' clock pins therefore take 10% of the fast view's
+    # longest insertion delay as extra hold uncertainty here, so that hold
+    # repair puts delay on the input paths ahead of the partition pins.
+    set file [open $::env(PART_FAST_LIB) r]
+    set text [read $file]
+    close $file
+    set clock_pin [string range $text [string first {pin("clk")} $text] end]
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $clock_pin -> insertion]} {
+        error "read_constraints: $::env(PART_FAST_LIB) has no max_clock_tree_path on clk"
+    }
+    set ::partition_hold_margin [expr {0.1 * $insertion}]
+    set_clock_uncertainty -hold [expr {8.0 + $::partition_hold_margin}] [get_pins u_part*/clk]
 }
 
 # Extraction rules' resistance for the power layers, which the platform leaves at zero

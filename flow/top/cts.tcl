@@ -334,12 +334,14 @@ global_connect
 
 # Each tap is hung on the tree net that brings it nearest its target
 # without passing it. The candidates are the nets whose load nearest the tap,
-# plus 15 ps for the tap buffer, arrives before the target. The latest eight
-# are tried in turn and measured, because the wire from a far net adds its
-# own delay: judged on the nearest load alone, one tap came out 35 ps after
-# the registers' mean. The earliest measured stands if none is in time.
-# BUFx4 delay buffers then go ahead of the tap buffer until its pins reach
-# the target within half a buffer.
+# plus 15 ps for the tap buffer, arrives before the target. They are tried
+# latest first and measured, because the wire from a far net adds its own
+# delay: judged on the nearest load alone, one tap came out 35 ps after the
+# registers' mean. The first that is in time stands. With only the latest
+# eight tried, u_row0_slice1 stood on the mean, 4.3 ps early at the fast
+# corner against the planned 30 ps (record Release 1.1). BUFx4 delay buffers
+# then go ahead of the tap buffer until its pins reach the target within
+# half a buffer.
 set buffer_delay 15.0
 estimate_parasitics -placement
 set mean [register_mean fast]
@@ -373,7 +375,7 @@ dict for {inst entry} $tap_buffers {
     set input [$buffer findITerm A]
     set best ""
     set best_arrival Inf
-    foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 7] {
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
         $input connect [lindex $candidate 0]
         estimate_parasitics -placement
         set arrival [pin_arrival $pin_name fast]
@@ -407,6 +409,81 @@ dict for {inst entry} $tap_buffers {
 }
 puts "cts: $tap_delays delay buffers ahead of the FIFO macro taps"
 estimate_parasitics -placement
+
+# Hand-off loop. pair_ready and last_pair leave registers in the partitions
+# and end at the merge's head registers across the strip, and flat timing
+# missed that half of the loop by 7.6 ps at the slow corner, where the
+# partitions' registers take the clock later than the top's (record Release
+# 1.0). The other half, from head and read_ok through rd_en into the
+# partitions, kept 163 ps through the views. Every top register that a
+# pair_ready or last_pair pin reaches therefore takes the clock 25 ps after
+# the registers' mean at the slow corner: the registers of each leaf get a
+# BUFx4 of their own beside them, and more BUFx4 ahead of it until their
+# mean arrival comes within 6 ps of that. Some of them (read_ok, slots) also
+# take rast_ready, and 25 ps keeps them inside the 50 ps port skew.
+set loop_target [expr {[register_mean slow] + 25.0}]
+set loop_groups [dict create]
+foreach pin [get_fanout -from [get_pins {u_part*/pair_ready u_part*/last_pair}] -endpoints_only] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set inst [$db_pin getInst]
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set loop_groups [[$iterm getNet] getName] [$inst getName] $iterm
+}
+if {![dict size $loop_groups]} {
+    error "cts: no top register is reached from the partitions' pair_ready or last_pair"
+}
+set loop_lines {}
+set loop_index 0
+dict for {net_name members} $loop_groups {
+    set xs {}
+    set ys {}
+    foreach iterm [dict values $members] {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set pins [lmap name [dict keys $members] {string cat $name /CLK}]
+    set before [tcl::mathop::+ {*}[lmap name $pins {pin_arrival $name slow}]]
+    set before [expr {$before / [llength $pins]}]
+    if {$before >= $loop_target - 6.0} {
+        lappend loop_lines [format "cts: loop leaf %s, %d registers at %.1f ps slow, left alone" $net_name [llength $pins] $before]
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] loop_clock_buffer_$loop_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set loop_net [odb::dbNet_create $block loop_clock_$loop_index]
+    $loop_net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $loop_net
+    foreach iterm [dict values $members] {
+        $iterm disconnect
+        $iterm connect $loop_net
+    }
+    global_connect
+    set step 0
+    while 1 {
+        estimate_parasitics -placement
+        set arrival [expr {[tcl::mathop::+ {*}[lmap name $pins {pin_arrival $name slow}]] / [llength $pins]}]
+        if {$arrival >= $loop_target - 6.0 || $step >= 4} break
+        delay_clock_pin [$buffer findITerm A] loop_clock_delay_${loop_index}_$step \
+            [expr {$x + (2 + $step) * $dbu}] [expr {$y + $dbu}]
+        incr step
+    }
+    lappend loop_lines [format "cts: loop leaf %s, %d registers from %.1f to %.1f ps slow, %d delay buffers" \
+        $net_name [llength $pins] $before $arrival [expr {$step + 1}]]
+    incr loop_index
+}
+lappend loop_lines [format "cts: loop registers aim at %.1f ps slow, %d leaves delayed" $loop_target $loop_index]
+set file [open $report_dir/loop_skew.txt w]
+puts $file [join $loop_lines \n]
+close $file
+puts [join $loop_lines \n]
 
 # Legal positions for the tree and tap buffers
 detailed_placement

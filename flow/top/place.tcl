@@ -59,6 +59,38 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 0 -max_passes 2
+
+# Port buffers beside their pins. The top's Liberty model counts the wire
+# between a port and its buffer as a load on the buffer alone, without the
+# wire's resistance, and came out 27.8 ps optimistic against flat timing at
+# rast_data[206], whose buffer drove a long wire to the pin (record Release
+# 1.1). Each buffer that a port connects to alone stands just inside its
+# pin, and the short net between them is kept from repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk apb_pclk}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    set master [$buffer getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - [$master getWidth] - $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - [$master getHeight] - $dbu)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_nets [$net getName]]
+    incr moved
+}
+puts "place: $moved port buffers beside their pins"
+estimate_parasitics -placement
+repair_design -max_wire_length 100
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -80,8 +112,6 @@ tee -quiet -file $report_dir/cells.txt {report_cell_usage -verbose}
 # Worst endpoints with logic depth (cells between the launching and capturing
 # registers) and the wire: the distance from start to end and the sum of the
 # wire delays
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 proc pin_location {pin} {
     if {[get_property $pin is_port]} {
         lassign [[sta::sta_to_db_port [get_ports [get_full_name $pin]]] getFirstPinLocation] found x y

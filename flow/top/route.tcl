@@ -53,8 +53,14 @@ set balance_lines [partition_balance_lines $partition_names $insertion route]
 # Parasitics can't be estimated from global routing while it is open for
 # incremental work, so each round counts the buffers from the lags, places
 # them inside one incremental route, and measures again once it is closed.
-# The first round takes 13 ps for a BUFx4 at the fast corner, as measured
-# on placement estimates; later rounds use what the buffers gave. Where a
+# The lags are the mean of the slow and the fast corner's. A BUFx4 delay
+# buffer takes 1.9 times as long at the slow corner as at the fast one, and
+# the register tree 1.53 times, so partitions balanced at the fast corner
+# alone came out late at the slow one: u_part0, behind eleven of them, by
+# 40.2 ps, which the hand-off loop from its pair_ready paid in full (record
+# Release 1.1). The first round takes 13 ps for a BUFx4, as measured at the
+# fast corner on placement estimates; later rounds use what the buffers
+# gave. Where a
 # partition comes out later than the registers, the register tree is
 # delayed at the input of its first root delay buffer, and in the same round
 # every other partition gets what it then lacks. Rounds that delayed only the
@@ -64,7 +70,7 @@ set buffer_delay 13.0
 set placed 0
 set root_iterm [register_tree_input]
 for {set round 0} {$round < 4} {incr round} {
-    set lags [partition_lags $partition_names [dict get $insertion fast]]
+    set lags [partition_lags_both $partition_names $insertion]
     set latest [tcl::mathfunc::min {*}[dict values $lags]]
     set root_count 0
     if {$latest < -$buffer_delay / 2} {
@@ -78,7 +84,7 @@ for {set round 0} {$round < 4} {incr round} {
         }
     }
     if {[dict size $counts] == 0 && $root_count == 0} break
-    set mean_before [register_mean fast]
+    set mean_before [register_mean_both]
     global_route -start_incremental
     dict for {name count} $counts {
         for {set step 0} {$step < $count} {incr step} {
@@ -97,8 +103,8 @@ for {set round 0} {$round < 4} {incr round} {
 
     # What each buffer gave: the tree's by the move of the register mean, a
     # partition's by the move of its lag beyond that
-    set root_gain [expr {[register_mean fast] - $mean_before}]
-    set after [partition_lags $partition_names [dict get $insertion fast]]
+    set root_gain [expr {[register_mean_both] - $mean_before}]
+    set after [partition_lags_both $partition_names $insertion]
     set gained 0.0
     set added 0
     if {$root_count > 0} {
@@ -174,6 +180,10 @@ tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -min -
 # The kit has no antenna rules and no diode cell, so this is expected to
 # find nothing and there is nothing to repair with
 check_antennas -report_file $report_dir/antennas.txt
+
+# Checkpoint ahead of detailed routing, so that two builds can be compared
+# at the router's input
+write_db $top_dir/route_global.odb
 
 # The layers are set_routing_layers' above
 detailed_route -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log \
