@@ -242,6 +242,14 @@ is not written.
        slower corner, and the file reads back in OpenSTA; the top's slow and
        fast models, each port's slack against flat timing of the same
        netlists (``make liberty-vs-flat``)
+   * - Early Liberty
+     - ``LEVEL_slow_min.lib``, ``LEVEL_typical_min.lib``,
+       ``LEVEL_fast_min.lib``
+     - the Liberty view of the same session, with each output's clock to
+       output tables moved by the difference between that output's early
+       and late arrival at each edge
+     - no output later than in the late view, at least half the clock to
+       output arcs moved, and the file reads back in OpenSTA
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.bist.sdc``
      - the mode's files in ``constraints/``, read with ``read_sdc`` and
@@ -257,6 +265,16 @@ to ``clk``. They have no driving cell, uncertainty or case analysis. Note that
 ``write_timing_model`` sets any derate aside while it builds a model, so the
 models carry none. In the top's models the four partitions are black boxes
 bound to the partition's view of the same corner.
+
+``write_timing_model`` gives each output a single clock to output arc, taken
+from its latest arrival, and a timer uses that arc for hold as well. The
+early arrival comes sooner, mostly because the clock tree and the data path
+see the smaller of each pin's capacitance range, and at the top's
+``rast_data[49]`` the late arc read 21.2 ps more hold slack than flat timing
+(run record Release 1.0). Each Liberty view therefore comes as a pair. The
+late file is read for setup and the early ``_min`` file for hold, as in
+OpenSTA's ``read_liberty -max`` and ``read_liberty -min`` or a min and max
+library pair in other timers. Input arcs are the same in both files.
 
 The SDC files are written on the final database with its SPEF read and the
 clocks propagated, as in sign-off, because each port budget is written against

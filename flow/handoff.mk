@@ -43,6 +43,10 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DB_DIR_$(1))/final.odb $(HANDOFF_DI
 	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/$(2).log; exit 1; }
 	@grep '^handoff:' $(HANDOFF_DIR)/$(1)/logs/$(2).log
+
+# The early model for hold comes from the same session
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_min.lib: $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib
+	@test -f $$@ || { echo "handoff: $$@ was not written with $$<"; exit 1; }
 endef
 
 # SDC, written from the mode's files and then read back on its own
@@ -64,7 +68,7 @@ define handoff_level
 HANDOFF_ENV_$(1) := LEVEL=$(1) LEVEL_DB=$(HANDOFF_DB_DIR_$(1))/final.odb OUT_DIR=$(HANDOFF_DIR)/$(1)
 HANDOFF_VIEWS_$(1) := $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).lef \
     $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).physical.v $(HANDOFF_DIR)/$(1)/$(1).spef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner)_min.lib) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc)
 
 $(HANDOFF_DIR)/$(1)/logs:

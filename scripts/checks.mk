@@ -158,15 +158,18 @@ $(LIBERTY_DIR)/flat_%.tsv: scripts/liberty_vs_flat.tcl $(TOP_NETLIST) $(PART_NET
 	    sta -no_splash -exit scripts/liberty_vs_flat.tcl > $(LIBERTY_DIR)/flat_$*.log 2>&1 \
 	    || { tail -5 $(LIBERTY_DIR)/flat_$*.log; exit 1; }
 
-$(addprefix liberty-vs-flat-,$(LIBERTY_CORNERS)): liberty-vs-flat-%: $(LIBERTY_DIR)/flat_%.tsv $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib
+$(addprefix liberty-vs-flat-,$(LIBERTY_CORNERS)): liberty-vs-flat-%: $(LIBERTY_DIR)/flat_%.tsv $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.lib \
+        $(HANDOFF_DIR)/$(TOP)/$(TOP)_%_min.lib
 	$(call LIBERTY_ENV,$*) COMPARE_STEP=model MODEL_LIB=$(HANDOFF_DIR)/$(TOP)/$(TOP)_$*.lib \
+	    MODEL_MIN_LIB=$(HANDOFF_DIR)/$(TOP)/$(TOP)_$*_min.lib \
 	    sta -no_splash -exit scripts/liberty_vs_flat.tcl > $(LIBERTY_DIR)/model_$*.log 2>&1 || true
 	@grep -q -E '^liberty-vs-flat: \S+ model: (pass|FAIL)$$' $(LIBERTY_DIR)/model_$*.log \
 	    || { tail -5 $(LIBERTY_DIR)/model_$*.log; echo "liberty-vs-flat $*: did not finish"; exit 1; }
 
-liberty-vs-flat-fault: $(LIBERTY_DIR)/flat_slow.tsv $(HANDOFF_DIR)/$(TOP)/$(TOP)_fast.lib
+liberty-vs-flat-fault: $(LIBERTY_DIR)/flat_slow.tsv $(HANDOFF_DIR)/$(TOP)/$(TOP)_fast.lib $(HANDOFF_DIR)/$(TOP)/$(TOP)_fast_min.lib
 	@mkdir -p $(CHECK_FAULT_DIR)
 	if $(call LIBERTY_ENV,slow) COMPARE_STEP=model MODEL_LIB=$(HANDOFF_DIR)/$(TOP)/$(TOP)_fast.lib \
+	    MODEL_MIN_LIB=$(HANDOFF_DIR)/$(TOP)/$(TOP)_fast_min.lib \
 	    sta -no_splash -exit scripts/liberty_vs_flat.tcl > $(CHECK_FAULT_DIR)/liberty_vs_flat.log 2>&1; then \
 	    echo "liberty-vs-flat passed the fast model against slow flat timing"; exit 1; fi
 	grep -E '^liberty-vs-flat: slow model: setup slack, model minus flat, worst \+[0-9.]+ ps .*: FAIL$$' \

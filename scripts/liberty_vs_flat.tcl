@@ -1,6 +1,6 @@
 # The top's Liberty model against flat timing of the same netlist, at one corner
 # Usage: COMPARE_STEP=flat|model COMPARE_CORNER=slow|fast COMPARE_TSV=file COMPARE_LIBS="cell libs"
-#        TOP_NETLIST=v  flat: PART_NETLIST=v TOP_SPEF=spef PART_SPEF=spef  model: MODEL_LIB=lib
+#        TOP_NETLIST=v  flat: PART_NETLIST=v TOP_SPEF=spef PART_SPEF=spef  model: MODEL_LIB=lib MODEL_MIN_LIB=lib
 #        sta -exit scripts/liberty_vs_flat.tcl
 
 set step $::env(COMPARE_STEP)
@@ -13,7 +13,7 @@ set inputs [list $::env(TOP_NETLIST) {*}$::env(COMPARE_LIBS)]
 if {$step eq "flat"} {
     lappend inputs $::env(PART_NETLIST) $::env(TOP_SPEF) $::env(PART_SPEF)
 } else {
-    lappend inputs $::env(MODEL_LIB) $::env(COMPARE_TSV)
+    lappend inputs $::env(MODEL_LIB) $::env(MODEL_MIN_LIB) $::env(COMPARE_TSV)
 }
 foreach file $inputs {
     if {![file exists $file]} {
@@ -26,7 +26,8 @@ foreach lib $::env(COMPARE_LIBS) {
 }
 
 # Design: both netlists with their parasitics, or the model in a shell with the
-# top's ports, written from the header of the top's netlist
+# top's ports, written from the header of the top's netlist. The model is the
+# late one for setup and the early one for hold.
 if {$step eq "flat"} {
     read_verilog $::env(PART_NETLIST)
     read_verilog $::env(TOP_NETLIST)
@@ -36,7 +37,8 @@ if {$step eq "flat"} {
         read_spef -path $part $::env(PART_SPEF)
     }
 } else {
-    read_liberty $::env(MODEL_LIB)
+    read_liberty -max $::env(MODEL_LIB)
+    read_liberty -min $::env(MODEL_MIN_LIB)
     set file [open $::env(TOP_NETLIST)]
     set declarations {}
     set names {}

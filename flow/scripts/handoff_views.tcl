@@ -82,6 +82,19 @@ proc clock_tree_paths {text clock latencies} {
     return [string replace $text $start $end $group]
 }
 
+# FILE.tmp read in a session of plain OpenSTA, without a warning, then
+# renamed to FILE
+proc read_back {lib_file} {
+    set file [open $lib_file.check.tcl w]
+    puts $file [list read_liberty $lib_file.tmp]
+    close $file
+    if {[catch {exec sta -no_init -no_splash -exit $lib_file.check.tcl} message] || [regexp -nocase {warning|error} $message]} {
+        error "handoff: $lib_file does not read back: $message"
+    }
+    file delete $lib_file.check.tcl
+    file rename -force $lib_file.tmp $lib_file
+}
+
 proc mean_delay {text} {
     set values [concat {*}[delay_tables $text]]
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -460,16 +473,79 @@ if {$view eq "lef"} {
 
     # The file must parse. This session already holds a library of that
     # name, so a session of plain OpenSTA reads it.
-    set file [open $lib_file.check.tcl w]
-    puts $file [list read_liberty $lib_file.tmp]
-    close $file
-    if {[catch {exec sta -no_init -no_splash -exit $lib_file.check.tcl} message] || [regexp -nocase {warning|error} $message]} {
-        error "handoff: $lib_file does not read back: $message"
-    }
-    file delete $lib_file.check.tcl
-    file rename -force $lib_file.tmp $lib_file
+    read_back $lib_file
     puts [format "handoff: %s, %d setup, %d hold, %d clock to output arcs, mean delay %.1f ps" \
         $lib_file $setup_arcs $hold_arcs $output_arcs $mean]
+
+    # Early model for hold. write_timing_model gives each output one clock
+    # to output arc, from the latest arrival, and a timer uses it for hold
+    # too. The early arrival at an output comes from smaller pin loads along
+    # the clock tree and the data path, and at the top's rast_data[49] it
+    # was 21.2 ps sooner (record Release 1.0). The early model is the same
+    # file with each output's clock to output tables moved by the difference
+    # between its early and late arrival at each edge. It is read with
+    # read_liberty -min beside the late model.
+    foreach {clock period} $::env(MODEL_CLOCKS) {
+        set clock_period($clock) $period
+    }
+    set min_text [string map [list "library (${level}_$view)" "library (${level}_${view}_min)"] $text]
+    if {$min_text eq $text} {
+        error "handoff: $lib_file has no library group ${level}_$view"
+    }
+    set moved_pins 0
+    set largest 0.0
+    set position 0
+    while {[regexp -indices -start $position {pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*output;} $min_text whole name_at]} {
+        set name [string range $min_text {*}$name_at]
+        set start [lindex $whole 0]
+        set next [string first "pin(" $min_text [expr {$start + 1}]]
+        set end [expr {$next < 0 ? [string length $min_text] - 1 : $next - 1}]
+        set group [string range $min_text $start $end]
+        set position [expr {$start + 1}]
+        if {![regexp {related_pin\s*:\s*"([^"]+)";\s*timing_type\s*:\s*rising_edge;} $group -> clock]} continue
+        if {![info exists clock_period($clock)]} {
+            error "handoff: output $name is timed from $clock, which is not a model clock"
+        }
+        set port [get_ports $name]
+        set_output_delay 0 -clock $clock $port
+        foreach edge {rise fall} {
+            set late [get_property $port slack_max_$edge]
+            set early [get_property $port slack_min_$edge]
+            if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
+                error "handoff: output $name has no $edge arrival for its early model"
+            }
+            set shift($edge) [expr {$early - ($clock_period($clock) - $late)}]
+            if {$shift($edge) > 0.05} {
+                error [format "handoff: output %s arrives %.1f ps later early than late" $name $shift($edge)]
+            }
+            set largest [expr {min($largest, $shift($edge))}]
+        }
+        unset_output_delay -clock $clock $port
+        set pattern {(cell_(rise|fall)\([^)]*\)\s*\{\s*index_1\("[^"]*"\);\s*values\(")([^"]+)(")}
+        set rewritten ""
+        set from 0
+        while {[regexp -indices -start $from $pattern $group - - edge_at values_at]} {
+            set edge [string range $group {*}$edge_at]
+            set values [lmap value [split [string range $group {*}$values_at] ,] {format %.5f [expr {[string trim $value] + $shift($edge)}]}]
+            append rewritten [string range $group $from [expr {[lindex $values_at 0] - 1}]] [join $values ,]
+            set from [expr {[lindex $values_at 1] + 1}]
+        }
+        if {$from == 0} {
+            error "handoff: output $name has a clock to output arc without tables"
+        }
+        append rewritten [string range $group $from end]
+        set min_text [string replace $min_text $start $end $rewritten]
+        incr moved_pins
+    }
+    if {$moved_pins < $output_arcs / 2} {
+        error "handoff: the early model moved $moved_pins outputs of $output_arcs clock to output arcs"
+    }
+    set min_file $out_dir/${level}_${view}_min.lib
+    set file [open $min_file.tmp w]
+    puts -nonewline $file $min_text
+    close $file
+    read_back $min_file
+    puts [format "handoff: %s, %d outputs up to %.1f ps earlier than the late model" $min_file $moved_pins [expr {-$largest}]]
 
 } elseif {$view in {func shift bist}} {
     # The mode's files, then, with SDC_READBACK=1, the written file read back,
