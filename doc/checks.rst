@@ -196,8 +196,10 @@ with the top's ports. The shell is written from the header of the top's
 netlist. The constraints are the two clocks, asynchronous to each other and
 propagated, a ``BUFx4_ASAP7_75t_L`` on every input, 10 fF on every output,
 and every port at the edge of its clock with a delay of 0. There is no
-derate, uncertainty or case analysis, because the model has none. The slack
-of a port is then the time that its paths leave inside the block, and the
+derate, uncertainty or case analysis, because the model has none. The model
+is the late one for setup and the early one for hold, read with
+``read_liberty -max`` and ``-min`` (integration notes, Hand-off views). The
+slack of a port is then the time that its paths leave inside the block, and the
 model must give the flat figure within 20 ps (2% of the period, the
 tolerance of sign-off's record) for setup and for hold, at every port that
 either session times. The first session writes its slacks to
@@ -245,10 +247,18 @@ prints one line a target.
    * - both
      - ``clock_*``
      - insertion delay and skew at the registers with propagated clocks at
-       the slow corner, printed as figures once the tree exists
+       the slow corner (or the corner that ``CHECK_CORNER`` names, with its
+       libraries), printed as figures once the tree exists, with the
+       register files' clock pins against the flops' mean and, at the top,
+       the partitions' ``clk`` pins apart
 
 The specification sets no limit on skew or insertion, so those lines are
-figures. On a database without a clock tree the line reads ``NOT RUN`` and
+figures. A partition's ``clk`` pin takes the clock a whole partition tree
+before its registers (about 260 ps at the slow corner), so it is listed on
+its own. Until release 1.1 the check counted those pins, and the clock
+gates' pins, among the macro pins, and release 1.0's record gave the FIFO
+macros a range from 374.0 ps that was in fact the partitions' pins. On a
+database without a clock tree the line reads ``NOT RUN`` and
 the level fails, since the figure is missing. The parasitics are those of
 ``final.spef`` with a final database, otherwise estimated from placement. The
 partition's own floorplan rules (macro columns, keep-outs, orientation,

@@ -1,5 +1,5 @@
 # Floorplan, Vt and clock targets of one level that signoff does not measure
-# Usage: CHECK_ODB=db CHECK_LIBS="libs" CHECK_SDC=sdc [CHECK_SPEF=spef] openroad -exit scripts/check_targets.tcl
+# Usage: CHECK_ODB=db CHECK_LIBS="libs" CHECK_SDC=sdc [CHECK_SPEF=spef] [CHECK_CORNER=name] openroad -exit scripts/check_targets.tcl
 
 set failures 0
 set unmeasured 0
@@ -210,6 +210,8 @@ if {$tree_buffers == 0} {
 } else {
     read_sdc $::env(CHECK_SDC)
     set_propagated_clock [all_clocks]
+    # The libraries' corner, slow unless the caller reads others
+    set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
     if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
         read_spef $::env(CHECK_SPEF)
         set parasitics "extracted, [file tail $::env(CHECK_SPEF)]"
@@ -222,16 +224,23 @@ if {$tree_buffers == 0} {
     sta::worst_slack_cmd max
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
+        # Flops, the register files' clock pins, and the partitions' clk
+        # pins, which take the clock a whole partition tree ahead of its
+        # registers. Clock gates are no sinks.
         set flops {}
         set macro_pins {}
+        set partition_pins {}
         foreach pin [all_registers -clock_pins -clock $clock_name] {
             set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
             if {$path eq "NULL"} continue
             set arrival [expr {[$path arrival] * 1e12}]
-            if {[string match {[SD][DF]F*} [get_name [[$pin instance] cell]]]} {
+            set cell_name [get_name [[$pin instance] cell]]
+            if {[string match {[SD][DF]F*} $cell_name]} {
                 lappend flops $arrival
-            } else {
+            } elseif {$cell_name eq "fakeregfile_128x64"} {
                 lappend macro_pins $arrival
+            } elseif {$cell_name eq "reorder_part"} {
+                lappend partition_pins $arrival
             }
         }
         if {[llength $flops] == 0} {
@@ -241,11 +250,17 @@ if {$tree_buffers == 0} {
         set low [tcl::mathfunc::min {*}$flops]
         set high [tcl::mathfunc::max {*}$flops]
         set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$flops]] / [llength $flops]}]
-        set figure [format "%d flops, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps, slow corner, %s" \
-            [llength $flops] $low $high $mean [expr {$high - $low}] $parasitics]
+        set figure [format "%d flops, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps, %s corner, %s" \
+            [llength $flops] $low $high $mean [expr {$high - $low}] $check_corner $parasitics]
         if {[llength $macro_pins]} {
-            append figure [format ", %d macro clock pins at %.1f to %.1f ps" [llength $macro_pins] \
-                [tcl::mathfunc::min {*}$macro_pins] [tcl::mathfunc::max {*}$macro_pins]]
+            set early [tcl::mathfunc::min {*}$macro_pins]
+            set late [tcl::mathfunc::max {*}$macro_pins]
+            append figure [format ", %d macro clock pins at %.1f to %.1f ps (%+.1f to %+.1f against the mean)" \
+                [llength $macro_pins] $early $late [expr {$early - $mean}] [expr {$late - $mean}]]
+        }
+        if {[llength $partition_pins]} {
+            append figure [format ", %d partition clk pins at %.1f to %.1f ps" [llength $partition_pins] \
+                [tcl::mathfunc::min {*}$partition_pins] [tcl::mathfunc::max {*}$partition_pins]]
         }
         puts [format "targets: %-22s %-8s %s" clock_$clock_name figure $figure]
     }
