@@ -9,7 +9,8 @@ closure build <part_closure_1.rst>`_, `Partition, second closure build
 `Top level, second closure build <top_closure_2.rst>`_, `Top level,
 third closure build <top_closure_3.rst>`_, `Top level, fourth closure build
 <top_closure_4.rst>`_, `Top level, fifth closure build
-<top_closure_5.rst>`_ and `Release 1.0 <release_1_0.rst>`_.
+<top_closure_5.rst>`_, `Release 1.0 <release_1_0.rst>`_ and `Release 1.1,
+closure build <release_1_1_closure.rst>`_.
 This table follows each class of miss from that pass to its cause, the fix
 and the run that judged the fix. A class whose fix has not been judged yet
 says so.
@@ -179,7 +180,13 @@ says so.
        -7.6 ps on the batch hand-off loop from ``u_part0/pair_ready``, hold
        -1.8 ps in shift at ``u_part2``'s credit input, both the 5% derate
        on the partition's own tree and wires that its views leave out
-       (release_1_0); open
+       (release_1_0). The partitions' clock pins now take 10% of the fast
+       view's longest insertion as extra hold uncertainty in the top's flow,
+       the top registers that ``pair_ready`` and ``last_pair`` reach take the
+       clock 25 ps after the mean, and the partitions are balanced on the
+       mean of both corners (0582e15): before the repair after detailed
+       routing, flat hold +5.1 ps (func) and +7.1 ps (shift) passes, setup
+       -26.9 ps on the same loop path (release_1_1_closure); open
    * - Levels
      - top
      - fails while the partition is not signed off (top_route_4)
@@ -210,3 +217,18 @@ says so.
        at the typical corner against 60 ps (top_closure_5). A leaf with such
        a sink now moves to the centre of its sinks (11ded37): 49.5 ps at
        ``rast_data[0]``, port skew 31.4 ps, clocks passes (release_1_0)
+   * - Liberty model
+     - top
+     - slow model +42.3 ps of setup at ``rst_n`` and +21.2 ps of hold at
+       ``rast_data[49]``, fast model +27.8 ps of setup at ``rast_data[206]``,
+       against 20 ps (release_1_0)
+     - ``write_timing_model`` gives each output one arc from its latest
+       arrival, used for hold too, while the early arrival sees the smaller
+       end of each pin's capacitance range; it counts the wire between a
+       port and its buffer as a lumped load without resistance (on the
+       partition, 84.2 ps of wire to ``rd_data[225]`` left the model 28.4 ps
+       optimistic); ``rst_n`` not traced
+     - an early ``_min`` model beside each late one, read for hold (f9a3204);
+       port buffers beside their pins (0582e15)
+     - on the partition's model alone, hold optimism from +18.1 to +6.7 ps
+       (release_1_1_closure); the top's model not yet rebuilt; open

@@ -278,3 +278,23 @@ are given from the stage that judges them.
      - 0
      - 0 router violations; sign-off DRC passes, LVS clean at both levels
      - partition 4,810 (63%), top 4,775 (66%)
+   * - `Release 1.1, closure build <release_1_1_closure.rst>`__
+     - 0582e15
+     - reorder_part
+     - pair_ready and last_pair budget at 700 ps, rebuilt from the floorplan and ECO; put back
+     - +7.5 (flow)
+     - 0
+     - +9.2 (flow, fast)
+     - 0
+     - 0 router violations; port skew 76.4 ps, FAIL
+     - 4,827 (63%)
+   * - `Release 1.1, closure build <release_1_1_closure.rst>`__
+     - 0582e15
+     - scamper_top
+     - detailed routing, extracted, before repair; flat timing on it
+     - -17.4; flat -26.9
+     - flat -317.2
+     - -7.2; flat +5.1 (func), +7.1 (shift)
+     - 0
+     - 0 router violations
+     - not measured

@@ -117,7 +117,7 @@ for {set round 0} {$round < 4} {incr round} {
         incr added $count
         incr partition_added $count
     }
-    lappend balance_lines [format "route: round %d, %d delay buffers ahead of the register tree (%+.1f ps), %d ahead of partitions, %.1f ps a buffer at the fast corner" \
+    lappend balance_lines [format "route: round %d, %d delay buffers ahead of the register tree (%+.1f ps), %d ahead of partitions, %.1f ps a buffer, mean of the slow and fast corners" \
         $round $root_count $root_gain $partition_added [expr {$gained / $added}]]
     set buffer_delay [expr {max(5.0, $gained / $added)}]
     incr placed $added

@@ -67,6 +67,13 @@ batch hand-off loop from `u_part0/pair_ready`, which sign-off times at
 shift), and the top's Liberty model, which is up to 42.3 ps more optimistic
 at its ports than flat timing of the same netlists.
 
+Work toward release 1.1 (record [Release 1.1, closure
+build](runs/release_1_1_closure.rst)) changed the top's flow for both misses
+and made the hand-off Liberty a late and early pair. Its closure build
+reached detailed routing, where flat timing before repair passes hold in
+every mode and still misses setup by 26.9 ps on the same loop path. No
+release has been made from it, and release 1.0 above stays the one to use.
+
 The partition has 11,976 cells at synthesis (16,757 placed) against a plan
 of about 20,000. The top's own logic has 19,172 cells at synthesis against a
 plan of 14,000, and the routed top 33,622 placed cells, partitions and
