@@ -8,7 +8,8 @@ run. The closure build ran the top from its clock tree at the code of commit
 of release 1.0 (rebuilt at b90a673 with release 1.0's figures) and on the
 synthesis, placement and scan of a first build (below). It reached detailed
 routing and its extraction, and ``make flat-timing`` ran on that routed
-database before repair. The repair rounds after detailed routing, the final
+database before repair. The first repair round after detailed routing
+finished; the second round, the final
 database, the hand-off views, ``make liberty-vs-flat``, ``make signoff``
 from a clean checkout and the ``--release`` runs were not reached in this
 work, so release 1.1 is not out and release 1.0 stays the latest release.
@@ -145,6 +146,11 @@ rebuild: -13.4 to +27.0 and -4.8 to +4.2 ps).
      - -26.9 ps (TNS -317.2 ps), func and bist
      - func and bist +5.1 ps, shift +7.1 ps
      - shift slow +27.5 ps of hold, +760.4 ps of setup
+   * - first repair round's routes, extracted
+     - +5.5 ps
+     - +6.5 ps
+     - through the views; the second round was running when this work
+       stopped, and flat timing was not run on these routes
 
 Flat timing before repair is thus within 10 ps of the top's own figure
 through the views (-17.4 ps), and the worst path is still the loop half from
@@ -184,8 +190,7 @@ above.
 Not run
 -------
 
-The closure build's repair rounds after detailed routing, its final
-database and GDS, flat timing on the final netlist, the hand-off views and
+The closure build's second repair round, its final database and GDS, flat timing on the final netlist, the hand-off views and
 ``make liberty-vs-flat``, ``make signoff`` from a clean checkout, the
 ``--release`` runs, sign-off of the top (``signoff run``), the IR split, scan
 shift, BIST and X checks on the new netlist, and the clock arrivals at the
