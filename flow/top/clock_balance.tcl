@@ -5,21 +5,7 @@
 # Partition insertion delay at one corner, in ps, midway between the
 # earliest and latest register in its view
 proc view_insertion {lib_file} {
-    set file [open $lib_file r]
-    set text [read $file]
-    close $file
-    set start [string first {pin("clk")} $text]
-    if {$start < 0} {
-        error "clock_balance: $lib_file has no clk pin"
-    }
-    set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
-    foreach type {min max} {
-        set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-        if {![regexp $pattern $clock_pin -> delay($type)]} {
-            error "clock_balance: $lib_file has no ${type}_clock_tree_path on clk"
-        }
-    }
-    return [expr {($delay(min) + $delay(max)) / 2}]
+    return [expr {([view_clock_tree_path $lib_file min] + [view_clock_tree_path $lib_file max]) / 2}]
 }
 
 # Mean arrival of the top's own registers on clk at one corner, in ps
@@ -34,21 +20,29 @@ proc pin_arrival {name corner} {
     return [expr {[dict get $arrivals clk $corner] * 1e12}]
 }
 
-# One BUFx4 between a clock pin and the net that fed it. The caller
-# estimates the parasitics again.
-proc delay_clock_pin {iterm name x y} {
+# Mean rising arrival over clock pins at one corner, in ps
+proc mean_pin_arrival {names corner} {
+    return [expr {[tcl::mathop::+ {*}[lmap name $names {pin_arrival $name $corner}]] / double([llength $names])}]
+}
+
+# One BUFx4 between one or more clock pins of a net and that net, which it
+# returns. The caller estimates the parasitics again.
+proc delay_clock_pin {iterms name x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set delayed_net [odb::dbNet_create $block ${name}_net]
     $delayed_net setSigType CLOCK
-    set feed [$iterm getNet]
-    $iterm disconnect
+    set feed [[lindex $iterms 0] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $delayed_net
+    }
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $delayed_net
-    $iterm connect $delayed_net
     global_connect
+    return $buffer
 }
 
 # How far each partition's registers (the clk pin's arrival plus the view's

@@ -44,15 +44,25 @@ proc read_constraints {} {
     # 1.0). The partitions' clock pins therefore take 10% of the fast view's
     # longest insertion delay as extra hold uncertainty here, so that hold
     # repair puts delay on the input paths ahead of the partition pins.
-    set file [open $::env(PART_FAST_LIB) r]
+    set margin [expr {0.1 * [view_clock_tree_path $::env(PART_FAST_LIB) max]}]
+    set_clock_uncertainty -hold [expr {8.0 + $margin}] [get_pins u_part*/clk]
+}
+
+# The partition view's min or max clock tree path on clk, rising, in ps
+proc view_clock_tree_path {lib_file type} {
+    set file [open $lib_file r]
     set text [read $file]
     close $file
-    set clock_pin [string range $text [string first {pin("clk")} $text] end]
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $clock_pin -> insertion]} {
-        error "read_constraints: $::env(PART_FAST_LIB) has no max_clock_tree_path on clk"
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} {
+        error "view_clock_tree_path: $lib_file has no clk pin"
     }
-    set ::partition_hold_margin [expr {0.1 * $insertion}]
-    set_clock_uncertainty -hold [expr {8.0 + $::partition_hold_margin}] [get_pins u_part*/clk]
+    set clock_pin [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $clock_pin -> delay]} {
+        error "view_clock_tree_path: $lib_file has no ${type}_clock_tree_path on clk"
+    }
+    return $delay
 }
 
 # Extraction rules' resistance for the power layers, which the platform leaves at zero

@@ -448,28 +448,16 @@ dict for {net_name members} $loop_groups {
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     set pins [lmap name [dict keys $members] {string cat $name /CLK}]
-    set before [tcl::mathop::+ {*}[lmap name $pins {pin_arrival $name slow}]]
-    set before [expr {$before / [llength $pins]}]
+    set before [mean_pin_arrival $pins slow]
     if {$before >= $loop_target - 6.0} {
         lappend loop_lines [format "cts: loop leaf %s, %d registers at %.1f ps slow, left alone" $net_name [llength $pins] $before]
         continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] loop_clock_buffer_$loop_index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set loop_net [odb::dbNet_create $block loop_clock_$loop_index]
-    $loop_net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $net_name]
-    [$buffer findITerm Y] connect $loop_net
-    foreach iterm [dict values $members] {
-        $iterm disconnect
-        $iterm connect $loop_net
-    }
-    global_connect
+    set buffer [delay_clock_pin [dict values $members] loop_clock_buffer_$loop_index $x $y]
     set step 0
     while 1 {
         estimate_parasitics -placement
-        set arrival [expr {[tcl::mathop::+ {*}[lmap name $pins {pin_arrival $name slow}]] / [llength $pins]}]
+        set arrival [mean_pin_arrival $pins slow]
         if {$arrival >= $loop_target - 6.0 || $step >= 4} break
         delay_clock_pin [$buffer findITerm A] loop_clock_delay_${loop_index}_$step \
             [expr {$x + (2 + $step) * $dbu}] [expr {$y + $dbu}]

@@ -60,8 +60,7 @@ set balance_lines [partition_balance_lines $partition_names $insertion route]
 # 40.2 ps, which the hand-off loop from its pair_ready paid in full (record
 # Release 1.1). The first round takes 13 ps for a BUFx4, as measured at the
 # fast corner on placement estimates; later rounds use what the buffers
-# gave. Where a
-# partition comes out later than the registers, the register tree is
+# gave. Where a partition comes out later than the registers, the register tree is
 # delayed at the input of its first root delay buffer, and in the same round
 # every other partition gets what it then lacks. Rounds that delayed only the
 # tree or only the partitions had left the partitions 9 to 42 ps early at the
