@@ -743,14 +743,31 @@ of the loop launches late and captures early, and flat timing missed it by
 7.6 ps in release 1.0. The other half, from ``head`` and ``read_ok``
 through ``rd_en`` into the partition, kept 163 ps through the views in the
 same build. So every top register that a ``pair_ready`` or ``last_pair``
-pin reaches takes its clock 25 ps after the registers' mean at the slow
-corner. The registers of each leaf get a ``BUFx4`` of their own at their
-centre, and further ``BUFx4`` ahead of it until their mean arrival comes
-within 6 ps of that target. The registers are found by a query of the
-timing graph, 51 of them on 18 leaves in release 1.1's build, and each
-leaf's arrival before and after goes to ``cts/loop_skew.txt``. Some of them
-(``read_ok``, ``slot_ok``, ``slots``) also take ``rast_ready``, and 25 ps
-keeps them inside the 50 ps port skew limit.
+pin reaches takes its clock after the registers' mean at the slow corner.
+The registers of each leaf get a ``BUFx4`` of their own at their centre,
+and further ``BUFx4`` ahead of it until their mean arrival comes within 6 ps
+of the aim. The registers are found by a query of the timing graph
+(``loop_registers`` in ``flow/top/corners.tcl``), 51 of them on 18 leaves in
+release 1.1's closure build, and each leaf's arrival before and after goes
+to ``cts/loop_skew.txt``. Some of them (``read_ok``, ``slot_ok``, ``slots``)
+also take ``rast_ready``, and the query marks every register that a path
+from or to a port also starts or ends at (the clocks, ``rst_n`` and the test
+pins aside). Those aim at 25 ps, which keeps them inside the 50 ps port
+skew limit. The others aim at 40 ps: at 25 ps for all, the closure build
+read -26.9 ps of flat setup on this half on the extracted routes before
+repair. The cost falls on paths from these registers into the partitions,
+which had 163 ps, and on paths from them to other top registers, which
+repair sees.
+
+Flat timing reads this half below the top's timing through the views:
+10.7 ps in release 1.0 (-7.6 against +3.1 ps) and 9.5 ps on the extracted
+routes of the closure build (-26.9 against -17.4 ps). The flow therefore
+gives the loop registers' clock pins 45 ps of setup uncertainty, 15 ps
+beyond the clock's 30 ps, so that repair leaves flat timing that margin
+plus the detailed router's spread (below). Their hold uncertainty stays at
+the clock's 8 ps. A pin's uncertainty replaces the clock's for both checks,
+and a check that the pin leaves unset gets none, so both are set.
+Sign-off reads the mode files alone and sees no such margin.
 
 Repair
 ~~~~~~
@@ -780,8 +797,11 @@ release 1.0's view). The view's hold arcs hold the partition's own clock
 latency and input paths without their 5% derate, which flat timing applies,
 and flat timing missed hold by 1.8 ps from ``eng2_bat_credit`` into
 ``u_part2`` (run record Release 1.0). With the margin, hold repair puts
-its delay on the input paths ahead of the partition pins. Sign-off reads the
-mode files alone and sees no such margin.
+its delay on the input paths ahead of the partition pins. The same pins keep
+the clock's 30 ps of setup uncertainty by name: the closure build set only
+the hold value there, which left the partitions' inputs with no setup
+uncertainty in the flow. Sign-off reads the mode files alone and sees no
+such margin.
 
 Routing
 -------
@@ -817,8 +837,9 @@ the same placement and global routes. ``route_global.odb`` lets two builds
 be compared at the router's input. Between the release build and its
 rebuild the spread carried through to sign-off: setup +3.1 and +3.3 ps,
 hold +10.8 and +10.3 ps, and flat hold in shift -1.8 and -6.5 ps. The
-margins of release 1.1 (the loop registers' 25 ps, the partitions' extra
-hold uncertainty) are several times that spread.
+margins of release 1.1 (the loop registers' 25 to 40 ps of clock delay and
+15 ps of extra setup uncertainty, the partitions' extra hold uncertainty)
+are several times that spread.
 
 The hold margin of 40 ps turned out too large. In run record Top level,
 second closure build, it put two hold buffers (69 ps) on each of the worst paths from

@@ -44,8 +44,69 @@ proc read_constraints {} {
     # 1.0). The partitions' clock pins therefore take 10% of the fast view's
     # longest insertion delay as extra hold uncertainty here, so that hold
     # repair puts delay on the input paths ahead of the partition pins.
+    # A pin's uncertainty replaces the clock's for both checks, and a check
+    # that the pin leaves unset gets none, so setup keeps the clock's 30 ps
+    # (the functional SDC's) by name.
     set margin [expr {0.1 * [view_clock_tree_path $::env(PART_FAST_LIB) max]}]
+    set_clock_uncertainty -setup 30 [get_pins u_part*/clk]
     set_clock_uncertainty -hold [expr {8.0 + $margin}] [get_pins u_part*/clk]
+
+    # Hand-off loop, first half: pair_ready and last_pair from the
+    # partitions' registers to the merge's. Flat timing read this half 10.7
+    # ps below the top's sign-off through the views in release 1.0 (-7.6
+    # against +3.1 ps) and 9.5 ps below the views on the extracted routes of
+    # the release 1.1 closure build (-26.9 against -17.4 ps), and the
+    # detailed router's spread between builds was 1.5 ps. The registers that
+    # those pins reach therefore take 15 ps of setup uncertainty beyond the
+    # clock's, so that repair leaves flat timing that margin; hold keeps
+    # the clock's 8 ps.
+    set loop_pins [lmap entry [dict values [loop_registers]] {lindex $entry 1}]
+    set_clock_uncertainty -setup 45 $loop_pins
+    set_clock_uncertainty -hold 8 $loop_pins
+}
+
+# The hand-off loop's top registers: every register that a partition's
+# pair_ready or last_pair pin reaches, as a dict from instance name to a
+# pair: whether a port's path also starts or ends there (so that port skew
+# binds it, test pins and the reset aside), and the clock pin
+proc loop_registers {} {
+    set quiet_ports {clk apb_pclk rst_n test_mode test_scan_en test_bist_mode}
+    set registers [dict create]
+    foreach pin [get_fanout -from [get_pins {u_part*/pair_ready u_part*/last_pair}] -endpoints_only] {
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $registers $name]} continue
+        # Registers only: the partitions and the register files are macros
+        if {[string match {reorder_part*} [get_property $cell ref_name]]
+            || [string match {fake*} [get_property $cell ref_name]]} continue
+        set on_port 0
+        set clock_pin ""
+        foreach cell_pin [get_pins -of_objects $cell] {
+            set direction [get_property $cell_pin direction]
+            if {[get_property $cell_pin is_register_clock]} {
+                set clock_pin $cell_pin
+                continue
+            } elseif {$direction eq "input"} {
+                set ends [get_fanin -to $cell_pin -startpoints_only]
+            } elseif {$direction eq "output"} {
+                set ends [get_fanout -from $cell_pin -endpoints_only]
+            } else {
+                continue
+            }
+            foreach end $ends {
+                if {[get_property $end is_port] && [get_full_name $end] ni $quiet_ports} {
+                    set on_port 1
+                }
+            }
+        }
+        if {$clock_pin eq ""} continue
+        dict set registers $name [list $on_port $clock_pin]
+    }
+    if {![dict size $registers]} {
+        error "loop_registers: no top register is reached from the partitions' pair_ready or last_pair"
+    }
+    return $registers
 }
 
 # The partition view's min or max clock tree path on clk, rising, in ps

@@ -416,28 +416,33 @@ estimate_parasitics -placement
 # partitions' registers take the clock later than the top's (record Release
 # 1.0). The other half, from head and read_ok through rd_en into the
 # partitions, kept 163 ps through the views. Every top register that a
-# pair_ready or last_pair pin reaches therefore takes the clock 25 ps after
-# the registers' mean at the slow corner: the registers of each leaf get a
+# pair_ready or last_pair pin reaches therefore takes the clock after the
+# registers' mean at the slow corner: the registers of each leaf get a
 # BUFx4 of their own beside them, and more BUFx4 ahead of it until their
-# mean arrival comes within 6 ps of that. Some of them (read_ok, slots) also
-# take rast_ready, and 25 ps keeps them inside the 50 ps port skew.
-set loop_target [expr {[register_mean slow] + 25.0}]
+# mean arrival comes within 6 ps of the aim. At 25 ps after the mean the
+# closure build of release 1.1 still read -26.9 ps in flat timing on this
+# half before repair, so registers that no port's path touches aim at 40
+# ps. Those that a port's path also starts or ends at (read_ok and slots
+# take rast_ready) stay at 25 ps, inside the 50 ps port skew.
+set loop_aims [dict create 0 [expr {[register_mean slow] + 40.0}] 1 [expr {[register_mean slow] + 25.0}]]
 set loop_groups [dict create]
-foreach pin [get_fanout -from [get_pins {u_part*/pair_ready u_part*/last_pair}] -endpoints_only] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL"} continue
-    set inst [$db_pin getInst]
-    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+dict for {name entry} [loop_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[sta::sta_to_db_pin [lindex $entry 1]] getInst]
+    }
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    dict set loop_groups [[$iterm getNet] getName] [$inst getName] $iterm
+    dict set loop_groups [list [[$iterm getNet] getName] [lindex $entry 0]] [$inst getName] $iterm
 }
 if {![dict size $loop_groups]} {
-    error "cts: no top register is reached from the partitions' pair_ready or last_pair"
+    error "cts: no top register on the hand-off loop has a connected CLK pin"
 }
 set loop_lines {}
 set loop_index 0
-dict for {net_name members} $loop_groups {
+dict for {group members} $loop_groups {
+    lassign $group net_name on_port
+    set loop_target [dict get $loop_aims $on_port]
     set xs {}
     set ys {}
     foreach iterm [dict values $members] {
@@ -449,8 +454,10 @@ dict for {net_name members} $loop_groups {
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     set pins [lmap name [dict keys $members] {string cat $name /CLK}]
     set before [mean_pin_arrival $pins slow]
+    set kind [expr {$on_port ? "on a port path" : "off port paths"}]
     if {$before >= $loop_target - 6.0} {
-        lappend loop_lines [format "cts: loop leaf %s, %d registers at %.1f ps slow, left alone" $net_name [llength $pins] $before]
+        lappend loop_lines [format "cts: loop leaf %s, %d registers %s at %.1f ps slow, left alone" \
+            $net_name [llength $pins] $kind $before]
         continue
     }
     set buffer [delay_clock_pin [dict values $members] loop_clock_buffer_$loop_index $x $y]
@@ -458,16 +465,17 @@ dict for {net_name members} $loop_groups {
     while 1 {
         estimate_parasitics -placement
         set arrival [mean_pin_arrival $pins slow]
-        if {$arrival >= $loop_target - 6.0 || $step >= 4} break
+        if {$arrival >= $loop_target - 6.0 || $step >= 6} break
         delay_clock_pin [$buffer findITerm A] loop_clock_delay_${loop_index}_$step \
             [expr {$x + (2 + $step) * $dbu}] [expr {$y + $dbu}]
         incr step
     }
-    lappend loop_lines [format "cts: loop leaf %s, %d registers from %.1f to %.1f ps slow, %d delay buffers" \
-        $net_name [llength $pins] $before $arrival [expr {$step + 1}]]
+    lappend loop_lines [format "cts: loop leaf %s, %d registers %s from %.1f to %.1f ps slow (aim %.1f), %d delay buffers" \
+        $net_name [llength $pins] $kind $before $arrival $loop_target [expr {$step + 1}]]
     incr loop_index
 }
-lappend loop_lines [format "cts: loop registers aim at %.1f ps slow, %d leaves delayed" $loop_target $loop_index]
+lappend loop_lines [format "cts: loop registers aim at %.1f ps slow off port paths and %.1f ps on them, %d leaves delayed" \
+    [dict get $loop_aims 0] [dict get $loop_aims 1] $loop_index]
 set file [open $report_dir/loop_skew.txt w]
 puts $file [join $loop_lines \n]
 close $file
