@@ -444,6 +444,14 @@ writes them.
        corner
      - ``setup slack, model minus flat, worst +982.8 ps at test_scan_en (at
        most 20): FAIL``
+   * - ``handoff-fault``
+     - ``handoff_early_model.tcl`` writes the partition's fast view with
+       every output's early arrival read 100 ps later than the timer gives
+       it (a wrapper round ``get_property``), so that the early model would
+       come out later than the late one
+     - ``handoff: output batch_retire arrives 86.8 ps later early than
+       late``, and no view is written (run on the partition of the first
+       build at 53abaae)
    * - ``pin-edges-fault``
      - the clean case ``tests/cases/pin_edges/good.lef`` must pass, and
        three must fail: ``off_edge.lef`` with ``out_b`` in the middle of the

@@ -23,7 +23,7 @@ $(CHECK_DIR)/netlists/$(PART).v: $(PART_DB) scripts/write_netlist.tcl
 .PHONY: checks checks-faults xcheck xcheck-fault
 
 checks: xcheck targets flat-timing liberty-vs-flat scan-shift bist-netlist ir-split pin-edges
-checks-faults: xcheck-fault targets-fault liberty-vs-flat-fault scan-shift-fault bist-netlist-fault ir-split-fault pin-edges-fault
+checks-faults: xcheck-fault targets-fault liberty-vs-flat-fault handoff-fault scan-shift-fault bist-netlist-fault ir-split-fault pin-edges-fault
 
 # Kit cell models, one copy per flavour. The kit ships RVT only, so each copy
 # renames the cells and the UDPs. Flop and latch outputs get 10 ps, because at
@@ -175,6 +175,19 @@ liberty-vs-flat-fault: $(LIBERTY_DIR)/flat_slow.tsv $(HANDOFF_DIR)/$(TOP)/$(TOP)
 	grep -E '^liberty-vs-flat: slow model: setup slack, model minus flat, worst \+[0-9.]+ ps .*: FAIL$$' \
 	    $(CHECK_FAULT_DIR)/liberty_vs_flat.log
 	@echo "liberty-vs-flat-fault: failed as it should"
+
+# The partition's fast view written with every output's early arrival read
+# 100 ps late: the early model's own check must stop the view
+.PHONY: handoff-fault
+handoff-fault: tests/faults/handoff_early_model.tcl $(HANDOFF_SCRIPT) $(PART_DIR)/final.odb \
+        $(HANDOFF_DIR)/$(PART)/$(PART).spef $(HANDOFF_LIBS_fast)
+	@mkdir -p $(CHECK_FAULT_DIR)/handoff
+	if LEVEL=$(PART) LEVEL_DB=$(PART_DIR)/final.odb OUT_DIR=$(CHECK_FAULT_DIR)/handoff VIEW=fast \
+	    VIEW_LIBS="$(HANDOFF_LIBS_fast)" MODEL_CLOCKS="$(HANDOFF_CLOCKS_$(PART))" SPEF=$(HANDOFF_DIR)/$(PART)/$(PART).spef \
+	    $(HANDOFF_OPENROAD) tests/faults/handoff_early_model.tcl > $(CHECK_FAULT_DIR)/handoff_early_model.log 2>&1; then \
+	    echo "handoff-fault: the view was written with early arrivals after late ones"; exit 1; fi
+	grep -E 'handoff: output \S+ arrives [0-9.]+ ps later early than late' $(CHECK_FAULT_DIR)/handoff_early_model.log
+	@echo "handoff-fault: failed as it should"
 
 # Scan shift through every chain of both levels' netlists together
 SHIFT_DIR := $(CHECK_DIR)/scan_shift
