@@ -131,3 +131,37 @@ proc partition_balance_lines {partition_names insertion stage} {
     }
     return $lines
 }
+
+# The hand-off loop's registers by the clock net that feeds them and by
+# whether a port's path also starts or ends at them: a dict from {net
+# on_port} to a dict from instance name to CLK iterm
+proc loop_groups {} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    dict for {name entry} [loop_registers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [[sta::sta_to_db_pin [lindex $entry 1]] getInst]
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict set groups [list [[$iterm getNet] getName] [lindex $entry 0]] [$inst getName] $iterm
+    }
+    if {![dict size $groups]} {
+        error "clock_balance: no top register on the hand-off loop has a connected CLK pin"
+    }
+    return $groups
+}
+
+# The centre of a group's registers, in database units
+proc group_centre {members} {
+    set xs {}
+    set ys {}
+    foreach iterm [dict values $members] {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}

@@ -18,7 +18,23 @@ foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
 # reading stops the stage.
 proc read_constraints {} {
     foreach sdc $::env(SDC_FILES) {
-        tee -variable messages [list read_sdc $sdc]
+        set file [open $sdc]
+        set text [read $file]
+        close $file
+        set sdc_read $sdc
+        if {[regsub -all {\[at_mean_arrival } $text {[flow_mean_arrival } text]} {
+            set copy [file tempfile sdc_read flow_[file tail $sdc]]
+            puts -nonewline $copy $text
+            close $copy
+        }
+        set ::flow_reference_lines {}
+        tee -variable messages [list read_sdc $sdc_read]
+        if {$sdc_read ne $sdc} {
+            file delete $sdc_read
+        }
+        foreach line $::flow_reference_lines {
+            puts $line
+        }
         if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $messages warning]} {
             error "read_constraints: $sdc gave $warning"
         }
@@ -63,6 +79,37 @@ proc read_constraints {} {
     set loop_pins [lmap entry [dict values [loop_registers]] {lindex $entry 1}]
     set_clock_uncertainty -setup 45 $loop_pins
     set_clock_uncertainty -hold 8 $loop_pins
+}
+
+# The port budgets' reference register, which the sign-off SDC's
+# at_mean_arrival picks as the register nearest the mean arrival, chosen
+# here with the clock wires estimated from placement. The stages read their
+# constraints right after the database, and without parasitics the choice
+# rested on pin loads alone: in the first release 1.1 build the routing
+# stage's reference register took the clock 30.1 ps before the one that
+# sign-off picked on the extracted wires (726.5 against 756.6 ps, slow), so
+# every input budget read 30 ps short at the slow corner and long at the
+# fast one. Hold repair then put five buffers (140 ps slow) on
+# eng2_prim_valid, whose hold sign-off found 59 ps over at the fast corner,
+# and its setup missed by 12.9 ps in sign-off. The budgets can't be read
+# again once set, because OpenSTA can't replace an input delay that has a
+# reference pin. With placement estimates, on the same database, the choice
+# came 16.5 ps after sign-off's (773.1 ps), so the routing stage reads its
+# constraints on global-route wires and sets ::flow_keep_parasitics, which
+# leaves the session's parasitics as they are. Before the tree the clocks
+# are ideal and the budgets count from the clock edge, as in sign-off.
+proc flow_mean_arrival {clock} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        if {!([info exists ::flow_keep_parasitics] && $::flow_keep_parasitics)} {
+            estimate_parasitics -placement
+        }
+    }
+    set words [at_mean_arrival $clock]
+    if {[llength $words] == 4} {
+        lappend ::flow_reference_lines [format "read_constraints: %s budgets count from %s" $clock [get_full_name [lindex $words 3]]]
+    }
+    return $words
 }
 
 # The hand-off loop's top registers: every register that a partition's

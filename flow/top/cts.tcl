@@ -425,33 +425,13 @@ estimate_parasitics -placement
 # ps. Those that a port's path also starts or ends at (read_ok and slots
 # take rast_ready) stay at 25 ps, inside the 50 ps port skew.
 set loop_aims [dict create 0 [expr {[register_mean slow] + 40.0}] 1 [expr {[register_mean slow] + 25.0}]]
-set loop_groups [dict create]
-dict for {name entry} [loop_registers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [[sta::sta_to_db_pin [lindex $entry 1]] getInst]
-    }
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    dict set loop_groups [list [[$iterm getNet] getName] [lindex $entry 0]] [$inst getName] $iterm
-}
-if {![dict size $loop_groups]} {
-    error "cts: no top register on the hand-off loop has a connected CLK pin"
-}
+set loop_groups [loop_groups]
 set loop_lines {}
 set loop_index 0
 dict for {group members} $loop_groups {
     lassign $group net_name on_port
     set loop_target [dict get $loop_aims $on_port]
-    set xs {}
-    set ys {}
-    foreach iterm [dict values $members] {
-        lassign [$iterm getAvgXY] - x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [group_centre $members] x y
     set pins [lmap name [dict keys $members] {string cat $name /CLK}]
     set before [mean_pin_arrival $pins slow]
     set kind [expr {$on_port ? "on a port path" : "off port paths"}]

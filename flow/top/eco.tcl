@@ -4,11 +4,11 @@ set top_dir $::env(TOP_DIR)
 set eco_report_dir $top_dir/eco
 file mkdir $eco_report_dir
 read_db $top_dir/route.odb
-set ::clock_tree_built 1
-read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_power_layer_rc
 set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -7,12 +7,9 @@ set top_dir $::env(TOP_DIR)
 set report_dir $top_dir/route
 file mkdir $report_dir
 read_db $top_dir/cts.odb
-set ::clock_tree_built 1
-read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_power_layer_rc
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 
 # Top layers: signals M2 to M7, the clock on M4 to M7. M1 holds the cell
@@ -47,6 +44,18 @@ global_route -congestion_iterations 50 -allow_congestion -congestion_report_file
 # Delay buffers ahead of each partition's clk pin take them back to the
 # registers' mean before any repair.
 set insertion [dict create slow [view_insertion $::env(PART_SLOW_LIB)] fast [view_insertion $::env(PART_FAST_LIB)]]
+estimate_parasitics -global_routing
+
+# The constraints come once the wires are estimated from global routing, so
+# that the port budgets' reference register is the one that sign-off would
+# pick on them (flow_mean_arrival in flow/top/corners.tcl). Nothing before
+# this point times the design. The balance below delays the whole register
+# tree at its root and the partitions at their clk pins, which leaves the
+# top's registers in the same order by arrival.
+set ::clock_tree_built 1
+set ::flow_keep_parasitics 1
+read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set balance_lines [partition_balance_lines $partition_names $insertion route]
 
@@ -127,6 +136,64 @@ set file [open $report_dir/clock_balance.txt w]
 puts $file [join $balance_lines \n]
 close $file
 puts [join $balance_lines \n]
+
+# Hand-off loop registers again, on global-route wires and after the
+# balance. The clock-tree stage aims them at 40 ps (25 ps on port paths)
+# after the registers' mean from placement estimates, but in the first
+# release 1.1 build the route stage's balance delayed the whole register
+# tree by 62 ps, the leaves moved apart on routed wires, and flat timing on
+# the extracted routes found u_merge.head_seq[1] 16.7 ps before the mean
+# (695.5 against 712.2 ps) while u_part0's pair_ready register took the
+# clock at 821.7 ps: setup -25.1 ps on that path. Each group that now lies
+# short of its aim gets BUFx4 delay buffers at its centre, as many whole
+# buffers of 25 ps (a BUFx4 at the slow corner in the clock-tree stage) as
+# fit within 6 ps over the lack, in up to three rounds.
+set loop_lines {}
+set loop_buffer_delay 25.0
+for {set round 0} {$round < 3} {incr round} {
+    set mean [register_mean slow]
+    set aims [dict create 0 [expr {$mean + 40.0}] 1 [expr {$mean + 25.0}]]
+    set plan {}
+    dict for {group members} [loop_groups] {
+        lassign $group net_name on_port
+        set pins [lmap name [dict keys $members] {string cat $name /CLK}]
+        set arrival [mean_pin_arrival $pins slow]
+        set count [expr {int(([dict get $aims $on_port] - $arrival + 6.0) / $loop_buffer_delay)}]
+        lappend loop_lines [format "route: round %d, loop leaf %s, %d registers %s at %.1f ps slow (aim %.1f), %d delay buffers" \
+            $round $net_name [llength $pins] [expr {$on_port ? "on a port path" : "off port paths"}] $arrival \
+            [dict get $aims $on_port] [expr {max(0, $count)}]]
+        if {$count > 0} {
+            lappend plan [list $members [expr {min($count, 4)}]]
+        }
+    }
+    if {![llength $plan]} break
+    global_route -start_incremental
+    set index 0
+    foreach entry $plan {
+        lassign $entry members count
+        lassign [group_centre $members] x y
+        for {set step 0} {$step < $count} {incr step} {
+            delay_clock_pin [dict values $members] loop_route_delay_${round}_${index}_$step \
+                [expr {$x + (2 + $step) * [$block getDbUnitsPerMicron]}] [expr {$y - [$block getDbUnitsPerMicron]}]
+        }
+        incr index
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_loop.rpt
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
+set mean [register_mean slow]
+set arrivals {}
+dict for {group members} [loop_groups] {
+    lappend arrivals [mean_pin_arrival [lmap name [dict keys $members] {string cat $name /CLK}] slow]
+}
+lappend loop_lines [format "route: loop leaves at %+.1f to %+.1f ps against the register mean of %.1f ps slow" \
+    [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $mean]
+set file [open $report_dir/loop_skew.txt w]
+puts $file [join $loop_lines \n]
+close $file
+puts [join $loop_lines \n]
 
 # Repair with global-route parasitics, written out once and read back.
 # With them estimated live, every move reroutes its nets incrementally:
