@@ -928,7 +928,55 @@ the buffers gave, for four rounds at most. A placement estimate goes before
 each global-route estimate, because the new cells' supply connections leave
 nets marked invalid that repair would otherwise refuse (``EST-0104``). The
 lags before and after, and the buffers of each round, go to
-``route/clock_balance.txt``. Only then does repair start.
+``route/clock_balance.txt``.
+
+The hand-off loop's registers are then aimed again, on global-route wires,
+at 40 ps after the registers' new mean, plus however late the latest
+partition's registers still are at the slow corner (25 ps after the mean
+for those on port paths). The balance leaves each partition within about
+half a buffer of the mean of its two corners' lags, and a dry run of this
+stage on the first build's clock-tree database left ``u_part0`` 22.7 ps
+late at the slow corner and 1.7 ps early at the fast one. The
+balance has moved the whole tree, and the leaves drift apart between
+placement estimates and routed wires: in the first build of release 1.1,
+flat timing on the extracted routes found ``u_merge.head_seq[1]`` 16.7 ps
+before the mean while ``u_part0``'s ``pair_ready`` register took the clock
+at 821.7 ps. Each group that lies more than 6 ps short of its aim gets as
+many whole ``BUFx4`` (25 ps each at the slow corner) as fit within 6 ps over
+the lack, at its centre, inside one incremental route, for up to three
+rounds. The arrivals of each round go to ``route/loop_skew.txt``. Only then
+does repair start.
+
+Port budgets and their reference register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off SDC counts each port budget from the register nearest the
+registers' mean arrival (``at_mean_arrival``), which sign-off picks on the
+extracted wires, one corner at a time. The flow reads the same files, but
+each stage used to read them right after its database, before any wire was
+estimated, and picked the register on pin loads alone. In the first build
+of release 1.1 the routing stage's reference register took the clock 30.1
+ps before sign-off's at the slow corner (726.5 against 756.6 ps), so every
+input budget read 30 ps short at the slow corner in the flow, and hold
+budgets read long at the fast corner. Hold repair then put five hold
+buffers (140 ps at the slow corner) on ``eng2_prim_valid``, whose hold
+sign-off found 59 ps over at the fast corner, and sign-off missed setup by
+12.9 ps on that port into ``u_part2``'s input clock gate (flat timing -27.4
+ps). The budgets can't be read a second time in a session once set,
+because OpenSTA can't replace an input delay that has a reference pin.
+
+``read_constraints`` therefore reads the mode files through a copy in which
+``at_mean_arrival`` becomes ``flow_mean_arrival``. Once the tree is built,
+that propagates the clocks and, unless the stage has its own parasitics
+(``::flow_keep_parasitics``), estimates the wires from placement before it
+calls ``at_mean_arrival``. The chosen register goes to the stage's log. The
+routing stage reads its constraints only after the first global route, on
+global-route parasitics: nothing before that point times the design, and
+the balance that follows moves the register tree at its root and the
+partitions at their pins, which leaves the registers' order by arrival as
+it is. On the first build's routed database, a placement estimate picked a
+register 16.5 ps after sign-off's (773.1 ps), which is why the routing
+stage waits for global routing.
 
 Repair on global-route parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

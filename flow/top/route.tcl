@@ -148,11 +148,24 @@ puts [join $balance_lines \n]
 # short of its aim gets BUFx4 delay buffers at its centre, as many whole
 # buffers of 25 ps (a BUFx4 at the slow corner in the clock-tree stage) as
 # fit within 6 ps over the lack, in up to three rounds.
+#
+# The balance leaves each partition within about half a buffer of the mean
+# of its slow and fast lag, and the slow corner's share can stay late: a
+# dry run of this stage on the first build's clock-tree database left
+# u_part0 22.7 ps late at the slow corner (1.7 ps early at the fast one).
+# The registers off port paths therefore also take the latest partition's
+# lateness at the slow corner on top of their 40 ps.
 set loop_lines {}
 set loop_buffer_delay 25.0
 for {set round 0} {$round < 3} {incr round} {
     set mean [register_mean slow]
-    set aims [dict create 0 [expr {$mean + 40.0}] 1 [expr {$mean + 25.0}]]
+    set partition_late [expr {max(0.0, -[tcl::mathfunc::min {*}[dict values \
+        [partition_lags_at slow $partition_names [dict get $insertion slow]]]])}]
+    set aims [dict create 0 [expr {$mean + 40.0 + $partition_late}] 1 [expr {$mean + 25.0}]]
+    if {$round == 0} {
+        lappend loop_lines [format "route: latest partition %.1f ps after the register mean of %.1f ps slow" \
+            $partition_late $mean]
+    }
     set plan {}
     dict for {group members} [loop_groups] {
         lassign $group net_name on_port
