@@ -450,8 +450,7 @@ writes them.
        it (a wrapper round ``get_property``), so that the early model would
        come out later than the late one
      - ``handoff: output batch_retire arrives 86.8 ps later early than
-       late``, and no view is written (run on the partition of the first
-       build at 53abaae)
+       late``, and no view is written (release 1.1)
    * - ``pin-edges-fault``
      - the clean case ``tests/cases/pin_edges/good.lef`` must pass, and
        three must fail: ``off_edge.lef`` with ``out_b`` in the middle of the
@@ -465,8 +464,9 @@ Results
 
 The checks of the release build, made by ``make signoff`` on the final
 netlists, databases and SPEF of both levels, are in the run record Release
-1.0. All pass but two, which stand in ``signoff/pending``: flat timing
-(setup -7.6 ps at the slow corner on the batch hand-off loop, hold -1.8 ps
-in shift at the fast corner) and the top's Liberty model against flat timing
-(up to 42.3 ps more slack in the model). The planted faults of the BIST and
-Liberty checks were run on that build too, and failed as they should.
+1.1. All pass but one, which stands in ``signoff/pending``: the top's Liberty
+model against flat timing (setup slack up to 41.0 ps more in the model at
+``rst_n``, and up to 29.6 ps at twelve ``test_scan_out`` ports). Flat timing
+passes in every mode and corner (setup +1.9 ps at the slow corner, hold
++6.2 ps at the fast corner). ``make checks-faults`` ran on the same build, and every planted
+fault failed as it should.

@@ -63,20 +63,24 @@ The block has its own synchronizers for every crossing and needs no phase
 relation between the two clocks.
 
 The port budgets count from the mean clock arrival at the block's registers.
-In the release build (run record Release 1.0) the mean arrival from the
+In the release build (run record Release 1.1) the mean arrival from the
 ``clk`` and ``apb_pclk`` pins at the block's registers was:
 
 =======  ============  ============  ============
 Clock    Slow (SS)     Typical (TT)  Fast (FF)
 =======  ============  ============  ============
-clk      598.9 ps      466.3 ps      388.5 ps
-apb      87.3 ps       64.4 ps       51.4 ps
+clk      641.8 ps      500.9 ps      418.4 ps
+apb      88.0 ps       64.9 ps       51.8 ps
 =======  ============  ============  ============
 
-The registers on the block's ports lie within 31.4 ps of that mean at the
-slow corner (28.2 ps typical, 25.8 ps fast), and the top's own ``clk``
-registers within 91.1 ps of one another (585.2 to 676.3 ps, slow). These are signed-off
-figures of both levels.
+The registers on the block's ports lie within 42.4 ps of that mean at the
+slow corner (30.9 ps typical, 24.5 ps fast), and the top's own ``clk``
+registers within 105.5 ps of one another (647.3 to 752.8 ps, slow, late
+arrivals with the 5% derate, ``make targets``). The means and the port
+figures are signed-off figures of the top. The registers on ports farthest
+from the mean are the merge's ``slots`` registers, which also end the
+batch hand-off loop and take their clock later on purpose (Top-level flow,
+Hand-off loop registers).
 
 ==================  ===========  ===========  =====================================
 Ports               Input (ns)   Output (ns)  Notes
@@ -171,13 +175,13 @@ Sign-off holds ``test_scan_en`` constant in every mode (1 in shift, 0 in
 function and BIST), so its change between shift and capture is not a timed
 path. Flat timing of the final netlists (``make flat-timing``, shift mode)
 measures it with the pin let go. On the final netlists of the release build
-(run record Release 1.0), ``test_scan_en`` reaches:
+(run record Release 1.1), ``test_scan_en`` reaches:
 
 ==========================  ===================  ===================
 Registers                   Slow (SS)            Fast (FF)
 ==========================  ===================  ===================
-on ``clk``, both levels     191.0 to 3,154.0 ps  91.3 to 1,933.7 ps
-on ``apb_pclk``             355.4 to 673.0 ps    211.2 to 394.2 ps
+on ``clk``, both levels     176.9 to 3,153.5 ps  85.5 to 1,934.6 ps
+on ``apb_pclk``             321.3 to 634.7 ps    194.2 to 376.4 ps
 ==========================  ===================  ===================
 
 The long end is the top's own scan-enable net: the electrical repair
@@ -290,20 +294,30 @@ Status of the views
 -------------------
 
 ``make handoff`` wrote every view of both levels from the release build
-(run record Release 1.0), and every view passed its check. The partition's
+(run record Release 1.1), and every view passed its check. The partition's
 views are those the top was built and signed off on. The top's three
-Liberty models give ``clk`` 510.3 to 706.2 ps of insertion delay, rising, at
-the slow corner (396.1 to 542.4 ps typical, 329.6 to 457.9 ps fast), as
+Liberty models give ``clk`` 539.8 to 747.7 ps of insertion delay, rising, at
+the slow corner (424.3 to 576.2 ps typical, 356.6 to 482.9 ps fast), as
 ``report_clock_latency`` gives it with the partitions' internal latency;
-``write_timing_model`` alone wrote a maximum of 384.6 ps, below the minimum.
+``write_timing_model`` alone wrote a maximum of 426.2 ps, below the minimum.
+The early models come up to 31.0 ps (slow), 22.8 ps (typical) and 17.9 ps
+(fast) before the late ones at the outputs.
 
 ``make liberty-vs-flat`` compares the top's models with flat timing of the
-same netlists (chapter Project checks, Liberty against flat timing). It
-fails: at the slow corner the model gives up to 42.3 ps more setup slack
-than flat timing (at ``rst_n``) and 21.2 ps more hold slack (at
-``rast_data[49]``), and at the fast corner 27.8 ps more setup slack (at
-``rast_data[206]``), against 20 ps. The models are therefore optimistic at
-the ports by up to 42.3 ps, and a chip team that times the block by its
-models should allow 45 ps of margin at its ports, or time it flat with the
-hand-off netlists and SPEF. The cause inside the model writer has not been
-found.
+same netlists (chapter Project checks, Liberty against flat timing). Hold
+passes: the early models give at most 11.9 ps (slow) and 12.7 ps (fast) more
+hold slack than flat timing. Setup fails at 13 ports. The models give
+``rst_n`` 41.0 ps (slow) and 29.9 ps (fast) more setup slack than flat
+timing, and twelve of the scan outputs ``test_scan_out`` up to 29.6 ps
+(slow) and four of them up to 22.1 ps (fast), against 20 ps. For ``rst_n``
+the cause lies in the partition's view, which the top's model follows:
+``write_timing_model`` gives the partition's input checks as scalars
+computed with an ideal transition at the pin, and the top drives
+``u_part3/rst_n`` over a long wire with a 216 ps transition, behind which
+the partition's first buffer is slower than the view assumes. The scan
+outputs come from the partitions' scan chains, and the partition's view
+alone already gives ``test_scan_out[2]`` 12.3 ps more slack than flat
+timing of the partition; the rest of their difference at the top was not
+traced. A chip team that times the block by its models should therefore
+allow 45 ps of setup margin at its ports, or time it flat with the hand-off
+netlists and SPEF.

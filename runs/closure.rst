@@ -186,7 +186,17 @@ says so.
        clock 25 ps after the mean, and the partitions are balanced on the
        mean of both corners (0582e15): before the repair after detailed
        routing, flat hold +5.1 ps (func) and +7.1 ps (shift) passes, setup
-       -26.9 ps on the same loop path (release_1_1_closure); open
+       -26.9 ps on the same loop path (release_1_1_closure). The loop
+       registers off port paths at 40 ps with 15 ps of extra setup
+       uncertainty in the flow (53abaae) closed the loop (+24.6 ps) but
+       hold repair, working from a port-budget reference register picked on
+       pin loads alone (30.1 ps early), broke ``eng2_prim_valid`` into
+       ``u_part2``: flat -27.4 ps, sign-off -12.9 ps (release_1_1, first
+       build). The reference is now picked on estimated wires and the loop
+       registers are aimed again after the balance (180ea15): flat timing
+       passes in every mode and corner, setup +1.9 ps (func and bist, slow),
+       hold +6.2 ps (func and bist, fast) and +7.0 ps (shift, fast);
+       sign-off setup +13.7 ps, hold +11.0 ps (release_1_1); closed
    * - Levels
      - top
      - fails while the partition is not signed off (top_route_4)
@@ -231,4 +241,11 @@ says so.
      - an early ``_min`` model beside each late one, read for hold (f9a3204);
        port buffers beside their pins (0582e15)
      - on the partition's model alone, hold optimism from +18.1 to +6.7 ps
-       (release_1_1_closure); the top's model not yet rebuilt; open
+       (release_1_1_closure); on the top's models hold passes, +11.9 ps
+       (slow) and +12.7 ps (fast), and setup fails at ``rst_n``, +41.0 ps
+       (slow) and +29.9 ps (fast), and at twelve ``test_scan_out`` ports,
+       up to +29.6 ps. ``rst_n`` traced: the partition's view
+       gives its input checks as scalars at an ideal transition, and the
+       top drives ``u_part3/rst_n`` with 216 ps; a view written at the top's
+       pin transitions moved ``rst_n`` inside 20 ps on the first build and
+       left +29.0 ps at ``test_scan_out[2]`` (release_1_1); open

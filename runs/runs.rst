@@ -298,3 +298,23 @@ are given from the stage that judges them.
      - 0
      - 0 router violations
      - not measured
+   * - `Release 1.1, first build <release_1_1.rst>`__
+     - 53abaae
+     - both
+     - ``make signoff`` from a clean checkout, stopped in the top's sign-off run: partition SIGNOFF PASS; top sign-off timing reports setup -12.9 ps at ``eng2_prim_valid``
+     - top -12.9 (sign-off report); flat -27.4
+     - flat -47.6
+     - flat +6.2 (func, fast), +10.3 (shift, fast)
+     - 0
+     - 0 router violations
+     - top 67% (flow)
+   * - `Release 1.1 <release_1_1.rst>`__
+     - 180ea15
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, SIGNOFF PASS at both, ``--release`` at both; flat timing passes in every mode and corner; the top's Liberty model fails at ``rst_n``
+     - partition +1.1, top +13.7 (sign-off); flat +1.9
+     - 0 (sign-off); flat 0
+     - partition +6.2, top +11.0 (sign-off); flat +6.2 (func, fast), +7.0 (shift, fast)
+     - 0
+     - 0 router violations; sign-off DRC passes at both levels
+     - partition 4,810 (63%), top 4,803 (66%)

@@ -37,17 +37,17 @@ scamper_top,bench_virus_part2_start_ns,4361.5
 scamper_top,bench_virus_part3_end_ns,5916.5
 scamper_top,bench_virus_part3_start_ns,5716.5
 scamper_top,bench_virus_start_ns,1651.5
-scamper_top,cell_area_um2,4775.4
+scamper_top,cell_area_um2,4803.13
 scamper_top,core_area_um2,56298.6
 scamper_top,die_area_um2,56916.7
 scamper_top,excepted_endpoints,2810
 scamper_top,exceptions,30
-scamper_top,hold_slack_ns,0.010826
+scamper_top,hold_slack_ns,0.010969
 scamper_top,max_delays_ns,11
 scamper_top,multicycles,3
 scamper_top,period_ns,1
-scamper_top,power_mw,123.854
-scamper_top,setup_slack_ns,0.003113
+scamper_top,power_mw,124.211
+scamper_top,setup_slack_ns,0.013686
 scamper_top,synth_cells,19172
 scamper_top,timed_endpoints,46006
-scamper_top,wire_length_um,501516
+scamper_top,wire_length_um,503899

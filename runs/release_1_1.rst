@@ -1,0 +1,316 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 180ea15. Its figures come from one ``make signoff
+SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` from a clean checkout of that
+commit with an empty build folder, started at 00:41 and finished at 03:16
+(2 h 35 min: the partition about 25 min to its views, the top 1 h 45 min
+from synthesis to GDS, then both sign-off runs and ``make checks``),
+followed by ``signoff run signoff/NAME.toml --release`` at both levels and
+``make handoff``. The partition's code is unchanged and its sign-off figures equal release
+1.0's; the top's flow changed.
+
+* **SIGNOFF PASS at both levels**: ``reorder_part`` 27 checks passed and
+  ``scamper_top`` 28 checks passed in the ``make signoff`` run; the
+  ``--release`` runs gave SIGNOFF PASS for ``reorder_part`` (28 passed) and
+  SIGNOFF PASS (29 passed) for ``scamper_top``.
+* **Flat timing passes in every mode and corner** (``make flat-timing`` on
+  the final netlists and SPEF of both levels): setup +1.9 ps at the slow
+  corner in func and bist, +758.4 ps in shift; +232.6 ps at the fast corner
+  in func and bist, +869.5 ps in shift. Hold +27.5 ps at the slow corner in
+  every mode; +6.2 ps at the fast corner in func and bist, +7.0 ps in shift.
+  The worst setup path is still the hand-off loop, at +1.9 ps.
+* **The top's Liberty model still fails** ``make liberty-vs-flat``: setup
+  slack +41.0 ps over flat timing at ``rst_n`` at the slow corner and +29.9
+  ps at the fast corner, and up to +29.6 ps (slow) and +22.1 ps (fast) at
+  twelve and four of the ``test_scan_out`` ports, against 20 ps (every port
+  over 20 ps listed by a copy of the check's script, run by hand). Hold passes (+11.9 ps at
+  ``eng2_bat_seq[4]``, slow; +12.7 ps at ``test_scan_out[15]``, fast). The
+  cause is traced below; the row stays in ``signoff/pending``.
+
+.. image:: release_1_1.png
+
+The routed ``scamper_top`` of this build (``scripts/layout_png.py`` on
+``build/scamper_top/final.odb``), drawn as in release 1.0.
+
+The first build
+---------------
+
+The first build of this release ran ``make signoff SIGNOFF_CORES=12
+SIGNOFF_ARGS=--record`` from a clean checkout of commit 53abaae with an
+empty build folder. Its code added, over the closure build (record Release
+1.1, closure build): the loop registers off port paths aimed at 40 ps after
+the register mean (25 ps for the four on port paths), 15 ps of extra setup
+uncertainty on the loop registers in the flow, and the clock's 30 ps of setup
+uncertainty restored on the partitions' ``clk`` pins, which the hold margin
+there had cleared (a pin's uncertainty replaces the clock's for both checks,
+and a check that the pin leaves unset gets none; seen in OpenSTA on a
+two-register case). The build was stopped in the top's sign-off run, once
+its timing reports showed the miss below.
+
+The partition rebuilt exactly as release 1.0 (view clock tree paths 202.5
+and 321.5 ps at the slow corner) and gave SIGNOFF PASS (27 checks passed).
+At the top's clock tree the 51 loop registers went to 605.2 to 614.3 ps at
+the slow corner against aims of 609.5 and 594.5 ps, on 19 leaves. The
+figures of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup, slow
+     - Hold, fast
+     - Notes
+   * - global route, before and after repair
+     - -258.9, +6.5 ps
+     - -45.9, -0.4 ps
+     - flow figures; the balance delayed the register tree by 62 ps
+   * - detailed route, extracted
+     - -30.4 ps
+     - -10.0 ps
+     - 0 router violations
+   * - flat timing on the routed database, before repair
+     - -25.1 ps (TNS -178.0 ps), func
+     - func +6.2 ps, shift +5.8 ps
+     - worst path ``u_part0/pair_ready`` to ``u_merge.head_seq[1]``
+   * - after two repair rounds (final database, flow)
+     - +17.5 ps
+     - +1.3 ps
+     - 0 router violations, 10,136 hold buffers (``BUFx2``)
+   * - flat timing on the final netlists
+     - -27.4 ps (TNS -47.6 ps), func and bist
+     - func and bist +6.2 ps, shift +10.3 ps
+     - shift slow +762.1 ps of setup and +27.5 ps of hold
+   * - top sign-off, timing reports (``func``, SS)
+     - -12.9 ps
+     - not reached
+     - the run was stopped after this report
+
+The loop itself closed: in flat timing on the final netlists the worst loop
+path, ``u_part0/pair_ready`` to ``u_merge.head_seq[1]``, has +24.6 ps
+(launch clock 821.8 ps, capture 695.5 ps after the loop delay, derated).
+The new worst path is a port::
+
+    eng2_prim_valid (in)          input delay 500 ps after the reference register
+    input988 and five hold buffers          1421.9   163.5 ps after the pin (BUFx2)
+    u_part2 input, three more hold buffers, AND2
+    u_part2/u_prim.u_in_gate.u_icg/ENA      1558.4   (flat)
+    slack                                    -27.4   (flat), -12.6 (views, one corner)
+
+The flow's last report gave the same path +17.5 ps. The difference lies in
+the register the input budget counts from. The flow read its constraints
+right after each database, before any wire was estimated, so
+``at_mean_arrival`` picked the register nearest the mean on pin loads
+alone: that register took the clock at 726.5 ps on the extracted wires,
+against 756.6 ps for the one that sign-off picks, 30.1 ps later. Every input
+budget therefore read 30 ps short at the slow corner and long at the fast
+one, hold repair put five buffers on ``eng2_prim_valid`` ahead of the
+partition, and the one-corner sign-off views find 59 ps of hold left there
+at the fast corner and 12.6 ps of setup missing at the slow one. In a
+session with both corners loaded and the extracted wires read first, the
+register nearest the mean at both corners lies within 0.1 ps of each
+corner's own choice, so the choice of corner is not the cause. With a
+placement estimate the choice came 16.5 ps after sign-off's (773.1 ps).
+The release build's flow therefore reads the budgets on estimated wires, and
+the routing stage only after the first global route (Top-level flow, Port
+budgets and their reference register).
+
+The same build showed why the loop registers need a second aim. The
+routing stage's balance on global-route wires left ``u_part0`` 22.7 ps late
+at the slow corner in a dry run (1.7 ps early at the fast one), and on the
+extracted routes before repair flat timing found ``u_merge.head_seq[1]``
+16.7 ps before the register mean. The release build aims the loop registers
+again after the balance, with the latest partition's slow-corner lateness
+added (Top-level flow, Clock balance after global routing). A dry run of the
+routing stage with both changes on the first build's clock-tree database
+(3 threads, stopped before detailed routing) put the loop leaves 12.9 to
+68.3 ps after the register mean and reached +14.1 ps of setup and -1.3 ps of
+hold after repair on global-route wires.
+
+The hand-off models
+-------------------
+
+The partition's slow view was compared with flat timing of the partition
+alone, both with the liberty-vs-flat constraints (clock, ``BUFx4`` on every
+input, 10 fF on every output, every port at the edge). The view is
+optimistic on the loop's own pins, by 6.5 ps at ``pair_ready`` and 10.9 ps
+at ``last_pair``, which is the share of the gap between flat timing and the
+views on the loop (10.7 ps in release 1.0) that the 15 ps of extra setup
+uncertainty covers. It is 3.8 ps optimistic at ``rst_n``, 1.2 ps at
+``eng_prim_valid`` and up to 28.4 ps at the outputs whose driver sits far
+from the pin (``rd_data[225]``).
+
+On the first build's final database, ``make liberty-vs-flat-slow`` gave
++39.1 ps of setup at ``rst_n`` (fail against 20 ps) and +12.5 ps of hold at
+``eng2_bat_seq[4]`` (pass; release 1.0: +21.2 ps at ``rast_data[49]``), so
+the early model and the port buffers beside their pins closed the hold
+side. The ``rst_n`` difference was traced to its piece. Flat timing's worst
+``rst_n`` path runs through the top's reset logic into ``u_part3/rst_n``
+and on to ``u_part3/bist_fail[5]`` (888.9 ps of slack). The top timed
+through the partition's view gives the same path 927.4 ps, and the top's
+model 928.1 ps, so the model follows the view and the view is 38.5 ps off.
+``write_timing_model`` gives the partition's input checks as scalars (setup
+125.9 and 123.9 ps at ``rst_n``), computed with an ideal transition at the
+pin, because the view constraints set no driving cell. In the top
+``u_part3/rst_n`` arrives over a 54.5 ps wire with a 216 ps transition, and
+the partition's first buffer behind the pin (``hold4205``, ``BUFx2``) then
+takes 139.8 ps. The partition's input pins see transitions of up to 485 ps
+in the top (``desc_data[122]``).
+
+A partition view written with ``set_input_transition`` at each pin's
+largest (``-max``) and smallest (``-min``) transition over the four copies
+in the top gave ``rst_n`` a setup arc of 172.2 ps and a hold arc of 98.2 ps,
+and the top's slow model written with it moved ``rst_n`` inside the 20 ps
+tolerance. The worst setup difference then became +29.0 ps at
+``test_scan_out[2]``, a partition scan output that the partition's view
+gives 12.3 ps optimistic on its own. That experiment ran on the first
+build's databases in a scratch folder; the release keeps the plain views, as
+the release build had started before it (Not run).
+
+The release build
+-----------------
+
+Code 180ea15 adds to the first build: the port budgets' reference register
+chosen on estimated wires, with the routing stage reading its constraints
+after the first global route, and the loop registers aimed again after the
+balance, with the latest partition's lateness at the slow corner. At the
+clock tree the loop registers came out as in the first build (19 leaves,
+605.2 to 614.3 ps at the slow corner). The routing stage picked
+``u_splitter.buffer_data[233]`` as the ``clk`` reference. The balance after
+global routing used 14 delay buffers and left the partitions at -7.6 to
++29.1 ps against the register mean at the slow corner (``u_part0`` the
+latest) and -11.7 to +10.2 ps at the fast corner; the loop leaves were then
+aimed at 40 ps plus 29.1 ps and stood at +11.0 to +68.4 ps against the mean
+of 681.4 ps (global-route wires, slow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup, slow
+     - Hold, fast
+     - Notes
+   * - global route, before and after repair
+     - -227.6, -26.4 ps (TNS -197.1 ps)
+     - -31.8, +2.2 ps
+     - flow figures, with the loop registers' 15 ps of extra uncertainty
+   * - detailed route, extracted
+     - -67.0 ps
+     - -9.6 ps
+     - 0 router violations
+   * - flat timing on the routed database, before repair
+     - -63.6 ps (TNS -1,025.1 ps), func
+     - not run
+     - worst path the loop, ``u_part0/pair_ready`` to ``u_merge.head_seq[1]``
+   * - after the first repair round, extracted
+     - -20.5 ps
+     - +9.7 ps
+     - flow; the second round changed 13 nets
+   * - final database, flow report
+     - -1.3 ps (one endpoint)
+     - +10.6 ps
+     - the loop with its 15 ps of extra uncertainty, so +13.7 ps without
+   * - sign-off (``signoff run``)
+     - +13.7 ps
+     - +11.0 ps
+     - port skew 42.4 ps (``u_merge.slots[2]``, slow), clock slew 47.3 ps
+   * - flat timing, final netlists
+     - +1.9 ps, func and bist
+     - +6.2 ps func and bist, +7.0 ps shift
+     - every mode and corner passes
+
+The worst flat path before this release (record Release 1.0) and after it:
+
+.. code-block:: text
+
+   Release 1.0, func, slow                       -7.6 ps
+     u_part0/pair_ready -> u_merge.head_seq[1]   (one-cycle hand-off loop)
+   Release 1.0, shift, fast (hold)               -1.8 ps
+     eng2_bat_credit -> u_part2/credit_return
+
+   Release 1.1, func, slow                       +1.9 ps
+     u_part0/pair_ready$_SDFF_PN0_/CLK     779.7  (launch, derated late)
+     u_part0/pair_ready$_SDFF_PN0_/QN      900.0
+     u_part0/output648/Y                   989.7  (partition pin)
+     u_merge.head_seq[1]$_SDFFE_PN0P_/D   1601.1
+     u_merge.head_seq[1] clock            1660.2  (after the loop delay, derated early)
+     uncertainty -30.0, CRPR +3.6, setup -30.7
+     slack                                  +1.9
+   Release 1.1, func, fast (hold)                +6.2 ps, inside the top
+   Release 1.1, shift, fast (hold)               +7.0 ps; across the boundary +18.0 ps
+
+The loop's capture registers now take the clock 119.5 ps before its launch
+register in flat timing (derated both ways), against about 114 ps in the
+closure build; the loop closes because the delay buffers and repair left
+its top half shorter. The margin of +1.9 ps is thin: the detailed router
+alone moved this figure by 1.5 ps between builds of the same code (record
+Release 1.1, closure build).
+
+The top has 8,642 hold buffers (``BUFx2`` cells named ``hold*`` in the final
+netlist; 10,136 in the first build) and 33,607 placed cells in sign-off
+(release 1.0: 33,622).
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+Late arrivals at the registers' clock pins with the 5% derate that the
+``func`` SDC sets, on the final databases with their SPEF, from
+``scripts/check_targets.tcl`` with ``CHECK_CORNER`` and each corner's
+libraries (the partition's view of the same corner at the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - Slow (SS)
+     - Typical (TT)
+     - Fast (FF)
+   * - top, ``clk`` registers (5,781 flops)
+     - 647.3 to 752.8 ps, mean 676.8
+     - 502.0 to 582.3 ps, mean 528.3
+     - 417.3 to 483.2 ps, mean 441.4
+   * - top, FIFO macro ``clk`` pins (4)
+     - 577.5 to 603.1 ps (-99.3 to -73.7)
+     - 453.8 to 471.6 ps (-74.5 to -56.8)
+     - 381.3 to 394.6 ps (-60.1 to -46.8)
+   * - top, partitions' ``clk`` pins (4)
+     - 410.0 to 447.5 ps
+     - 316.5 to 341.5 ps
+     - 261.0 to 286.8 ps
+   * - top, ``apb_pclk`` registers (179)
+     - 74.8 to 80.1 ps, mean 78.7
+     - 55.7 to 60.7 ps, mean 59.3
+     - 45.1 to 49.9 ps, mean 48.6
+   * - partition, ``clk`` registers (3,406 flops)
+     - 242.7 to 337.6 ps, mean 288.8
+     - 184.5 to 263.5 ps, mean 219.0
+     - 150.5 to 220.3 ps, mean 178.5
+   * - partition, register-file ``clk`` pins (8)
+     - 219.3 to 261.9 ps (-69.5 to -26.9)
+     - 168.5 to 202.7 ps (-50.5 to -16.3)
+     - 139.1 to 167.8 ps (-39.4 to -10.6)
+
+In brackets, against the level's register mean. Sign-off's own means
+(midway between early and late) are 641.8, 500.9 and 418.4 ps for the top's
+``clk`` and 88.0, 64.9 and 51.8 ps for ``apb_pclk``. The top's FIFO macro
+pins stand 46.8 to 60.1 ps before the register mean at the fast corner and
+73.7 to 99.3 ps at the slow one, against the plan's 30 ps (design review
+R9). At the clock tree the taps were chosen 22 to 35 ps early at the fast
+corner (record Release 1.1, closure build); what moved them further before
+the registers after that, through the routing stage's balance and repair,
+was not traced in this release. They are measured here, not corrected, and
+stay open. The partition's register-file pins are its own
+tree's, unchanged since release 1.0.
+
+Not run
+-------
+
+The context views of the hand-off model (above) were tried on the first
+build only. The fast corner's ``liberty-vs-flat`` was not run on the first
+build. The dry runs of the routing stage were stopped before detailed
+routing. Flat hold at the fast corner on the release build's routed
+database before repair was not run. The FIFO macro clock pins were measured
+and not brought to the plan. ``make checks-faults`` ran on this build's
+databases after the release runs, and every planted fault failed as it
+should (``handoff-fault``: ``output batch_retire arrives 86.8 ps later early
+than late``).

@@ -11,75 +11,92 @@ top `scamper_top` with the batch splitter, the state-bundle FIFO, the in-order
 merge, the APB configuration slave and the BIST sequencer. Every memory is the
 kit's two-port `fakeregfile_128x64`, 36 in all.
 
-![Top level, routed](runs/release_1_0.png)
+![Top level, routed](runs/release_1_1.png)
 
-The routed `scamper_top` of release 1.0: the four partitions (dark blue,
+The routed `scamper_top` of release 1.1: the four partitions (dark blue,
 drawn as black boxes) in a row under the north edge with 6.4 um channels,
 and the 54.5 um strip below them with the state-FIFO macros, the APB control
 (purple) and the splitter (green) at the west end, and the in-order merge
 and output FIFO (orange) across the east half towards the `rast_` pins.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 821b84c. Its figures come from one `make signoff`
-from a clean checkout with an empty build folder (record [Release
-1.0](runs/release_1_0.rst)), which rebuilt both levels to GDS in 1 h 50 min (partition 21 min to its views,
-top 1 h 29 min from synthesis to GDS), ran `signoff` at both levels and the project's own checks, followed by
+Release 1.1 is commit 180ea15. Its figures come from one `make signoff`
+from a clean checkout of that commit with an empty build folder (record
+[Release 1.1](runs/release_1_1.rst)), which rebuilt both levels to GDS in
+2 h 35 min with both sign-off runs and the project's checks (partition about
+25 min to its views, top 1 h 45 min from synthesis to GDS), followed by
 `signoff run signoff/NAME.toml --release` at both levels.
 
-**Both levels give SIGNOFF PASS** in that run: `reorder_part` (28 checks
-passed) and `scamper_top` (29 checks passed, the partition's run of the same
+**Both levels give SIGNOFF PASS** in that run: `reorder_part` (27 checks
+passed) and `scamper_top` (28 checks passed, the partition's run of the same
 build under `levels`). The `--release` runs gave SIGNOFF PASS for
-`reorder_part` and SIGNOFF PASS (30 checks passed) for `scamper_top`.
-The design is not signed off as a whole, because the project's own flat
-timing of both netlists misses setup by 7.6 ps at the slow corner on the batch hand-off loop across the
-partition boundary, and the top's hand-off Liberty model gives port slacks up to
-42.3 ps more optimistic than flat timing. Both stand in `signoff/pending` with
-their causes.
+`reorder_part` (28 passed) and SIGNOFF PASS (29 passed) for `scamper_top`.
+
+**Flat timing of both levels now passes** in every mode and corner
+(`make flat-timing` on the final netlists and SPEF): setup +1.9 ps at the
+slow corner (func and bist, on the batch hand-off loop) and +758.4 ps in
+shift; hold +6.2 ps at the fast corner (func and bist) and +7.0 ps in
+shift. The +1.9 ps is thin: the detailed router alone moved this loop by
+1.5 ps between builds of the same code.
+
+**The design is still not signed off as a whole**, because the top's
+hand-off Liberty model fails `make liberty-vs-flat`: it gives `rst_n` 41.0 ps
+(slow) and 29.9 ps (fast) more setup slack than flat timing of the same
+netlists, and twelve scan outputs `test_scan_out` up to 29.6 ps, against
+20 ps. Hold now passes (+11.9 and +12.7 ps). The cause at `rst_n` is traced
+(the partition's view gives its input checks as scalars at an ideal pin
+transition, while the top drives `u_part3/rst_n` with 216 ps), the scan
+outputs' only in part, and the miss stands in `signoff/pending`; until it is fixed, a user of the model should add 45 ps
+of margin at its ports or time the block flat with the hand-off netlists and
+SPEF (integration notes, Status of the views).
 
 | Target | Specification | Measured |
 | --- | --- | --- |
 | Throughput | 2.0 primitives per cycle, no bubble at batch boundaries | 2.000 per cycle; 0 bubble cycles at batch boundaries (bench `+test=workload`) |
 | Read latency, head partition to `rast_` | at most 6 cycles | 5 cycles, worst over every beat (bench `+test=workload`) |
-| Setup, slow corner, 1.0 GHz | not negative after routing, every mode | partition +1.1 ps, top +3.1 ps (sign-off); flat timing of both levels -7.6 ps (TNS -32.5 ps) across the boundary, a listed miss |
-| Hold | not negative at any corner | partition +6.2 ps, top +10.8 ps (sign-off); flat timing -1.8 ps in shift at the fast corner, a listed miss; func and bist +6.2 ps |
-| Clock limits (sign-off) | port registers within 50 ps of the mean, clock-pin slew at most 60 ps (typical) | partition 47.8 ps and 36.3 ps, top 31.4 ps and 49.5 ps |
+| Setup, slow corner, 1.0 GHz | not negative after routing, every mode | partition +1.1 ps, top +13.7 ps (sign-off); flat timing of both levels +1.9 ps (func and bist), +758.4 ps (shift) |
+| Hold | not negative at any corner | partition +6.2 ps, top +11.0 ps (sign-off); flat timing +6.2 ps (func and bist, fast), +7.0 ps (shift, fast) |
+| Clock limits (sign-off) | port registers within 50 ps of the mean, clock-pin slew at most 60 ps (typical) | partition 47.8 ps and 36.3 ps, top 42.4 ps and 47.3 ps |
 | Floorplan | 2:1, partitions in a row on the north edge | 337.4 x 168.7 um, four partitions of 71.8 x 109.4 um, strip 54.5 um (`make targets`) |
-| Partition utilization | 56% | 62.8% (sign-off) |
+| Partition utilization | 56% | 62.8% (`make targets`) |
 | Channels between partitions | at most 10 um | 6.372 um (`make targets`) |
-| SLVT share | at most 32% of cells | 0.6% (partition, 98 of 16,757 cells) and 0.5% (top, 152 of 33,622 cells) (`make targets`) |
+| SLVT share | at most 32% of cells | 0.6% (partition, 98 of 16,757 cells) and 0.5% (top, 154 of 33,607 cells) (`make targets`) |
 | Pin edges | engines north, command and APB west, rasterizer east | 2,423 top pins, none misplaced; the partition's 1,179 on their planned edges (`make targets`, `make pin-edges`) |
 | Layers | partition M1 to M6, top M1 to M7, M8 and M9 power | partition routed on M2 to M6, top on M2 to M7 (sign-off) |
-| Static IR drop | 3% per rail at 1.25 times the virus power | partition 0.474% (VDD) against its share of 0.6%; top 1.193% (VDD) against 1.8%, worst of the four head windows; 2.04% at the partition cells at 1.25 times the virus power (`make ir-split`, every head). Estimates: 1.2 mW per macro |
-| DRC, LVS | no error beyond a stock block's | DRC (258 rules) and LVS pass at both levels (sign-off) |
+| Static IR drop | 3% per rail at 1.25 times the virus power | partition 0.474% (VDD) against its share of 0.6%; top 1.171% (VDD) against 1.8%; 2.04% at the partition cells at 1.25 times the virus power, worst of VDD and VSS (`make ir-split`, every head). Estimates: 1.2 mW per macro |
+| DRC, LVS | no error beyond a stock block's | DRC and LVS pass at both levels (sign-off) |
 | Scan shift, 100 MHz | every chain shifts | 17 chains (16 of 1,211 to 1,213 flops, one of 177), 0 failed, on both final netlists (`make scan-shift`) |
-| Memory BIST | every macro, on the final netlist | 36 macros, done 787 cycles after the start, fail map 0; a planted macro fault fails (`make bist-netlist-fault`) (`make bist-netlist`) |
+| Memory BIST | every macro, on the final netlist | 36 macros, done 787 cycles after the start, fail map 0 (`make bist-netlist`) |
 | Four-state reset | no control output unknown after reset | 34 control outputs, none unknown in 401 cycles after reset (`make xcheck`) |
+| Hand-off Liberty against flat timing | at most 20 ps apart at every port | setup +41.0 ps (slow) and +29.9 ps (fast) at `rst_n`, up to +29.6 ps at 12 `test_scan_out` ports, FAIL; hold +11.9 and +12.7 ps (`make liberty-vs-flat`), a listed miss |
 
-Closed in this release: clock slew at the top (the leaf buffer of a far
-register now moves to the centre of its sinks: 49.5 ps at the worst pin, was
-64.3 ps), and the flat-timing path from the BIST select, now a two-cycle path
-with an assertion in the RTL (Top-level flow, Constraints). Open, each
-with its figure and cause in `signoff/pending`: flat timing (-7.6 ps on the
-batch hand-off loop from `u_part0/pair_ready`, which sign-off times at
-+3.1 ps through the partition's Liberty view, since the view leaves out the
-5% derate on the partition's own clock tree and wires; -1.8 ps of hold in
-shift), and the top's Liberty model, which is up to 42.3 ps more optimistic
-at its ports than flat timing of the same netlists.
+Closed in this release: flat timing (release 1.0: -7.6 ps of setup on the
+hand-off loop and -1.8 ps of hold in shift). The top's loop registers take
+their clock 40 ps after the register mean, plus the latest partition's
+lateness, with 15 ps of extra setup uncertainty in the flow for what the
+partition's views leave out; the partitions' clock pins take extra hold
+uncertainty; and the flow's port budgets count from the register that
+sign-off picks, chosen on estimated wires, which the first build of this
+release got 30 ps wrong (Top-level flow; record Release 1.1). Open: the
+Liberty model above, and the top's FIFO macro clock pins, which stand 46.8
+to 60.1 ps before the register mean at the fast corner against the plan's
+30 ps.
 
-Work toward release 1.1 (record [Release 1.1, closure
-build](runs/release_1_1_closure.rst)) changed the top's flow for both misses
-and made the hand-off Liberty a late and early pair. Its closure build
-reached detailed routing, where flat timing before repair passes hold in
-every mode and still misses setup by 26.9 ps on the same loop path. No
-release has been made from it, and release 1.0 above stays the one to use.
+## Release 1.0
+
+Release 1.0 is commit 821b84c (record [Release 1.0](runs/release_1_0.rst)),
+built by `make signoff` from a clean checkout and stays buildable from that
+commit. It gave SIGNOFF PASS at both levels (`--release` runs: `reorder_part`
+SIGNOFF PASS, `scamper_top` SIGNOFF PASS, 30 checks passed), with flat
+timing at -7.6 ps of setup on the hand-off loop and -1.8 ps of hold in
+shift, and the top's Liberty model up to 42.3 ps more optimistic than flat
+timing, so it was not signed off as a whole.
 
 The partition has 11,976 cells at synthesis (16,757 placed) against a plan
 of about 20,000. The top's own logic has 19,172 cells at synthesis against a
-plan of 14,000, and the routed top 33,622 placed cells, partitions and
-macros among them. In the fifth closure build most of that growth was hold
-buffers (5,623 by the resizer's count); they were not counted in the
-release build.
+plan of 14,000, and the routed top 33,607 placed cells in release 1.1,
+partitions and macros among them, 8,642 of them hold buffers.
 
 ## Tools
 
