@@ -241,8 +241,9 @@ The worst flat path before this release (record Release 1.0) and after it:
 
 The loop's capture registers now take the clock 119.5 ps before its launch
 register in flat timing (derated both ways), against about 114 ps in the
-closure build; the loop closes because the delay buffers and repair left
-its top half shorter. The margin of +1.9 ps is thin: the detailed router
+closure build; the loop closes because its path from the launch clock to
+the capture register's input is 33.8 ps shorter after repair (821.4 ps,
+against 855.2 ps in the closure build). The margin of +1.9 ps is thin: the detailed router
 alone moved this figure by 1.5 ps between builds of the same code (record
 Release 1.1, closure build).
 

@@ -136,13 +136,9 @@ proc partition_balance_lines {partition_names insertion stage} {
 # whether a port's path also starts or ends at them: a dict from {net
 # on_port} to a dict from instance name to CLK iterm
 proc loop_groups {} {
-    set block [ord::get_db_block]
     set groups [dict create]
     dict for {name entry} [loop_registers] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [[sta::sta_to_db_pin [lindex $entry 1]] getInst]
-        }
+        set inst [[sta::sta_to_db_pin [lindex $entry 1]] getInst]
         set iterm [$inst findITerm CLK]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         dict set groups [list [[$iterm getNet] getName] [lindex $entry 0]] [$inst getName] $iterm
@@ -164,4 +160,16 @@ proc group_centre {members} {
     }
     return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# Where the loop registers aim at the slow corner: a dict from on_port (0 or
+# 1) to ps, after the register mean. Off port paths 40 ps plus any extra the
+# caller gives; on port paths 25 ps, inside the 50 ps port skew.
+proc loop_aims {mean extra} {
+    return [dict create 0 [expr {$mean + 40.0 + $extra}] 1 [expr {$mean + 25.0}]]
+}
+
+# A loop group's mean clock arrival at one corner, in ps
+proc group_arrival {members corner} {
+    return [mean_pin_arrival [lmap name [dict keys $members] {string cat $name /CLK}] $corner]
 }

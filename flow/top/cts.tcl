@@ -424,7 +424,7 @@ estimate_parasitics -placement
 # half before repair, so registers that no port's path touches aim at 40
 # ps. Those that a port's path also starts or ends at (read_ok and slots
 # take rast_ready) stay at 25 ps, inside the 50 ps port skew.
-set loop_aims [dict create 0 [expr {[register_mean slow] + 40.0}] 1 [expr {[register_mean slow] + 25.0}]]
+set loop_aims [loop_aims [register_mean slow] 0.0]
 set loop_groups [loop_groups]
 set loop_lines {}
 set loop_index 0
@@ -432,26 +432,25 @@ dict for {group members} $loop_groups {
     lassign $group net_name on_port
     set loop_target [dict get $loop_aims $on_port]
     lassign [group_centre $members] x y
-    set pins [lmap name [dict keys $members] {string cat $name /CLK}]
-    set before [mean_pin_arrival $pins slow]
+    set before [group_arrival $members slow]
     set kind [expr {$on_port ? "on a port path" : "off port paths"}]
     if {$before >= $loop_target - 6.0} {
         lappend loop_lines [format "cts: loop leaf %s, %d registers %s at %.1f ps slow, left alone" \
-            $net_name [llength $pins] $kind $before]
+            $net_name [dict size $members] $kind $before]
         continue
     }
     set buffer [delay_clock_pin [dict values $members] loop_clock_buffer_$loop_index $x $y]
     set step 0
     while 1 {
         estimate_parasitics -placement
-        set arrival [mean_pin_arrival $pins slow]
+        set arrival [group_arrival $members slow]
         if {$arrival >= $loop_target - 6.0 || $step >= 6} break
         delay_clock_pin [$buffer findITerm A] loop_clock_delay_${loop_index}_$step \
             [expr {$x + (2 + $step) * $dbu}] [expr {$y + $dbu}]
         incr step
     }
     lappend loop_lines [format "cts: loop leaf %s, %d registers %s from %.1f to %.1f ps slow (aim %.1f), %d delay buffers" \
-        $net_name [llength $pins] $kind $before $arrival $loop_target [expr {$step + 1}]]
+        $net_name [dict size $members] $kind $before $arrival $loop_target [expr {$step + 1}]]
     incr loop_index
 }
 lappend loop_lines [format "cts: loop registers aim at %.1f ps slow off port paths and %.1f ps on them, %d leaves delayed" \

@@ -56,7 +56,6 @@ set ::clock_tree_built 1
 set ::flow_keep_parasitics 1
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 set balance_lines [partition_balance_lines $partition_names $insertion route]
 
 # Parasitics can't be estimated from global routing while it is open for
@@ -161,7 +160,7 @@ for {set round 0} {$round < 3} {incr round} {
     set mean [register_mean slow]
     set partition_late [expr {max(0.0, -[tcl::mathfunc::min {*}[dict values \
         [partition_lags_at slow $partition_names [dict get $insertion slow]]]])}]
-    set aims [dict create 0 [expr {$mean + 40.0 + $partition_late}] 1 [expr {$mean + 25.0}]]
+    set aims [loop_aims $mean $partition_late]
     if {$round == 0} {
         lappend loop_lines [format "route: latest partition %.1f ps after the register mean of %.1f ps slow" \
             $partition_late $mean]
@@ -169,11 +168,10 @@ for {set round 0} {$round < 3} {incr round} {
     set plan {}
     dict for {group members} [loop_groups] {
         lassign $group net_name on_port
-        set pins [lmap name [dict keys $members] {string cat $name /CLK}]
-        set arrival [mean_pin_arrival $pins slow]
+        set arrival [group_arrival $members slow]
         set count [expr {int(([dict get $aims $on_port] - $arrival + 6.0) / $loop_buffer_delay)}]
         lappend loop_lines [format "route: round %d, loop leaf %s, %d registers %s at %.1f ps slow (aim %.1f), %d delay buffers" \
-            $round $net_name [llength $pins] [expr {$on_port ? "on a port path" : "off port paths"}] $arrival \
+            $round $net_name [dict size $members] [expr {$on_port ? "on a port path" : "off port paths"}] $arrival \
             [dict get $aims $on_port] [expr {max(0, $count)}]]
         if {$count > 0} {
             lappend plan [list $members [expr {min($count, 4)}]]
@@ -199,7 +197,7 @@ for {set round 0} {$round < 3} {incr round} {
 set mean [register_mean slow]
 set arrivals {}
 dict for {group members} [loop_groups] {
-    lappend arrivals [mean_pin_arrival [lmap name [dict keys $members] {string cat $name /CLK}] slow]
+    lappend arrivals [group_arrival $members slow]
 }
 lappend loop_lines [format "route: loop leaves at %+.1f to %+.1f ps against the register mean of %.1f ps slow" \
     [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $mean]
