@@ -21,7 +21,19 @@ HANDOFF_CLOCKS_$(PART) := clk 1000
 HANDOFF_CLOCKS_$(TOP) := clk 1000 apb_pclk 10000
 $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval HANDOFF_LIBS_$(PART)_$(corner) := $(HANDOFF_LIBS_$(corner))) \
-    $(eval HANDOFF_LIBS_$(TOP)_$(corner) := $(HANDOFF_LIBS_$(corner)) $(VIEW_DIR)/reorder_part_$(corner).lib))
+    $(eval HANDOFF_LIBS_$(TOP)_$(corner) := $(HANDOFF_LIBS_$(corner))))
+
+# The top's Liberty comes from both levels' hand-off netlists and SPEF,
+# flat, in plain OpenSTA. The partition's come from its database.
+HANDOFF_FLAT_$(TOP) := FLAT_NETLISTS="$(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(TOP)/$(TOP).v" \
+    FLAT_SPEFS="$(foreach instance,u_part0 u_part1 u_part2 u_part3,$(instance) $(HANDOFF_DIR)/$(PART)/$(PART).spef)"
+HANDOFF_FLAT_INPUTS_$(TOP) := $(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(TOP)/$(TOP).v $(HANDOFF_DIR)/$(PART)/$(PART).spef
+HANDOFF_LIB_TOOL_$(PART) := $(HANDOFF_OPENROAD)
+HANDOFF_LIB_TOOL_$(TOP) := sta -no_init -no_splash -exit
+
+# The models are written at the input transitions that this driver gives,
+# as in both levels' constraints
+HANDOFF_INPUT_DRIVER := BUFx4_ASAP7_75t_L
 
 # Each mode's clock file with the level's port budgets. The top's shift file
 # sets its own budgets.
@@ -35,12 +47,21 @@ HANDOFF_SLOWER_typical := slow
 HANDOFF_SLOWER_fast := typical
 
 define handoff_lib
+$(HANDOFF_DIR)/$(1)/logs/$(2)_inputs.sdc: $(HANDOFF_DB_DIR_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(1).spef \
+        $(HANDOFF_LIBS_$(1)_$(2)) $(HANDOFF_FLAT_INPUTS_$(1)) $(HANDOFF_SCRIPT) | $(HANDOFF_DIR)/$(1)/logs
+	$$(HANDOFF_ENV_$(1)) VIEW=$(2) VIEW_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" MODEL_CLOCKS="$(HANDOFF_CLOCKS_$(1))" \
+	    SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef INPUT_STEP=1 INPUT_DRIVER=$(HANDOFF_INPUT_DRIVER) INPUT_TRANSITIONS=$$@ \
+	    $(HANDOFF_FLAT_$(1)) $(HANDOFF_LIB_TOOL_$(1)) $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/$(1)/logs/$(2)_inputs.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/$(2)_inputs.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_DIR)/$(1)/logs/$(2)_inputs.log
+
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DB_DIR_$(1))/final.odb $(HANDOFF_DIR)/$(1)/$(1).spef \
         $(HANDOFF_LIBS_$(1)_$(2)) $(if $(HANDOFF_SLOWER_$(2)),$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SLOWER_$(2)).lib) \
-        $(HANDOFF_SCRIPT) | $(HANDOFF_DIR)/$(1)/logs
+        $(HANDOFF_DIR)/$(1)/logs/$(2)_inputs.sdc $(HANDOFF_FLAT_INPUTS_$(1)) $(HANDOFF_SCRIPT) | $(HANDOFF_DIR)/$(1)/logs
 	$$(HANDOFF_ENV_$(1)) VIEW=$(2) VIEW_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" MODEL_CLOCKS="$(HANDOFF_CLOCKS_$(1))" \
 	    SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef $(if $(HANDOFF_SLOWER_$(2)),SLOWER_LIB=$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SLOWER_$(2)).lib) \
-	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/$(1)/logs/$(2).log 2>&1 \
+	    INPUT_TRANSITIONS=$(HANDOFF_DIR)/$(1)/logs/$(2)_inputs.sdc \
+	    $(HANDOFF_FLAT_$(1)) $(HANDOFF_LIB_TOOL_$(1)) $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/$(2).log; exit 1; }
 	@grep '^handoff:' $(HANDOFF_DIR)/$(1)/logs/$(2).log
 

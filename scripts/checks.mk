@@ -180,11 +180,11 @@ liberty-vs-flat-fault: $(LIBERTY_DIR)/flat_slow.tsv $(HANDOFF_DIR)/$(TOP)/$(TOP)
 # 100 ps late: the early model's own check must stop the view
 .PHONY: handoff-fault
 handoff-fault: tests/faults/handoff_early_model.tcl $(HANDOFF_SCRIPT) $(PART_DIR)/final.odb \
-        $(HANDOFF_DIR)/$(PART)/$(PART).spef $(HANDOFF_LIBS_fast)
+        $(HANDOFF_DIR)/$(PART)/$(PART).spef $(HANDOFF_DIR)/$(PART)/logs/fast_inputs.sdc $(HANDOFF_LIBS_fast)
 	@mkdir -p $(CHECK_FAULT_DIR)/handoff
 	if LEVEL=$(PART) LEVEL_DB=$(PART_DIR)/final.odb OUT_DIR=$(CHECK_FAULT_DIR)/handoff VIEW=fast \
 	    VIEW_LIBS="$(HANDOFF_LIBS_fast)" MODEL_CLOCKS="$(HANDOFF_CLOCKS_$(PART))" SPEF=$(HANDOFF_DIR)/$(PART)/$(PART).spef \
-	    $(HANDOFF_OPENROAD) tests/faults/handoff_early_model.tcl > $(CHECK_FAULT_DIR)/handoff_early_model.log 2>&1; then \
+	    INPUT_TRANSITIONS=$(HANDOFF_DIR)/$(PART)/logs/fast_inputs.sdc $(HANDOFF_OPENROAD) tests/faults/handoff_early_model.tcl > $(CHECK_FAULT_DIR)/handoff_early_model.log 2>&1; then \
 	    echo "handoff-fault: the view was written with early arrivals after late ones"; exit 1; fi
 	grep -E 'handoff: output \S+ arrives [0-9.]+ ps later early than late' $(CHECK_FAULT_DIR)/handoff_early_model.log
 	@echo "handoff-fault: failed as it should"

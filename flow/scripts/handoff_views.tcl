@@ -1,5 +1,6 @@
 # Hand-off views of one level, one view a session
 #   VIEW=gds|lef|verilog|spef|slow|typical|fast|func|shift|bist  LEVEL  LEVEL_DB  OUT_DIR
+#   top Liberty, in plain OpenSTA: FLAT_NETLISTS  FLAT_SPEFS (instance, file)
 
 set view $::env(VIEW)
 set level $::env(LEVEL)
@@ -13,11 +14,28 @@ proc read_text {path} {
     return $text
 }
 
+# OpenROAD's tee, for sessions of plain OpenSTA
+if {[info commands tee] eq ""} {
+    proc tee {args} {
+        upvar 1 [lindex $args [expr {[lsearch -exact $args -variable] + 1}]] captured
+        sta::redirect_string_begin
+        set status [catch {uplevel 1 [lindex $args end]} result]
+        set captured [sta::redirect_string_end]
+        if {"-quiet" ni $args} {
+            puts -nonewline $captured
+        }
+        if {$status} {
+            error $result
+        }
+        return $result
+    }
+}
+
 # Fails on any warning, so that a name matching nothing or a short SPEF stops the view
-proc read_quietly {command path} {
-    tee -variable messages [list $command $path]
-    if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*} $messages warning]} {
-        error "handoff: $path gave $warning"
+proc read_quietly {args} {
+    tee -variable messages $args
+    if {[regexp {\[WARNING [A-Z]+-[0-9]+\][^\n]*|Warning [0-9]+:[^\n]*} $messages warning]} {
+        error "handoff: [lindex $args end] gave $warning"
     }
 }
 
@@ -174,18 +192,35 @@ if {[info exists ::env(VIEW_LIBS)]} {
         read_liberty $lib
     }
 }
-read_db $::env(LEVEL_DB)
 
-set block [ord::get_db_block]
-if {[$block getName] ne $level} {
-    error "handoff: $::env(LEVEL_DB) holds [$block getName], not $level"
-}
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set signal_ports {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-        lappend signal_ports [$bterm getName]
+# The top's model is written from both levels' netlists, flat, so that the
+# partitions count with their own cells and wires. Through the partition's
+# view the model followed the view's input checks, which are scalars at an
+# ideal pin transition, and was 41.0 ps optimistic at rst_n (record
+# Release 1.1).
+set flat [info exists ::env(FLAT_NETLISTS)]
+if {$flat} {
+    if {$view ni {slow typical fast}} {
+        error "handoff: the $view view is written from the database, not flat"
+    }
+    foreach netlist $::env(FLAT_NETLISTS) {
+        read_verilog $netlist
+    }
+    link_design $level
+    set signal_ports [lmap port [get_ports *] {get_full_name $port}]
+} else {
+    read_db $::env(LEVEL_DB)
+    set block [ord::get_db_block]
+    if {[$block getName] ne $level} {
+        error "handoff: $::env(LEVEL_DB) holds [$block getName], not $level"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set signal_ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            lappend signal_ports [$bterm getName]
+        }
     }
 }
 
@@ -339,8 +374,14 @@ if {$view eq "lef"} {
     set_propagated_clock [all_clocks]
 
     # The level's extracted SPEF. extract_parasitics alone leaves the timer
-    # without wires, so the file is read back.
+    # without wires, so the file is read back. Flat, each partition's own
+    # SPEF follows under its instance.
     read_quietly read_spef $::env(SPEF)
+    if {$flat} {
+        foreach {instance spef} $::env(FLAT_SPEFS) {
+            read_quietly read_spef -path $instance $spef
+        }
+    }
 
     # Every driver with a load has its parasitics. A driver without one (a
     # dummy clock load, an unused input) has no wire to annotate.
@@ -353,7 +394,17 @@ if {$view eq "lef"} {
     foreach name [split [string trim $names] \n] {
         set name [string trim $name]
         set slash [string last / $name]
-        if {$slash < 0} {
+        if {$flat} {
+            set object [get_pins -quiet $name]
+            if {$object eq ""} {
+                set object [get_ports $name]
+            }
+            set net [get_nets -quiet -of_objects $object]
+            set loads 0
+            if {$net ne "" && $net ne "NULL"} {
+                set loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
+            }
+        } elseif {$slash < 0} {
             set net [[$block findBTerm $name] getNet]
             set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
         } else {
@@ -368,6 +419,47 @@ if {$view eq "lef"} {
     if {[llength $loaded] || $partial > 0} {
         error "handoff: SPEF leaves [llength $loaded] drivers with loads and $partial partially unannotated, [lrange $loaded 0 9]"
     }
+
+    # Input transitions. The model's arcs are tables of the output load
+    # alone, so each input's arcs hold for the transition at which they were
+    # written. At an ideal transition the top's flat-written model was 22.1 ps
+    # early in hold at test_scan_out[4], from test_mode through its port
+    # buffer and four repeaters. The inputs take the transitions that the
+    # level's own constraints give them, a driving cell at every input. A
+    # driving cell can't be taken off a port again, so a first session
+    # measures the transitions and writes them out, and the model's session
+    # reads them.
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_names} {
+            lappend data_inputs $port
+        }
+    }
+    if {[info exists ::env(INPUT_STEP)]} {
+        set_driving_cell -lib_cell $::env(INPUT_DRIVER) -pin Y $data_inputs
+        set lines {}
+        set slews {}
+        foreach port $data_inputs {
+            foreach edge {rise fall} {
+                foreach bound {max min} {
+                    set slew [get_property $port slew_${bound}_$edge]
+                    if {![string is double -strict $slew] || $slew <= 0} {
+                        error "handoff: no $bound $edge transition at [get_full_name $port] behind $::env(INPUT_DRIVER)"
+                    }
+                    lappend slews $slew
+                    lappend lines [format "set_input_transition -%s -%s %.3f \[get_ports {%s}\]" \
+                        $edge $bound $slew [get_full_name $port]]
+                }
+            }
+        }
+        set file [open $::env(INPUT_TRANSITIONS) w]
+        puts $file [join $lines \n]
+        close $file
+        puts [format "handoff: %s, %d inputs behind %s, %.1f to %.1f ps" $::env(INPUT_TRANSITIONS) \
+            [llength $data_inputs] $::env(INPUT_DRIVER) [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
+        exit
+    }
+    read_quietly read_sdc $::env(INPUT_TRANSITIONS)
 
     # No derates here: write_timing_model sets them aside while it builds the model
     set lib_file $out_dir/${level}_$view.lib
