@@ -451,6 +451,10 @@ writes them.
        come out later than the late one
      - ``handoff: output batch_retire arrives 86.8 ps later early than
        late``, and no view is written (release 1.1)
+   * - ``handoff-flat-fault``
+     - the top's slow model written flat with ``u_part3``'s SPEF left out
+     - ``handoff: SPEF leaves 16212 drivers with loads and 1175 partially
+       unannotated``, and no view is written (release 1.1 databases)
    * - ``pin-edges-fault``
      - the clean case ``tests/cases/pin_edges/good.lef`` must pass, and
        three must fail: ``off_edge.lef`` with ``out_b`` in the middle of the

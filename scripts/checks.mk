@@ -23,7 +23,7 @@ $(CHECK_DIR)/netlists/$(PART).v: $(PART_DB) scripts/write_netlist.tcl
 .PHONY: checks checks-faults xcheck xcheck-fault
 
 checks: xcheck targets flat-timing liberty-vs-flat scan-shift bist-netlist ir-split pin-edges
-checks-faults: xcheck-fault targets-fault liberty-vs-flat-fault handoff-fault scan-shift-fault bist-netlist-fault ir-split-fault pin-edges-fault
+checks-faults: xcheck-fault targets-fault liberty-vs-flat-fault handoff-fault handoff-flat-fault scan-shift-fault bist-netlist-fault ir-split-fault pin-edges-fault
 
 # Kit cell models, one copy per flavour. The kit ships RVT only, so each copy
 # renames the cells and the UDPs. Flop and latch outputs get 10 ps, because at
@@ -188,6 +188,22 @@ handoff-fault: tests/faults/handoff_early_model.tcl $(HANDOFF_SCRIPT) $(PART_DIR
 	    echo "handoff-fault: the view was written with early arrivals after late ones"; exit 1; fi
 	grep -E 'handoff: output \S+ arrives [0-9.]+ ps later early than late' $(CHECK_FAULT_DIR)/handoff_early_model.log
 	@echo "handoff-fault: failed as it should"
+
+# The top's slow model written flat with u_part3's SPEF left out: the view's
+# annotation check must stop it
+.PHONY: handoff-flat-fault
+handoff-flat-fault: $(HANDOFF_SCRIPT) $(HANDOFF_FLAT_INPUTS_$(TOP)) $(HANDOFF_DIR)/$(TOP)/$(TOP).spef \
+        $(HANDOFF_DIR)/$(TOP)/logs/slow_inputs.sdc $(HANDOFF_LIBS_slow)
+	@mkdir -p $(CHECK_FAULT_DIR)/handoff_flat
+	if LEVEL=$(TOP) LEVEL_DB=$(TOP_DIR)/final.odb OUT_DIR=$(CHECK_FAULT_DIR)/handoff_flat VIEW=slow \
+	    VIEW_LIBS="$(HANDOFF_LIBS_slow)" MODEL_CLOCKS="$(HANDOFF_CLOCKS_$(TOP))" SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef \
+	    INPUT_TRANSITIONS=$(HANDOFF_DIR)/$(TOP)/logs/slow_inputs.sdc \
+	    FLAT_NETLISTS="$(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(TOP)/$(TOP).v" \
+	    FLAT_SPEFS="$(foreach instance,u_part0 u_part1 u_part2,$(instance) $(HANDOFF_DIR)/$(PART)/$(PART).spef)" \
+	    $(HANDOFF_LIB_TOOL_$(TOP)) $(HANDOFF_SCRIPT) > $(CHECK_FAULT_DIR)/handoff_flat.log 2>&1; then \
+	    echo "handoff-flat-fault: the model was written without u_part3's wires"; exit 1; fi
+	grep -E -o 'handoff: SPEF leaves [0-9]+ drivers with loads and [0-9]+ partially unannotated' $(CHECK_FAULT_DIR)/handoff_flat.log
+	@echo "handoff-flat-fault: failed as it should"
 
 # Scan shift through every chain of both levels' netlists together
 SHIFT_DIR := $(CHECK_DIR)/scan_shift
