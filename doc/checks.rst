@@ -468,9 +468,8 @@ Results
 
 The checks of the release build, made by ``make signoff`` on the final
 netlists, databases and SPEF of both levels, are in the run record Release
-1.1. All pass but one, which stands in ``signoff/pending``: the top's Liberty
-model against flat timing (setup slack up to 41.0 ps more in the model at
-``rst_n``, and up to 29.6 ps at twelve ``test_scan_out`` ports). Flat timing
-passes in every mode and corner (setup +1.9 ps at the slow corner, hold
-+6.2 ps at the fast corner). ``make checks-faults`` ran on the same build, and every planted
-fault failed as it should.
+1.1, and all pass. Flat timing passes in every mode and corner (setup
++1.9 ps at the slow corner, hold +6.2 ps at the fast corner), and the top's
+Liberty model lies within 7.2 ps of flat timing in setup and 14.0 ps in
+hold at every port. ``make checks-faults`` ran on the same build, and every
+planted fault failed as it should.

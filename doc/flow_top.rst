@@ -839,7 +839,11 @@ rebuild the spread carried through to sign-off: setup +3.1 and +3.3 ps,
 hold +10.8 and +10.3 ps, and flat hold in shift -1.8 and -6.5 ps. The
 margins of release 1.1 (the loop registers' 25 to 40 ps of clock delay and
 15 ps of extra setup uncertainty, the partitions' extra hold uncertainty)
-are several times that spread.
+are several times that spread. The router does repeat at times: the build
+of release 1.1 at 48bcacc, whose flow differs from that of 180ea15 only in
+a rewrite of the clock-tree and routing scripts that keeps their results,
+and in the hand-off views, wrote the same final netlist, DEF and SPEF of the
+top as the build of 180ea15, byte for byte (record Release 1.1).
 
 The hold margin of 40 ps turned out too large. In run record Top level,
 second closure build, it put two hold buffers (69 ps) on each of the worst paths from
@@ -1094,8 +1098,9 @@ capacity after 3 rounds (run record Top level, wider strip).
 Open items
 ----------
 
-The misses that remain are listed in ``signoff/pending`` with their figures
-and causes, and the README gives the state of each target.
+No miss is open at release 1.1, so there is no ``signoff/pending``. A miss
+would be listed there with its figure and cause, and the README gives the
+state of each target.
 
 The top is repaired in ``func`` only, with the test pins free. In ``shift``
 the output FIFO's registers behind clock gates are untimed by OpenSTA,

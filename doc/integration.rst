@@ -200,7 +200,9 @@ Hand-off views
 comes from the level's signed-off database, ``final.odb``, or for the layout
 from the ``final.gds`` beside it. Each is written in an OpenROAD session of
 its own by ``flow/scripts/handoff_views.tcl``, and a view that fails its check
-is not written.
+is not written. The top's Liberty views are the exception: they are written
+in plain OpenSTA from both levels' hand-off netlists and SPEF, linked as one
+design (below).
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +237,9 @@ is not written.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model``, one corner per session, with that corner's
-       libraries and the level's SPEF; each clock's minimum and maximum
+       libraries and the level's SPEF (at the top, the partitions' netlist
+       and SPEF too), every input at the transition that a
+       ``BUFx4_ASAP7_75t_L`` gives it; each clock's minimum and maximum
        clock tree path replaced by the earliest and latest whole latency
        from ``report_clock_latency -include_internal_latency``
      - every driver with a load annotated from the SPEF, an arc on every port
@@ -267,8 +271,27 @@ and all three Liberty corners are timed on it with their own cell libraries
 ``clk`` at 1,000 ps, and in the top also ``apb_pclk`` at 10 ns, asynchronous
 to ``clk``. They have no driving cell, uncertainty or case analysis. Note that
 ``write_timing_model`` sets any derate aside while it builds a model, so the
-models carry none. In the top's models the four partitions are black boxes
-bound to the partition's view of the same corner.
+models carry none.
+
+The top's models are written flat. The top's netlist is linked with the
+partition's, each partition's SPEF is read under its instance, and the
+model therefore contains the partitions' own cells and wires. Written
+through the partition's view instead, the top's model inherited the view's
+input checks, which are single values computed at an ideal transition at
+the partition's pin, and it gave ``rst_n`` 41.0 ps more setup slack than
+flat timing, because the top drives ``u_part3/rst_n`` with a 216 ps
+transition (run record Release 1.1).
+
+The model's arcs are tables of the output load alone, so each input's arcs
+hold for one transition at that input. Both levels' models are written at
+the transition that a ``BUFx4_ASAP7_75t_L`` gives each input, the driver
+that sign-off assumes (Clocks, above). A first session drives the
+inputs with that cell, reads the transitions and writes them out as
+``set_input_transition`` lines, and the model's session reads them, because
+a driving cell can't be taken off a port again. At the top these come to
+10.8 to 32.4 ps at the slow corner and 5.9 to 15.8 ps at the fast one. A
+chip whose drivers are much weaker or stronger will see the first cell
+behind each pin a little slower or faster than the model says.
 
 ``write_timing_model`` gives each output a single clock to output arc, taken
 from its latest arrival, and a timer uses that arc for hold as well. The
@@ -296,28 +319,25 @@ Status of the views
 ``make handoff`` wrote every view of both levels from the release build
 (run record Release 1.1), and every view passed its check. The partition's
 views are those the top was built and signed off on. The top's three
-Liberty models give ``clk`` 539.8 to 747.7 ps of insertion delay, rising, at
-the slow corner (424.3 to 576.2 ps typical, 356.6 to 482.9 ps fast), as
-``report_clock_latency`` gives it with the partitions' internal latency;
-``write_timing_model`` alone wrote a maximum of 426.2 ps, below the minimum.
-The early models come up to 31.0 ps (slow), 22.8 ps (typical) and 17.9 ps
+Liberty models give ``clk`` 539.8 to 754.6 ps of insertion delay, rising, at
+the slow corner (424.3 to 579.6 ps typical, 356.6 to 483.3 ps fast), as
+``report_clock_latency`` gives it over every register of both levels. The
+early models come up to 31.0 ps (slow), 22.8 ps (typical) and 17.9 ps
 (fast) before the late ones at the outputs.
 
 ``make liberty-vs-flat`` compares the top's models with flat timing of the
-same netlists (chapter Project checks, Liberty against flat timing). Hold
-passes: the early models give at most 11.9 ps (slow) and 12.7 ps (fast) more
-hold slack than flat timing. Setup fails at 13 ports. The models give
-``rst_n`` 41.0 ps (slow) and 29.9 ps (fast) more setup slack than flat
-timing, and twelve of the scan outputs ``test_scan_out`` up to 29.6 ps
-(slow) and four of them up to 22.1 ps (fast), against 20 ps. For ``rst_n``
-the cause lies in the partition's view, which the top's model follows:
-``write_timing_model`` gives the partition's input checks as scalars
-computed with an ideal transition at the pin, and the top drives
-``u_part3/rst_n`` over a long wire with a 216 ps transition, behind which
-the partition's first buffer is slower than the view assumes. The scan
-outputs come from the partitions' scan chains, and the partition's view
-alone already gives ``test_scan_out[2]`` 12.3 ps more slack than flat
-timing of the partition; the rest of their difference at the top was not
-traced. A chip team that times the block by its models should therefore
-allow 45 ps of setup margin at its ports, or time it flat with the hand-off
-netlists and SPEF.
+same netlists (chapter Project checks, Liberty against flat timing), and
+passes at both corners:
+
+=======  ================================  ==================================
+Corner   Setup, model minus flat           Hold, model minus flat
+=======  ================================  ==================================
+slow     +7.2 ps at ``apb_prdata[24]``     -14.0 ps at ``test_scan_out[4]``
+fast     +4.6 ps at ``rast_seq[4]``        +7.2 ps at ``test_scan_out[15]``
+=======  ================================  ==================================
+
+A positive figure means the model leaves more slack than flat timing. The
+largest difference is pessimistic. It lies on the combinational path from
+``test_mode`` to ``test_scan_out[4]``, and 4.6 ps of it at the input pin,
+where the model offers the driver a lumped pin capacitance and flat timing a
+wire. The block can be timed by these models without extra port margin.

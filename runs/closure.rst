@@ -248,4 +248,8 @@ says so.
        gives its input checks as scalars at an ideal transition, and the
        top drives ``u_part3/rst_n`` with 216 ps; a view written at the top's
        pin transitions moved ``rst_n`` inside 20 ps on the first build and
-       left +29.0 ps at ``test_scan_out[2]`` (release_1_1); open
+       left +29.0 ps at ``test_scan_out[2]`` (release_1_1). The top's model
+       is now written flat from both levels' netlists and SPEF, with every
+       input at the transition of a ``BUFx4`` (48bcacc): setup +7.2 ps and
+       hold -14.0 ps at the slow corner, +4.6 and +7.2 ps at the fast
+       corner, ``make liberty-vs-flat`` passes (release_1_1); closed

@@ -318,3 +318,13 @@ are given from the stage that judges them.
      - 0
      - 0 router violations; sign-off DRC passes at both levels
      - partition 4,810 (63%), top 4,803 (66%)
+   * - `Release 1.1 <release_1_1.rst>`__
+     - 48bcacc
+     - both
+     - ``make signoff`` from a clean checkout: both levels byte for byte as at 180ea15, SIGNOFF PASS at both, ``--release`` at both; flat timing passes in every mode and corner; the top's Liberty model, now written flat, passes ``make liberty-vs-flat`` (setup +7.2, hold -14.0 ps)
+     - partition +1.1, top +13.7 (sign-off); flat +1.9
+     - 0 (sign-off); flat 0
+     - partition +6.2, top +11.0 (sign-off); flat +6.2 (func, fast), +7.0 (shift, fast)
+     - 0
+     - 0 router violations; sign-off DRC passes at both levels
+     - partition 4,810 (63%), top 4,803 (66%)
