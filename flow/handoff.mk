@@ -25,9 +25,11 @@ $(foreach corner,$(HANDOFF_CORNERS), \
 
 # The top's Liberty comes from both levels' hand-off netlists and SPEF,
 # flat, in plain OpenSTA. The partition's come from its database.
-HANDOFF_FLAT_$(TOP) := FLAT_NETLISTS="$(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(TOP)/$(TOP).v" \
-    FLAT_SPEFS="$(foreach instance,u_part0 u_part1 u_part2 u_part3,$(instance) $(HANDOFF_DIR)/$(PART)/$(PART).spef)"
-HANDOFF_FLAT_INPUTS_$(TOP) := $(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(TOP)/$(TOP).v $(HANDOFF_DIR)/$(PART)/$(PART).spef
+HANDOFF_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+HANDOFF_FLAT_NETLISTS := $(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(TOP)/$(TOP).v
+handoff_flat_spefs = $(foreach instance,$(1),$(instance) $(HANDOFF_DIR)/$(PART)/$(PART).spef)
+HANDOFF_FLAT_$(TOP) := FLAT_NETLISTS="$(HANDOFF_FLAT_NETLISTS)" FLAT_SPEFS="$(call handoff_flat_spefs,$(HANDOFF_PARTITIONS))"
+HANDOFF_FLAT_INPUTS_$(TOP) := $(HANDOFF_FLAT_NETLISTS) $(HANDOFF_DIR)/$(PART)/$(PART).spef
 HANDOFF_LIB_TOOL_$(PART) := $(HANDOFF_OPENROAD)
 HANDOFF_LIB_TOOL_$(TOP) := sta -no_init -no_splash -exit
 

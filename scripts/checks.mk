@@ -198,8 +198,8 @@ handoff-flat-fault: $(HANDOFF_SCRIPT) $(HANDOFF_FLAT_INPUTS_$(TOP)) $(HANDOFF_DI
 	if LEVEL=$(TOP) LEVEL_DB=$(TOP_DIR)/final.odb OUT_DIR=$(CHECK_FAULT_DIR)/handoff_flat VIEW=slow \
 	    VIEW_LIBS="$(HANDOFF_LIBS_slow)" MODEL_CLOCKS="$(HANDOFF_CLOCKS_$(TOP))" SPEF=$(HANDOFF_DIR)/$(TOP)/$(TOP).spef \
 	    INPUT_TRANSITIONS=$(HANDOFF_DIR)/$(TOP)/logs/slow_inputs.sdc \
-	    FLAT_NETLISTS="$(HANDOFF_DIR)/$(PART)/$(PART).v $(HANDOFF_DIR)/$(TOP)/$(TOP).v" \
-	    FLAT_SPEFS="$(foreach instance,u_part0 u_part1 u_part2,$(instance) $(HANDOFF_DIR)/$(PART)/$(PART).spef)" \
+	    FLAT_NETLISTS="$(HANDOFF_FLAT_NETLISTS)" \
+	    FLAT_SPEFS="$(call handoff_flat_spefs,$(filter-out u_part3,$(HANDOFF_PARTITIONS)))" \
 	    $(HANDOFF_LIB_TOOL_$(TOP)) $(HANDOFF_SCRIPT) > $(CHECK_FAULT_DIR)/handoff_flat.log 2>&1; then \
 	    echo "handoff-flat-fault: the model was written without u_part3's wires"; exit 1; fi
 	grep -E -o 'handoff: SPEF leaves [0-9]+ drivers with loads and [0-9]+ partially unannotated' $(CHECK_FAULT_DIR)/handoff_flat.log

@@ -393,7 +393,6 @@ if {$view eq "lef"} {
     set loaded {}
     foreach name [split [string trim $names] \n] {
         set name [string trim $name]
-        set slash [string last / $name]
         if {$flat} {
             set object [get_pins -quiet $name]
             if {$object eq ""} {
@@ -404,7 +403,7 @@ if {$view eq "lef"} {
             if {$net ne "" && $net ne "NULL"} {
                 set loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
             }
-        } elseif {$slash < 0} {
+        } elseif {[set slash [string last / $name]] < 0} {
             set net [[$block findBTerm $name] getNet]
             set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
         } else {
