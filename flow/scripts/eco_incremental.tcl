@@ -17,8 +17,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design {*}$design_args
-repair_timing -hold -hold_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Hold buffers keep the setup margin beyond their own delay. An HB4xp67
+# takes 103 ps at the slow corner, and without the margin the hold repair of
+# the partition's ECO left setup at -8.9 ps, whose repair then stopped in
+# the incremental global route (GRT-0703, no routed segment at a pin).
+repair_hold -hold_margin 10 -setup_margin 5
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 # Drivers that are still over the slew limit get the next stronger cell of
 # their family, or a BUFx4 beside them where the family has none. Three

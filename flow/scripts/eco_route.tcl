@@ -5,6 +5,7 @@
 # must be cut.
 
 source flow/scripts/reports.tcl
+source flow/scripts/hold_repair.tcl
 define_process_corner -ext_model_index 0 X
 read_extracted $eco_spef $eco_report_dir before
 
@@ -22,8 +23,11 @@ if {[info exists eco_max_wire_length]} {
 # to -63.0 ps after it, against the +10 ps the repair had aimed at.
 global_route -start_incremental
 repair_design {*}$design_args
-repair_timing -hold -hold_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_hold -hold_margin 10
+# Buffer removal is left out. Its first move on the partition of release
+# 1.2's first build stopped the incremental route (GRT-0703, no routed
+# segment at a pin), as removals that join two routed nets can.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 # Nets that timing repair made or changed are judged by placement estimates,
 # which came out at half the routed wire on long nets, so they are repaired

@@ -112,7 +112,8 @@ proc register_tree_input {} {
         }
     }
     if {[llength $inputs] != 1} {
-        error "clock_balance: clk feeds [llength $inputs] loads besides the spine, not the register tree alone"
+        set names [lmap iterm $inputs {[$iterm getInst] getName}]
+        error "clock_balance: clk feeds [llength $inputs] loads besides the spine ([join $names {, }]), not the register tree alone"
     }
     return [lindex $inputs 0]
 }
