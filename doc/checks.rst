@@ -245,22 +245,60 @@ prints one line a target.
        ``cmd_*`` and ``apb_*`` west, ``rast_*`` east, ``test_*``, ``clk``
        and ``rst_n`` south, and no port without a rule
    * - both
+     - ``clock_sinks``
+     - every input on a clock net is a tree buffer or inverter, a flop's
+       clock pin, a register file's ``rclk`` or ``wclk``, a clock gate's
+       ``CLK`` or a partition's ``clk``, every sink has a clock arrival, and
+       every edge-triggered register's clock pin lies on a clock net
+   * - both
      - ``clock_*``
-     - insertion delay and skew at the registers with propagated clocks at
-       the slow corner (or the corner that ``CHECK_CORNER`` names, with its
-       libraries), printed as figures once the tree exists, with the
-       register files' clock pins against the flops' mean and, at the top,
-       the partitions' ``clk`` pins apart
+     - insertion delay and skew at the flops with propagated clocks, printed
+       as figures once the tree exists, with the register files' ``rclk``
+       pins against the flops' mean and their ``wclk`` pins, the clock gates
+       and, at the top, the partitions' ``clk`` pins apart
+   * - both
+     - ``macro_clock``
+     - each register file's ``rclk`` against the mean arrival of its own
+       registers, with the worst setup and hold slack at its inputs and from
+       its read data, printed as a figure, and a failure when one of its
+       three register groups is empty
+
+The clock lines are timed with the functional SDC at the slow corner, which
+is the corner that ``make targets`` runs. Another corner is checked by hand
+with ``CHECK_CORNER`` set to ``typical`` or ``fast`` and that corner's
+libraries in ``CHECK_LIBS``, the partition's view of the same corner
+included at the top. The check stops when a kit library or the partition
+view is named for another corner, and when ``CHECK_SPEF`` is set but
+missing. With ``CHECK_SPEF`` empty the parasitics are estimated from
+placement.
 
 The specification sets no limit on skew or insertion, so those lines are
 figures. A partition's ``clk`` pin takes the clock a whole partition tree
 before its registers (about 260 ps at the slow corner), so it is listed on
-its own. Until release 1.1 the check counted those pins, and the clock
-gates' pins, among the macro pins, and release 1.0's record gave the FIFO
-macros a range from 374.0 ps that was in fact the partitions' pins. On a
-database without a clock tree the line reads ``NOT RUN`` and
-the level fails, since the figure is missing. The parasitics are those of
-``final.spef`` with a final database, otherwise estimated from placement. The
+its own, and so is a clock gate, which is a branch point and no register.
+Until release 1.1 the check counted those pins, and the clock gates' pins,
+among the macro pins, and release 1.0's record gave the FIFO macros a range
+from 374.0 ps that was in fact the partitions' pins. A sink of any other
+kind (a plain gate on the clock, a latch, a clock pin without an arrival)
+fails ``clock_sinks``, because the figures would leave it out. On a
+database without a clock tree the clock lines read ``NOT RUN`` and the level
+fails, since the figure is missing.
+
+The mean of every flop is pulled late by registers that a register file
+never talks to, such as the top's loop registers. ``macro_clock`` therefore
+compares each ``rclk`` pin with three groups of flops: the start points of
+paths to ``raddr_in`` and ``ren_in``, those to ``waddr_in``, ``wen_in``,
+``wdata_in`` and ``wmask_in``, and the flops that capture ``rdata_out``.
+A flop in two groups counts in each (``bist_mode`` feeds both sides), and
+tied pins give no group member. A start or end point that is no flop, such
+as the partition's ``rd_en`` port, is listed after the figure. For example
+the top's ``u_state_fifo.u_row1_slice0.u_macro`` reads -46.5 ps against 164
+flops at the fast corner. The plan hangs the macro clock pins about 30 ps
+early so that their inputs meet the macro's 50 ps of hold (design review,
+R9). That is a design aim and not a limit, so the line is a figure, and the
+slacks are judged by sign-off.
+
+The
 partition's own floorplan rules (macro columns, keep-outs, orientation,
 scan ports) stay with ``scripts/check_floorplan.tcl``.
 
@@ -422,9 +460,15 @@ writes them.
        its own input``, the same for chain 1, and the other 15 pass
    * - ``targets-fault``
      - ``targets_bad_floorplan.tcl`` moves ``rast_valid`` to the west edge
-       in one copy of the top, and ``u_part1`` 4 um west in another
-     - ``pin_edges FAIL 2423 pins, 1 misplaced rast_valid (west)`` and
-       ``channels FAIL 2.372, 10.372, 6.372 um``
+       in one copy of the top, and ``u_part1`` 4 um west in another.
+       ``targets_bad_clock.tcl`` puts an ``AND2x2`` on the clock net of
+       ``u_buffer.u_bank0_slice0.u_macro`` in one copy of the partition, and
+       leaves that macro's ``raddr_in`` and ``ren_in`` floating in another
+     - ``pin_edges FAIL 2423 pins, 1 misplaced rast_valid (west)``,
+       ``channels FAIL 2.372, 10.372, 6.372 um``, ``clock_sinks FAIL ...,
+       1 unclassified: fault_clock_and/A (AND2x2_ASAP7_75t_R)`` and
+       ``macro_clock FAIL u_buffer.u_bank0_slice0.u_macro: no register at
+       its read address and enable``
    * - ``bist-netlist-fault``
      - bit 37 of macro 23 (``u_part2.u_buffer.u_bank1_slice3``) stuck at 0
        in the model

@@ -328,3 +328,13 @@ are given from the stage that judges them.
      - 0
      - 0 router violations; sign-off DRC passes at both levels
      - partition 4,810 (63%), top 4,803 (66%)
+   * - `Release 1.2, first trial <release_1_2_trial.rst>`__
+     - dd6d16b
+     - both
+     - scratch build: partition to its timing ECO, which stopped (``GRT-0703``) and then passed that point with buffer removal skipped; top to the clock tree on release 1.1's partition views
+     - partition -8.9 (routed, before the ECO); top +10.0 (clock tree)
+     - not judged
+     - top +10.0 (clock tree, fast)
+     - not run
+     - not run
+     - not judged

@@ -19,9 +19,26 @@ foreach name {CHECK_ODB CHECK_LIBS CHECK_SDC} {
         exit 1
     }
 }
-foreach file [list $::env(CHECK_ODB) $::env(CHECK_SDC) {*}$::env(CHECK_LIBS)] {
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+foreach file [list $::env(CHECK_ODB) $::env(CHECK_SDC) {*}$::env(CHECK_LIBS) {*}$spef] {
     if {![file exists $file]} {
         puts "targets: FAIL ($file is missing)"
+        exit 1
+    }
+}
+
+# The corner must be the one that the libraries are named for
+set check_corner [expr {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne "" ? $::env(CHECK_CORNER) : "slow"}]
+set corner_tags {slow SS typical TT fast FF}
+if {![dict exists $corner_tags $check_corner]} {
+    puts "targets: FAIL (corner $check_corner is none of [join [dict keys $corner_tags] {, }])"
+    exit 1
+}
+foreach lib $::env(CHECK_LIBS) {
+    set tail [file tail $lib]
+    if {([regexp {_(SS|TT|FF)_} $tail -> tag] && $tag ne [dict get $corner_tags $check_corner])
+        || ([regexp {^reorder_part_([a-z]+)\.lib$} $tail -> view] && $view ne $check_corner)} {
+        puts "targets: FAIL ($tail is not a $check_corner corner library)"
         exit 1
     }
 }
@@ -156,6 +173,9 @@ if {$level eq "reorder_part"} {
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
+        if {[llength [$bterm getBPins]] == 0} {
+            lappend wrong "$name (no pin)"
+        }
         foreach bpin [$bterm getBPins] {
             incr pins
             set box [$bpin getBBox]
@@ -210,11 +230,9 @@ if {$tree_buffers == 0} {
 } else {
     read_sdc $::env(CHECK_SDC)
     set_propagated_clock [all_clocks]
-    # The libraries' corner, slow unless the caller reads others
-    set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
-    if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
-        read_spef $::env(CHECK_SPEF)
-        set parasitics "extracted, [file tail $::env(CHECK_SPEF)]"
+    if {$spef ne ""} {
+        read_spef $spef
+        set parasitics "extracted, [file tail $spef]"
     } else {
         source $::env(PLATFORM_DIR)/setRC.tcl
         estimate_parasitics -placement
@@ -222,47 +240,230 @@ if {$tree_buffers == 0} {
     }
     # Arrivals are read from the timing graph, which this builds
     sta::worst_slack_cmd max
-    foreach clock [all_clocks] {
-        set clock_name [get_name $clock]
-        # Flops, the register files' clock pins, and the partitions' clk
-        # pins, which take the clock a whole partition tree ahead of its
-        # registers. Clock gates are no sinks.
-        set flops {}
-        set macro_pins {}
-        set partition_pins {}
-        foreach pin [all_registers -clock_pins -clock $clock_name] {
-            set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-            if {$path eq "NULL"} continue
-            set arrival [expr {[$path arrival] * 1e12}]
-            set cell_name [get_name [[$pin instance] cell]]
-            if {[string match {[SD][DF]F*} $cell_name]} {
-                lappend flops $arrival
-            } elseif {$cell_name eq "fakeregfile_128x64"} {
-                lappend macro_pins $arrival
-            } elseif {$cell_name eq "reorder_part"} {
-                lappend partition_pins $arrival
+    proc clock_arrival {pin} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} {
+            return ""
+        }
+        return [expr {[$path arrival] * 1e12}]
+    }
+
+    # Clock sinks. Every input on a clock net is a buffer or inverter of the
+    # tree, or a sink of one class. The partitions' clk pins take the clock a
+    # whole partition tree ahead of their registers, and the clock gates ahead
+    # of theirs, so both are kept apart from the flops.
+    set register_pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        dict set register_pins [get_full_name $pin] 1
+    }
+    set stray_registers $register_pins
+    set tree_cells {}
+    set sinks {}
+    set class_counts {}
+    set flop_arrivals {}
+    set register_files {}
+    set unclassified {}
+    set unreached {}
+    foreach net [sta::find_all_clk_nets] {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} {
+                lappend unclassified "port [$bterm getName]"
             }
         }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set cell_name [$master getName]
+            set port [[$iterm getMTerm] getName]
+            set pin [sta::find_pin [$inst getName]/$port]
+            if {$pin eq "NULL"} {
+                lappend unclassified "[$inst getName]/$port ($cell_name, not in the timing graph)"
+                continue
+            }
+            set pin_name [get_full_name $pin]
+            dict unset stray_registers $pin_name
+            set class ""
+            if {$cell_name eq "reorder_part" && $port eq "clk"} {
+                set class partition
+            } elseif {$cell_name eq "fakeregfile_128x64" && $port in {rclk wclk}} {
+                set class $port
+            } elseif {[string match ICG* $cell_name] && $port eq "CLK"} {
+                set class gate
+            } elseif {[dict exists $register_pins $pin_name]} {
+                set class flop
+            } else {
+                if {![dict exists $tree_cells $cell_name]} {
+                    set lib_cell [get_property [$pin instance] liberty_cell]
+                    dict set tree_cells $cell_name [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}]
+                }
+                if {[dict get $tree_cells $cell_name]} continue
+            }
+            if {$class eq ""} {
+                lappend unclassified "$pin_name ($cell_name)"
+                continue
+            }
+            set arrival [clock_arrival $pin]
+            set clocks [get_property $pin clocks]
+            if {$arrival eq "" || [llength $clocks] == 0} {
+                lappend unreached "$pin_name ($cell_name)"
+                continue
+            }
+            dict incr class_counts $class
+            foreach clock $clocks {
+                dict lappend sinks "[get_name $clock] $class" $arrival
+            }
+            if {$class eq "flop"} {
+                dict set flop_arrivals [get_full_name [$pin instance]] $arrival
+            } elseif {$class eq "rclk"} {
+                dict set register_files [get_full_name [$pin instance]] [list [$pin instance] $arrival]
+            }
+        }
+    }
+    proc class_count {class} {
+        return [expr {[dict exists $::class_counts $class] ? [dict get $::class_counts $class] : 0}]
+    }
+    set strays [dict keys $stray_registers]
+    set figure [format "%d flops, %d rclk and %d wclk register-file pins, %d clock gates, %d partition clk pins" \
+        [class_count flop] [class_count rclk] [class_count wclk] [class_count gate] [class_count partition]]
+    foreach {list words} [list $unclassified unclassified $unreached "without a clock arrival" $strays unclocked] {
+        if {[llength $list]} {
+            append figure ", [llength $list] $words: [join [lrange $list 0 4] {, }]"
+        }
+    }
+    verdict clock_sinks [expr {[llength $unclassified] + [llength $unreached] + [llength $strays] == 0}] $figure
+
+    # Insertion and skew of each clock
+    proc sink_arrivals {clock class} {
+        set key "$clock $class"
+        return [expr {[dict exists $::sinks $key] ? [dict get $::sinks $key] : {}}]
+    }
+    proc mean {values} {
+        return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+    }
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set flops [sink_arrivals $clock_name flop]
         if {[llength $flops] == 0} {
-            verdict clock_$clock_name 0 "no scan flop reached"
+            verdict clock_$clock_name 0 "no flop reached"
             continue
         }
         set low [tcl::mathfunc::min {*}$flops]
         set high [tcl::mathfunc::max {*}$flops]
-        set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$flops]] / [llength $flops]}]
+        set flop_mean [mean $flops]
         set figure [format "%d flops, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps, %s corner, %s" \
-            [llength $flops] $low $high $mean [expr {$high - $low}] $check_corner $parasitics]
+            [llength $flops] $low $high $flop_mean [expr {$high - $low}] $check_corner $parasitics]
+        set macro_pins [sink_arrivals $clock_name rclk]
         if {[llength $macro_pins]} {
             set early [tcl::mathfunc::min {*}$macro_pins]
             set late [tcl::mathfunc::max {*}$macro_pins]
-            append figure [format ", %d macro clock pins at %.1f to %.1f ps (%+.1f to %+.1f against the mean)" \
-                [llength $macro_pins] $early $late [expr {$early - $mean}] [expr {$late - $mean}]]
+            append figure [format ", %d macro rclk pins at %.1f to %.1f ps (%+.1f to %+.1f against the mean)" \
+                [llength $macro_pins] $early $late [expr {$early - $flop_mean}] [expr {$late - $flop_mean}]]
         }
-        if {[llength $partition_pins]} {
-            append figure [format ", %d partition clk pins at %.1f to %.1f ps" [llength $partition_pins] \
-                [tcl::mathfunc::min {*}$partition_pins] [tcl::mathfunc::max {*}$partition_pins]]
+        set write_pins [sink_arrivals $clock_name wclk]
+        if {[llength $write_pins]} {
+            append figure [format ", %d wclk pins at %.1f to %.1f ps" [llength $write_pins] \
+                [tcl::mathfunc::min {*}$write_pins] [tcl::mathfunc::max {*}$write_pins]]
+        }
+        foreach {class words} {partition "partition clk pins" gate "clock gates"} {
+            set pins [sink_arrivals $clock_name $class]
+            if {[llength $pins]} {
+                append figure [format ", %d %s at %.1f to %.1f ps" [llength $pins] $words \
+                    [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
+            }
         }
         puts [format "targets: %-22s %-8s %s" clock_$clock_name figure $figure]
+    }
+
+    # Register files against their own registers: those whose paths end at
+    # the read address and enable, those at the write address, enable and
+    # data, and those that capture the read data. A register in two groups
+    # (bist_mode) counts in each.
+    proc worst_slack {args} {
+        set worst ""
+        foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+            set slack [expr {[$end slack] * 1e12}]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        return $worst
+    }
+    set offsets {}
+    foreach macro_name [lsort [dict keys $register_files]] {
+        lassign [dict get $register_files $macro_name] macro macro_arrival
+        set pins {read {} write {} data {}}
+        set own_pins {}
+        foreach pin [get_pins -of_objects $macro] {
+            dict set own_pins [get_full_name $pin] 1
+            switch -glob [get_property $pin lib_pin_name] {
+                raddr_in* - ren_in { dict lappend pins read $pin }
+                waddr_in* - wen_in - wdata_in* - wmask_in* { dict lappend pins write $pin }
+                rdata_out* { dict lappend pins data $pin }
+            }
+        }
+        set groups {}
+        set others {}
+        foreach group {read write data} {
+            if {$group eq "data"} {
+                set ends [get_fanout -from [dict get $pins data] -flat -endpoints_only -trace_arcs enabled]
+            } else {
+                set ends [get_fanin -to [dict get $pins $group] -flat -startpoints_only -trace_arcs enabled]
+            }
+            set found {}
+            foreach end $ends {
+                set end_name [get_full_name $end]
+                # A tied pin is its own start point
+                if {[dict exists $own_pins $end_name]} continue
+                set instance [expr {[get_property $end is_port] ? "" : [get_full_name [$end instance]]}]
+                if {[dict exists $flop_arrivals $instance]} {
+                    dict set found $instance [dict get $flop_arrivals $instance]
+                } else {
+                    dict set others $end_name 1
+                }
+            }
+            dict set groups $group [dict values $found]
+        }
+        set missing {}
+        foreach {group words} {read "read address and enable" write "write address, enable and data" data "read data"} {
+            if {[llength [dict get $groups $group]] == 0} {
+                lappend missing $words
+            }
+        }
+        set inputs [concat [dict get $pins read] [dict get $pins write]]
+        set input_setup [worst_slack -to $inputs -path_delay max]
+        set input_hold [worst_slack -to $inputs -path_delay min]
+        set read_setup [worst_slack -from [dict get $pins data] -path_delay max]
+        set read_hold [worst_slack -from [dict get $pins data] -path_delay min]
+        if {[llength $missing]} {
+            verdict macro_clock 0 "$macro_name: no register at its [join $missing { or }]"
+            continue
+        }
+        if {"" in [list $input_setup $input_hold $read_setup $read_hold]} {
+            verdict macro_clock 0 "$macro_name: a timed path to its inputs or from its read data is missing"
+            continue
+        }
+        set arrivals [concat {*}[dict values $groups]]
+        set offset [expr {$macro_arrival - [mean $arrivals]}]
+        lappend offsets $offset
+        set figure [format "%s rclk %.1f ps, %+.1f against the mean of its %d registers (%d read address and enable, %d write side, %d read data) at %.1f to %.1f ps, setup %+.1f and hold %+.1f ps at its inputs, %+.1f and %+.1f ps from its read data" \
+            $macro_name $macro_arrival $offset [llength $arrivals] [llength [dict get $groups read]] \
+            [llength [dict get $groups write]] [llength [dict get $groups data]] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            $input_setup $input_hold $read_setup $read_hold]
+        if {[dict size $others]} {
+            append figure [format ", and %d %s not at a flop: %s" [dict size $others] \
+                [expr {[dict size $others] == 1 ? "start or end point" : "start or end points"}] \
+                [join [lrange [dict keys $others] 0 4] {, }]]
+        }
+        puts [format "targets: %-22s %-8s %s" macro_clock figure $figure]
+    }
+    if {[dict size $register_files] == 0} {
+        verdict macro_clocks 0 "no register file clock pin reached in $level"
+    } elseif {[llength $offsets]} {
+        puts [format "targets: %-22s %-8s %s" macro_clocks figure \
+            [format "%d of %d register files at %+.1f to %+.1f ps against their own registers, %s corner, where the plan hangs them about 30 ps early (design review R9)" \
+                [llength $offsets] [dict size $register_files] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $check_corner]]
     }
 }
 

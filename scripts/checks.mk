@@ -90,9 +90,11 @@ targets-top: scripts/check_targets.tcl $(TOP_DB) $(STD_LIBS) $(MACRO_LIBS) $(VIE
 	$(TOP_TARGETS_ENV) $(OPENROAD) scripts/check_targets.tcl > $(TARGETS_DIR)/top.log 2>&1; \
 	    status=$$?; grep '^targets:' $(TARGETS_DIR)/top.log || tail -20 $(TARGETS_DIR)/top.log; exit $$status
 
-# The same check on a top with rast_valid on the west edge, and on one with a 10.4 um channel
-targets-fault: scripts/check_targets.tcl tests/faults/targets_bad_floorplan.tcl $(TOP_DB) $(STD_LIBS) $(MACRO_LIBS) \
-        $(VIEW_DIR)/reorder_part_slow.lib
+# The same check on a top with rast_valid on the west edge, on one with a
+# 10.4 um channel, on a partition with an AND gate on a register file's clock
+# and on one whose register file has lost its read address and enable
+targets-fault: scripts/check_targets.tcl tests/faults/targets_bad_floorplan.tcl tests/faults/targets_bad_clock.tcl \
+        $(TOP_DB) $(PART_DB) $(STD_LIBS) $(MACRO_LIBS) $(VIEW_DIR)/reorder_part_slow.lib
 	@mkdir -p $(CHECK_FAULT_DIR)
 	for fault in pin channel; do \
 	    CHECK_ODB=$(TOP_DB) FAULT=$$fault FAULT_ODB=$(CHECK_FAULT_DIR)/targets_$$fault.odb \
@@ -102,8 +104,19 @@ targets-fault: scripts/check_targets.tcl tests/faults/targets_bad_floorplan.tcl 
 	        $(OPENROAD) scripts/check_targets.tcl > $(CHECK_FAULT_DIR)/targets_$$fault.log 2>&1; then \
 	        echo "targets passed the $$fault fault"; exit 1; fi; \
 	done
+	for fault in sink macro; do \
+	    CHECK_ODB=$(PART_DB) FAULT=$$fault FAULT_ODB=$(CHECK_FAULT_DIR)/targets_$$fault.odb \
+	        $(OPENROAD) tests/faults/targets_bad_clock.tcl > $(CHECK_FAULT_DIR)/targets_$$fault.make.log 2>&1 \
+	        || { tail -5 $(CHECK_FAULT_DIR)/targets_$$fault.make.log; exit 1; }; \
+	    if $(PART_TARGETS_ENV) CHECK_ODB=$(CHECK_FAULT_DIR)/targets_$$fault.odb CHECK_SPEF= \
+	        $(OPENROAD) scripts/check_targets.tcl > $(CHECK_FAULT_DIR)/targets_$$fault.log 2>&1; then \
+	        echo "targets passed the $$fault fault"; exit 1; fi; \
+	done
 	grep -E '^targets: pin_edges +FAIL .*rast_valid \(west\)' $(CHECK_FAULT_DIR)/targets_pin.log
 	grep -E '^targets: channels +FAIL' $(CHECK_FAULT_DIR)/targets_channel.log
+	grep -E '^targets: clock_sinks +FAIL .*, 1 unclassified: fault_clock_and/A \(AND2x2_ASAP7_75t_R\)$$' $(CHECK_FAULT_DIR)/targets_sink.log
+	grep -E '^targets: macro_clock +FAIL +u_buffer\.u_bank0_slice0\.u_macro: no register at its read address and enable$$' \
+	    $(CHECK_FAULT_DIR)/targets_macro.log
 	@echo "targets-fault: failed as it should"
 
 # Flat timing in OpenSTA: both levels' netlists and parasitics, every mode at
