@@ -480,6 +480,17 @@ clock would need more delay cells at the macro pins, while the read paths
 keep 417.4 to 451.6 ps of setup at the slow corner and the write paths
 about 518 ps, so the early clock costs nothing that binds.
 
+Correction. The hold and setup figures of this section were read with
+ideal clocks, while the arrivals were propagated. ``make targets`` of
+bf8b612, which now makes this measurement (``macro_clock`` lines), gives
+the same offsets on these databases, and with propagated clocks, as
+sign-off times them, input hold of +24.0 to +42.2 ps at the fast corner,
+input setup of +427.4 to +450.2 ps and read setup of +468.5 to +491.8 ps at
+the slow one. The address group also holds the two registers of
+``ren_in``, 17 in all, which moves no offset by 0.1 ps. The pins still
+stay: a later clock would take hold from the inputs and give it to read
+paths that do not need it.
+
 Not run
 -------
 
