@@ -91,6 +91,15 @@ and sign-off verdicts, and its hand-off model failed `make liberty-vs-flat`
 at `rst_n` (+41.0 ps) and twelve scan outputs; it stays buildable from its
 commit.
 
+## After release 1.1
+
+The flow on the main branch since commit dd6d16b builds `test_scan_en` as a
+buffered tree at both levels, repairs hold with the kit's `HB` delay cells,
+gives the partitions' clock pins a measured hold margin, and feeds the
+partition spine from the middle of the row. It has been run only as far as
+the top's clock tree (record [Release 1.2, first trial](runs/release_1_2_trial.rst))
+and is not signed off. Release 1.1 above is the signed-off design.
+
 ## Release 1.0
 
 Release 1.0 is commit 821b84c (record [Release 1.0](runs/release_1_0.rst)),
