@@ -15,6 +15,7 @@ include tb/tb.mk
 include model/model.mk
 include ci.mk
 include scripts/checks.mk
+include scripts/measure.mk
 
 
 .PHONY: all

@@ -517,3 +517,22 @@ netlists, databases and SPEF of both levels, are in the run record Release
 Liberty model lies within 7.2 ps of flat timing in setup and 14.0 ps in
 hold at every port. ``make checks-faults`` ran on the same build, and every
 planted fault failed as it should.
+
+Measurements for the run records
+--------------------------------
+
+``make measure`` (``scripts/measure.mk``) measures the final databases of both
+levels and writes ``build/checks/measure/summary.txt`` with detail files beside
+it. It is a measurement, not a check with a limit, and it is not part of
+``make checks``. It gives the hold buffers of each level (instances named
+``holdN``) by the class of their worst hold path at the fast corner, with
+their count, their delay and the flow's own hold-repair lines beside them,
+the top's power by group from sign-off's instance report (clock network, hold
+buffers, scan-enable buffers, flops, other logic, FIFO macros, partitions),
+which must add up to sign-off's total, the clock arrival of every register
+class of both levels at the slow, typical and fast corners, and the
+arrival of ``test_scan_en`` at every flop, flat, at the slow and fast
+corners. The summary names the revision and the checksum of every input,
+and stops unless each level's sign-off report names the database that it
+measures. ``make measure-fault`` shows it failing on a power table that no
+longer adds up and on a netlist whose hold buffers were renamed.
