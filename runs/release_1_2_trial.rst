@@ -10,6 +10,54 @@ partition from synthesis to its timing ECO, and the top from synthesis to
 the clock tree on release 1.1's partition views. No level reached sign-off,
 so nothing here is signed off.
 
+Release 1.1 measured
+---------------------
+
+``make measure`` of eb538fd on release 1.1's final databases (the build of
+48bcacc) classifies each hold buffer by its worst hold path at the fast
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top hold buffers, by path class
+     - Buffers
+     - Delay, fast (ps)
+   * - engine-link inputs into a partition
+     - 3,131
+     - 38,916
+   * - top register to register (1,889 into the output FIFO entries, 288
+       into ``rast_data``)
+     - 2,201
+     - 32,887
+   * - test and scan (1,486 on scan links between ``u_merge`` registers)
+     - 2,051
+     - 30,605
+   * - command input
+     - 1,005
+     - 12,210
+   * - partition outputs into top registers
+     - 235
+     - 3,422
+   * - top registers into partition pins, APB
+     - 19
+     - 310
+   * - into the hand-off loop registers (functional paths)
+     - 0
+     - 0
+   * - all, ``BUFx2_ASAP7_75t_R``
+     - 8,642
+     - 118,349
+
+The hold repairs placed 3,301 of them at the clock tree and 5,341 at global
+routing and after. The partition has 2,335, 1,072 of them on its engine
+inputs. Of sign-off's 124.2 mW, the four partitions carry 92.5 mW (their own
+sign-off's 23.127 mW each), the FIFO macros 5.4 mW, the top's flops 7.9 mW,
+its clock network 5.7 mW, its other logic 10.1 mW and the hold buffers
+2.6 mW. ``test_scan_en`` reaches 15,863 of 19,575 flops later than 1,000 ps
+at the slow corner, the last at 3,153.9 ps through 5 ``BUFx2`` and 47
+``BUFx16f`` in series.
+
 What changed
 ------------
 
