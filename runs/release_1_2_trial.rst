@@ -178,6 +178,34 @@ same (setup +62.4 against +62.9 ps, hold +10.8 ps).
      - +27.3 / +9.8 ps
      - +10.0 / +10.0 ps
 
+The top then went on into the routing stage on the same views. Its clock
+balance on global-route wires needed 3 delay buffers (14 in the release
+1.1 build), and the register mean came to 528.2 ps at the slow corner and
+320.1 ps at the fast one (681.1 and 447.3 ps), with the partitions 0.4 to
+21.5 ps early at the slow corner and 14.3 to 20.2 ps late at the fast one.
+Global routing closed with no overflow. Repair on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, global route
+     - Release 1.1 build
+     - This trial
+   * - Setup, slow, before / after repair
+     - -227.6 / -26.4 ps (TNS -197.1)
+     - -265.0 / +1.0 ps (TNS 0)
+   * - Hold, fast, before / after repair
+     - -31.8 / +2.2 ps
+     - -35.4 / -0.4 ps
+   * - Hold buffers placed by the repair (``RSZ-0032``)
+     - 5,056
+     - 1,443
+
+With the clock tree's 1,038, the top holds about 2,480 hold cells ahead of
+detailed routing, against 8,357 in the release 1.1 build at that point.
+Detailed routing was stopped when the session ended, so the repair after
+it and everything later were not run.
+
 The partition placed 840 hold buffers at the clock tree and 64 at global
 routing, and came out of detailed routing at -8.9 ps of setup on its
 extracted wires. The timing ECO's setup repair then stopped in its first
