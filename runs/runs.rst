@@ -331,10 +331,10 @@ are given from the stage that judges them.
    * - `Release 1.2, first trial <release_1_2_trial.rst>`__
      - dd6d16b
      - both
-     - scratch build: partition to its timing ECO, which stopped (``GRT-0703``) and then passed that point with buffer removal skipped; top to the clock tree on release 1.1's partition views
-     - partition -8.9 (routed, before the ECO); top +10.0 (clock tree)
-     - not judged
-     - top +10.0 (clock tree, fast)
-     - not run
+     - scratch build: partition to its timing ECO, which stopped (``GRT-0703``) and then passed that point with buffer removal skipped; top through global routing on release 1.1's partition views, detailed routing stopped
+     - partition -8.9 (routed, before the ECO); top +1.0 (global route)
+     - top 0 (global route)
+     - top -0.4 (global route, fast)
+     - 0
      - not run
      - not judged
