@@ -121,9 +121,12 @@ $(VIEW_DIR)/reorder_part_%.lib: $(PART_VIEW_DB) $(VIEW_STAMP_DIR)/%.hash
 	    || { tail -20 $(VIEW_DIR)/logs/$*.log; exit 1; }
 
 # Hold margin for the partitions' clk pins, from the routed partition at the fast corner
-$(PART_HOLD_MARGIN): $(PART_VIEW_DB) flow/scripts/part_hold_margin.tcl $(VIEW_LIBS_fast)
+# A final database's SPEF lies beside it, and no other database has one, so
+# the margin can't be measured before the partition is routed
+spef_of = $(if $(filter %/final.odb,$(1)),$(dir $(1))final.spef)
+$(PART_HOLD_MARGIN): $(PART_VIEW_DB) $(call spef_of,$(PART_VIEW_DB)) flow/scripts/part_hold_margin.tcl $(VIEW_LIBS_fast)
 	@mkdir -p $(VIEW_DIR)/logs
-	PART_DB=$(PART_VIEW_DB) PART_SPEF=$(PART_DIR)/final.spef VIEW_LIBS="$(VIEW_LIBS_fast)" MARGIN_FILE=$@ \
+	PART_DB=$(PART_VIEW_DB) PART_SPEF="$(call spef_of,$(PART_VIEW_DB))" VIEW_LIBS="$(VIEW_LIBS_fast)" MARGIN_FILE=$@ \
 	    $(TOP_OPENROAD) flow/scripts/part_hold_margin.tcl > $(VIEW_DIR)/logs/hold_margin.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/logs/hold_margin.log; exit 1; }
 	@grep '^part_hold_margin:' $(VIEW_DIR)/logs/hold_margin.log

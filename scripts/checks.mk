@@ -70,7 +70,6 @@ xcheck-fault: tests/faults/xcheck_unreset_flop.py $(TOP_NETLIST) $(PART_NETLIST)
 
 # Floorplan, Vt and clock targets of each level, from its latest database
 TARGETS_DIR := $(CHECK_DIR)/targets
-spef_of = $(if $(filter %/final.odb,$(1)),$(dir $(1))final.spef)
 PART_TARGETS_ENV = CHECK_ODB=$(PART_DB) CHECK_SDC=constraints/$(PART).func.sdc \
     CHECK_LIBS="$(STD_LIBS) $(MACRO_LIBS)" CHECK_SPEF=$(call spef_of,$(PART_DB))
 TOP_TARGETS_ENV = CHECK_ODB=$(TOP_DB) CHECK_SDC=constraints/$(TOP).func.sdc \

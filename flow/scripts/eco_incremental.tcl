@@ -17,10 +17,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design {*}$design_args
-# Hold buffers keep the setup margin beyond their own delay. An HB4xp67
-# takes 103 ps at the slow corner, and without the margin the hold repair of
-# the partition's ECO left setup at -8.9 ps, whose repair then stopped in
-# the incremental global route (GRT-0703, no routed segment at a pin).
+# Hold buffers keep setup repair's 5 ps beyond their own delay, since an
+# HB4xp67 takes 103 ps at the slow corner. Buffer removal is left out, as in
+# the first round (eco_route.tcl).
 repair_hold -hold_margin 10 -setup_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 

@@ -24,9 +24,10 @@ if {[info exists eco_max_wire_length]} {
 global_route -start_incremental
 repair_design {*}$design_args
 repair_hold -hold_margin 10
-# Buffer removal is left out. Its first move on the partition of release
-# 1.2's first build stopped the incremental route (GRT-0703, no routed
-# segment at a pin), as removals that join two routed nets can.
+# Buffer removal is left out. On the partition of the first release 1.2
+# trial, setup repair's first move, a removal, stopped the incremental route
+# (GRT-0703, no routed segment at a pin), as removals that join two routed
+# nets can.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 # Nets that timing repair made or changed are judged by placement estimates,

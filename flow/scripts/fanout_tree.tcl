@@ -2,7 +2,8 @@
 
 # Electrical repair buffers such a net as a chain. The partition's
 # test_scan_en passed ten BUFx24 in series and reached its last flop 1.3 ns
-# after the pin at the slow corner, the top's 3.2 ns (record Release 1.2).
+# after the pin at the slow corner, the top's 3.2 ns (record Release 1.2,
+# first trial).
 # Here the loads are split into compact groups by halving along the longer
 # side, each group gets a buffer at its centre, and the buffers are grouped
 # again in the same way until few enough are left for the net's own driver.

@@ -11,7 +11,7 @@ proc repair_hold {args} {
         error "repair_hold: no HB cell in the libraries"
     }
     unset_dont_use $delay_cells
-    set status [catch {repair_timing -hold {*}$args} message options]
+    catch {repair_timing -hold {*}$args} message options
     set_dont_use $delay_cells
     return -options $options $message
 }

@@ -12,6 +12,9 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(PART_DB)
+if {$::env(PART_SPEF) eq "" || ![file exists $::env(PART_SPEF)]} {
+    error "part_hold_margin: no SPEF for $::env(PART_DB)"
+}
 read_spef $::env(PART_SPEF)
 create_clock -name clk -period 1000 [get_ports clk]
 set_propagated_clock [all_clocks]
