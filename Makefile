@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
 include tb/tb.mk
+include tb/control.mk
 include model/model.mk
 include ci.mk
 include scripts/checks.mk

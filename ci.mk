@@ -13,7 +13,7 @@ ci-function-top:
 ci-function-part:
 	signoff run signoff/reorder_part.toml --only $(FUNCTION_CHECKS) -j $(CI_CORES) --out $(CI_DIR)/function-part
 
-ci-flow: check-floorplan check-floorplan-fault pin-edges-fault early-part early-top
+ci-flow: check-floorplan check-floorplan-fault pin-edges-fault control-crossing control-crossing-fault early-part early-top
 
 # Floorplan and scan targets of the placed partition
 check-floorplan: $(PART_DIR)/place.odb

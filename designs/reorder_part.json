@@ -55,7 +55,8 @@
       "+test=random +seed=3",
       "+test=commit",
       "+test=reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=reorder_fill"
     ],
     "seconds": 40
   },

@@ -65,7 +65,8 @@
       "+test=random +seed=3",
       "+test=commit",
       "+test=reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=reorder_fill"
     ],
     "seconds": 10
   },

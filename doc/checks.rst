@@ -378,6 +378,80 @@ The split is only as good as the virus window. In the bench's workload only
 the bumps (design review, S5), so a pass here does not yet cover the other
 three.
 
+BIST status crossing
+--------------------
+
+``make control-crossing`` simulates ``scamper_control`` on its own in
+Verilator, with ``clk`` at 1 ns and ``apb_pclk`` at 10 ns, to show that
+``STATUS`` never gives a false picture of the BIST while its bits cross from
+``clk``. The bench ``tb/control_crossing_tb.sv`` is compiled with its own
+``sync_2ff`` (``tb/control_sync_2ff.sv``) in place of the RTL's. Its input
+reaches the first stage between 0 and 500 ps late, drawn for every
+synchronizer instance and every trial from a hash of the seed, the trial and
+the instance path, so any synchronizer the RTL has is covered without naming
+it. A quarter of the draws take 0 ps and a quarter 500 ps, because the widest
+skew between two crossings shows a fault most often.
+
+Each trial resets both domains, moves ``apb_pclk`` against ``clk`` by a
+random amount, writes ``CONTROL.BIST_START`` and reads ``STATUS`` back to
+back. The bench drives ``part_bist_done``, ``fifo_bist_done`` and the fail
+bits itself, and each partition and the FIFO finish on a cycle of their own.
+No macro fails in 40% of the trials and one to three fail in the others. Half
+the trials end with a core reset at a random cycle after done, while the
+reads go on. The bench drives and samples at falling edges. Every read
+without ``apb_pslverr`` is checked as below, where "failing" means that the
+bench set a fail bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failure line
+     - Read
+   * - ``BIST_DONE without BIST_FAIL after a failing BIST``
+     - ``BIST_DONE`` 1 and ``BIST_FAIL`` 0 in a failing trial
+   * - ``BIST_RUNNING and BIST_DONE together``
+     - both 1
+   * - ``neither BIST_RUNNING nor BIST_DONE after BIST_RUNNING was read``
+     - both 0 after an earlier read showed ``BIST_RUNNING``, before the core
+       reset
+   * - ``BIST_RUNNING after a core reset that followed BIST_DONE``
+     - ``BIST_RUNNING`` 1 after the core reset
+   * - ``BIST_FAIL after a passing BIST``
+     - ``BIST_FAIL`` 1 in a passing trial
+   * - ``no BIST_DONE with the right BIST_FAIL once done has crossed``
+     - taken more than 41 ns after the ``clk`` edge that raised
+       ``test_bist_done`` (four ``apb_pclk`` cycles and 1 ns of crossing),
+       without ``BIST_DONE`` 1 and the trial's ``BIST_FAIL``
+
+``test_bist_fail`` must also be right when ``test_bist_done`` rises, and done
+must wait for every done input. The run prints each violation with its trial
+and, once a trial, the clock phase, the failing macros and the delays of the
+BIST synchronizers. It ends with a count of each kind and ``CONTROL CROSSING
+PASS`` or ``CONTROL CROSSING FAIL``, and the target passes only on the pass
+line with no failure. ``CONTROL_TRIALS`` sets the number of trials (default
+3,000, about 45,000 reads), and ``+seed=N`` on the binary picks another
+draw. The simulation takes under two seconds after a compile of about 20
+seconds. Everything is written under ``build/control/``, and both targets
+are among the landing checks of ``make ci-flow``, not in ``make checks``.
+
+``make control-crossing-fault`` applies
+``tests/cases/control_split_status.patch`` to a copy of the control block.
+The patch gives back the earlier block, in which running, done and fail
+each crossed through a synchronizer of their own and ``STATUS`` set the three
+bits side by side. The target passes only when that run fails with at least
+one ``BIST_DONE without BIST_FAIL`` line. With the default seed it gives 52
+violations in 3,000 trials (12 done without fail, 17 running and done
+together and 23 with neither), for example:
+
+.. code-block:: text
+
+   control-crossing: FAIL trial 650, STATUS read at 264394.967 ns reads 0x28, BIST_DONE without BIST_FAIL after a failing BIST
+   control-crossing:   trial 650 had apb_pclk 467 ps after clk, failing macros 2 32, BIST synchronizer delays u_bist_active_sync 325 ps u_bist_done_sync 29 ps u_bist_fail_sync 485 ps u_bist_request_sync 110 ps
+
+Here the done bit reached its synchronizer before the ``apb_pclk`` edge and
+the fail bit after it. The current block passes all 3,000 trials, and 10,000
+trials with each of seeds 2, 3 and 4.
+
 Whole sign-off
 --------------
 

@@ -30,9 +30,12 @@ from the clock.
 Units are picoseconds and femtofarads, as in the ASAP7 Liberty. Every mode
 carries the specification's clock uncertainty (30 ps setup, 8 ps hold) and a
 5% early and late derate on cell and net delays. The ``fakeregfile_128x64``
-macros have only a typical view, so their arcs get a 10% derate and their
-setup and hold checks a 10% late derate at every corner. Figures that rest on
-that view are estimates.
+macros have only a typical view, so their arcs and checks get a 10% derate at
+every corner. The checks carry both a late and an early ``-cell_check``
+derate of 1.10, because OpenSTA scales a setup check by the late factor and
+a hold check by the early one. The macro's 50 ps setup and hold therefore
+count as 55 ps, and the hold check needs 63 ps with the 8 ps hold
+uncertainty. Figures that rest on that view are estimates.
 
 ``bist_mode`` is held at 0 in ``func`` as well. The BIST multiplexers in
 ``sram_2p_wrap`` then select the functional read and write ports, which

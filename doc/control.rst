@@ -188,7 +188,8 @@ addresses (with ``apb_paddr[1:0]`` equal to 0) are decoded.
      - Ignored, ordinary response
 
 ``STATUS`` bits from the core each pass their own synchronizer, so a read
-shows the core's state of up to four ``apb_pclk`` cycles earlier. The
+shows the core's state of up to four ``apb_pclk`` cycles earlier. The BIST
+bits are the exception, described below. The
 ``SEQ_ERROR`` bits are sticky on ``clk``. A write of 1 to an ``ERROR_CLEAR``
 bit flips that bit's own toggle, and the core clears the sticky bit when it
 sees the flip. A sequence error in the same cycle as the clear sets the bit
@@ -211,8 +212,20 @@ reset, and so does the fence, because the BIST has overwritten every macro. A
 further request before that reset is ignored. ``part_bist_fail[8n+j]`` is bit
 j of partition n, and ``fifo_bist_fail[0]`` to ``[3]`` are the FIFO's row 0
 slice 0, row 0 slice 1, row 1 slice 0 and row 1 slice 1, which gives the
-macro numbering of ``BIST_FAIL0`` and ``BIST_FAIL1``. The APB side copies
-the map once, when it sees ``BIST_DONE`` rise.
+macro numbering of ``BIST_FAIL0`` and ``BIST_FAIL1``.
+
+The BIST state crosses to APB as two bits that only rise until the next core
+reset: ``bist_started``, set at the launch, and the done bit. Each has its
+own synchronizer. The APB side copies the map in the cycle after it sees
+done, and ``STATUS`` takes ``BIST_DONE`` from that copy and ``BIST_FAIL`` as
+the OR of the copied map. ``BIST_RUNNING`` is started and not yet copied. A
+read therefore shows ``BIST_DONE`` only together with the right
+``BIST_FAIL``, and ``BIST_RUNNING`` ends in the cycle in which
+``BIST_DONE`` rises. Separate synchronizers for running, done and fail let a
+read show done without fail, or neither running nor done, when the bits
+resolved in different ``apb_pclk`` cycles. After a core reset the copy
+clears no later than the started bit falls, so no read shows
+``BIST_RUNNING`` then.
 
 Crossings
 ---------
@@ -276,18 +289,14 @@ reset input is tied high, so it tracks its source through both resets.
      - ``clk``
      - ``apb_pclk``
      - synchroniser, ``u_drained_sync``
-   * - ``bist_active``
+   * - ``bist_started``
      - ``clk``
      - ``apb_pclk``
-     - synchroniser, ``u_bist_active_sync``
+     - synchroniser, ``u_bist_started_sync``
    * - ``bist_done_q``
      - ``clk``
      - ``apb_pclk``
      - synchroniser, ``u_bist_done_sync``
-   * - ``bist_fail_q``
-     - ``clk``
-     - ``apb_pclk``
-     - synchroniser, ``u_bist_fail_sync``
    * - ``seq_sticky[3:0]``
      - ``clk``
      - ``apb_pclk``

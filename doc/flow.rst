@@ -294,15 +294,7 @@ SDC is read, such as a name that matches nothing, also stops the stage.
 
 Global placement runs once without the pins, the pins are placed beside their
 cells, and global placement runs again, timing driven, at a target density of
-0.60. ``test_scan_en`` is then built as a tree (``flow/scripts/fanout_tree.tcl``):
-its loads are split into compact groups of 16 by halving along the longer
-side, each group gets a ``BUFx4`` at its centre, and the buffers are grouped
-by eight under ``BUFx8`` buffers until at most eight are left for the port
-buffer. Electrical repair had built the net as a chain of ten ``BUFx24``,
-1,302.9 ps from the pin to the last flop at the slow corner in release 1.1.
-The tree reached its last flop at 260.6 ps on placement estimates (record
-Release 1.2, first trial). The top builds its own scan enable the same way.
-``repair_design`` then fixes slew and capacitance and cuts every wire
+0.60. ``repair_design`` then fixes slew and capacitance and cuts every wire
 at 60 um, ``detailed_placement`` legalizes the cells, and timing is reported with placement parasitics at the
 slow corner, with ideal clocks, the 5% derate and 30 ps of uncertainty.
 

@@ -694,27 +694,21 @@ from its clock-tree database. That is more than the top's tree leaves between
 its root and its registers. Hung on the register tree, the partitions came
 out up to 156 ps late, and hold repair ran out of buffers (``RSZ-0060``).
 
-The partitions therefore hang on a spine of their own from the port buffer,
-laid out as a balanced tree from the middle of the row: a ``BUFx12`` midway
-between the four ``clk`` pins, one midway between each pair, and one under
-each pin. The ``clk`` port sits at the middle of the south edge, under the
-spine's root. In release 1.1 the port stood at the west end and the spine
-ran in series from ``u_part1`` to ``u_part3``, so ``u_part3`` saw the clock
-last and every other partition and the whole register tree were delayed to
-it. Each partition then gets ``BUFx4`` delay buffers in front of its pin
-until it arrives within 8 ps of the latest partition or of the registers'
-mean less its insertion delay, whichever is later, with 12 at most on each.
-``BUFx4`` buffers go between the port buffer and the register tree's root
-when the partitions' registers come later than the top's, with 16 buffers at
-most. The insertion delay is read from the partition's view at each corner,
-midway between its ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs. Where the tree builder leaves more than one load on the port net (its
-root buffer beside a chain of its own delay buffers), a ``BUFx12``
-(``clock_register_root``) takes them, so that the register tree has one
-input. In the first trial of this spine (record Release 1.2, first trial)
-the pins arrived at 104.2 ps at the fast corner with no delay buffers,
-against 195.3 ps with 16 in release 1.1, and the register mean at the clock
-tree stage moved from 571.0 to 466.6 ps at the slow corner.
+The partitions therefore hang on a spine of their own from the port buffer.
+A ``BUFx12`` under each partition's ``clk`` pin drives that pin and the next
+partition's spine buffer, from ``u_part1`` to ``u_part3``, so ``u_part3`` sees
+the clock last. ``u_part0``'s buffer hangs on the port buffer's net beside
+``u_part1``'s: a link from ``u_part0`` to ``u_part1`` runs through the 5 um
+between the state FIFO macros and the partition row, and global routing gave
+it 500 um of guides for 78 um between its pins, over 300 ps (run record Top
+level, first route). The earlier partitions get ``BUFx4`` delay buffers in front
+of their pins until each arrives within 8 ps of ``u_part3`` at the fast
+corner, with 12 at most on each. ``BUFx4`` buffers then go between the port
+buffer and the register tree's root until the registers' mean arrival
+at the fast corner reaches the partitions' registers, that is the spine's
+arrival plus the partition's insertion delay, with 16 buffers at most. The
+insertion delay is read from the partition's view at each corner, midway
+between its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 FIFO macro taps
 ~~~~~~~~~~~~~~~
@@ -797,29 +791,17 @@ mode's bound (10,000 ps) in place of the functional 1,000 ps. At 1,000 ps
 these paths read up to -141.8 ps at global routing and held half of the
 TNS that repair went after (run record Top level, closure build).
 
-The partitions' clock pins also take extra hold uncertainty in the flow.
-The view's hold arcs hold the partition's own clock latency and input paths
-without their 5% derate, which flat timing applies, and flat timing missed
-hold by 1.8 ps from ``eng2_bat_credit`` into ``u_part2`` (run record Release
-1.0). ``flow/scripts/part_hold_margin.tcl`` measures the missing derate on
-the routed partition at the fast corner: for each input, 5% of the capture
-register's clock latency plus 5% of the data path inside the partition, on
-its worst hold path. A clock pin's uncertainty applies to every input of
-the partition, so the largest is taken (15.4 ps at ``eng_bat_credit`` on
-release 1.1's partition, with the engine-link data at 11.5 to 12.3 ps).
-Release 1.1 took 10% of the longest insertion delay in the fast view,
-21 ps. With the margin, hold repair puts its delay on the input paths ahead
-of the partition pins. The same pins keep the clock's 30 ps of setup
-uncertainty by name: the closure build set only the hold value there, which
-left the partitions' inputs with no setup uncertainty in the flow. Sign-off
-reads the mode files alone and sees no such margin.
-
-Every hold repair of both levels may use the kit's ``HB`` delay cells
-(``flow/scripts/hold_repair.tcl``), which the platform's don't-use pattern
-``*xp*`` bars. They are let in around each hold repair and barred again
-after it, so that no other repair uses them, and the resizer takes the cell
-with the most delay per area, ``HB4xp67_ASAP7_75t_R`` (41.3 ps at the fast
-corner for 0.102 um2, against 16.1 ps for 0.073 um2 with ``BUFx2``).
+The partitions' clock pins also take extra hold uncertainty in the flow, 10%
+of the longest insertion delay in the partition's fast view (21 ps in
+release 1.0's view). The view's hold arcs hold the partition's own clock
+latency and input paths without their 5% derate, which flat timing applies,
+and flat timing missed hold by 1.8 ps from ``eng2_bat_credit`` into
+``u_part2`` (run record Release 1.0). With the margin, hold repair puts
+its delay on the input paths ahead of the partition pins. The same pins keep
+the clock's 30 ps of setup uncertainty by name: the closure build set only
+the hold value there, which left the partitions' inputs with no setup
+uncertainty in the flow. Sign-off reads the mode files alone and sees no
+such margin.
 
 Routing
 -------

@@ -21,11 +21,12 @@ returned during the reset are lost because the block ignores credit pulses
 in reset. A front end that kept its state would resume in the middle of a
 stream whose earlier part the block has dropped.
 
-``rst_n`` is sampled by a synchronizer on ``clk`` and every register resets
-synchronously, so ``clk`` must run while ``rst_n`` is low, for at least two
-``clk`` cycles. ``apb_presetn`` likewise needs two ``apb_pclk`` cycles. The core leaves
-reset three cycles after ``rst_n`` rises, and ``cmd_ready`` then stays low
-until the APB side has reloaded the configuration into the core.
+``rst_n`` must be low for at least two ``clk`` cycles with ``clk`` running,
+so that the front end and the engines are reset with the block. The block
+itself resets fully on a shorter pulse of either reset (Scamper-PD
+interface, Resets). The core leaves reset three cycles after ``rst_n``
+rises, and ``cmd_ready`` then stays low until the APB side has reloaded the
+configuration into the core.
 ``apb_presetn`` can be asserted on its own. The core then keeps running on
 its last committed configuration.
 
@@ -56,11 +57,11 @@ Clock           Frequency       Notes
 ==============  ==============  ============================================
 ``clk``         1.0 GHz         Core, engine links, command and rasterizer
                                 ports. 100 MHz during scan shift.
-``apb_pclk``    100 MHz         APB only, asynchronous to ``clk``
+``apb_pclk``    up to 100 MHz   APB only, asynchronous to ``clk``
 ==============  ==============  ============================================
 
 The block has its own synchronizers for every crossing and needs no phase
-relation between the two clocks.
+or frequency relation between the two clocks.
 
 The port budgets count from the mean clock arrival at the block's registers.
 In the release build (run record Release 1.1) the mean arrival from the
@@ -148,10 +149,11 @@ Test access
 Memory BIST is started by a write of ``BIST_START`` in ``CONTROL`` or by
 ``test_bist_start``. A tester can also hold ``test_bist_mode`` high for the
 whole session to hand every macro to its BIST muxes, and it must be low in
-function. It may change only while the block is drained and no BIST runs,
-since the paths from the BIST select through the muxes are timed over two
-cycles. The BIST waits until the block has drained, then runs March C- at
-speed on all 36 macros at once and reports through ``STATUS``, ``BIST_FAIL0``,
+function. It may change only while no command is offered, ``DRAINED`` reads
+1, the trailing state words have gone out on ``rast_`` and no BIST runs, for
+the reasons given under Memory BIST in the Scamper-PD interface. The BIST
+waits until the block has drained, then runs March C- at speed on all 36
+macros at once and reports through ``STATUS``, ``BIST_FAIL0``,
 ``BIST_FAIL1``, ``test_bist_done`` and ``test_bist_fail``. The BIST
 overwrites every macro, so a core reset must follow it before any traffic.
 The block accepts no command until then.

@@ -107,8 +107,8 @@ Every port of ``scamper_top`` is synchronous to ``clk`` except the APB ports
    * - ``apb_pclk``, ``apb_presetn``
      - in
      - 1, 1
-     - APB clock, 100 MHz, asynchronous to ``clk``. APB reset, active low,
-       asynchronous at the pin.
+     - APB clock, up to 100 MHz, at any phase and ratio to ``clk``. APB
+       reset, active low, asynchronous at the pin.
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -174,10 +174,10 @@ after reset and wrapping at 1024. It is issued to engine s mod 4 as one
 ``engN_bat_valid`` pulse, in acceptance order. A descriptor is issued only
 while engine s mod 4 holds a link credit and partition s mod 4 has a free
 batch-table entry, and a descriptor that waits holds back every later
-command. Each link holds 4 credits after reset. Issue uses one, and each
-``engN_bat_credit`` pulse returns one. An engine returns a credit only for a
-descriptor that it has taken, never as initialization, so its queue must hold
-4 descriptors.
+command. Each partition's batch table holds 60 batches. Each link holds 4
+credits after reset. Issue uses one, and each ``engN_bat_credit`` pulse
+returns one. An engine returns a credit only for a descriptor that it has
+taken, never as initialization, so its queue must hold 4 descriptors.
 
 Engine N returns the primitives of its batches in issue order on
 ``engN_prim_*``, each beat tagged with the batch's sequence number and the last
@@ -201,7 +201,7 @@ pixels: XL is the least x of the three vertices shifted right by 8 bits
 YH alike. With the scissor rectangle SXMIN to SXMAX and SYMIN to SYMAX
 (inclusive, signed 16 bits), a primitive is culled when XH < SXMIN,
 XL > SXMAX, YH < SYMIN or YL > SYMAX. Culled primitives are dropped. A
-scissor with SXMIN > SXMAX culls everything.
+scissor with SXMIN > SXMAX or SYMIN > SYMAX culls everything.
 
 For a survivor the box is clipped to the scissor (CXL = max(XL, SXMIN),
 CXH = min(XH, SXMAX), and the same for y) and divided into tiles of 2^k
@@ -232,23 +232,28 @@ follows them.
 
 A state word that follows the last accepted descriptor (a trailing word) is
 emitted only while the block is drained, that is when every issued batch has
-left the block. Trailing words are emitted in arrival order. A descriptor
-that arrives while trailing words are still waiting takes the remaining ones
-as its own leading words, so every state word leaves exactly once, before the
-batch that followed it on ``cmd_``.
+been read out of its partition. Trailing words are emitted in arrival order.
+A descriptor that arrives while trailing words are still waiting takes the
+remaining ones as its own leading words, so every state word leaves exactly
+once, before the batch that followed it on ``cmd_``.
 
 The block sustains two primitives per cycle with 32-primitive batches and
 each engine returning a primitive every other cycle, with no idle beat at a
 batch boundary. A head batch that ends with nothing left to read (a batch the
 engine culled completely, or one whose last primitives were culled after the
-rest had been read) costs one cycle with no output beat. From the head
+rest had been read) costs one cycle with no output beat. Leading state
+words that are in the FIFO go out one a cycle, and the batch's first pair,
+if it is ready, follows the last of them in the next cycle. From the head
 partition's read address to ``rast_valid`` takes five cycles, within the
 specification's six.
 
 ``rast_ready`` can be low for any number of cycles. The block then fills its
 output FIFO, its reorder buffers and batch tables, lowers ``engN_prim_ready``
 when a reorder buffer is full, and lowers ``cmd_ready`` when the engines'
-credits or batch-table entries run out. No data is lost or reordered.
+credits or batch-table entries run out. No data is lost or reordered. A
+beat holds a reorder entry from the cycle it is taken until the partition has
+culled it, so with one entry left ``engN_prim_ready`` can also be low for the
+two cycles after a beat that is then culled.
 
 Where requests meet
 -------------------
@@ -292,10 +297,11 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` and ``apb_presetn`` are synchronized inside the block. Each must be
-held low for at least two cycles of its own clock, with the clock running. The
-core leaves reset three cycles after ``rst_n`` rises, and all four partitions
-leave it in the same cycle.
+``rst_n`` and ``apb_presetn`` are synchronized inside the block. ``rst_n``
+must be held low for at least two ``clk`` cycles with the clock running,
+because the command front end and the engines share it. A shorter pulse on
+either pin also resets the block fully. The core leaves reset three cycles
+after ``rst_n`` rises, and all four partitions leave it in the same cycle.
 
 While the core is in reset: ``cmd_ready``, every ``engN_prim_ready``,
 ``engN_bat_valid`` and ``rast_valid`` are low, credit pulses are ignored, and
@@ -327,8 +333,9 @@ The APB slave has no wait states, except that a transfer that starts while
 the APB domain is still leaving reset is held with ``apb_pready`` low until the
 registers are out of reset, at most six ``apb_pclk`` cycles after
 ``apb_presetn`` rises. Addresses that are not listed complete with
-``apb_pslverr``, read 0 and ignore writes.
-Registers marked core are core-domain registers.
+``apb_pslverr``, read 0 and ignore writes. Bits that are not listed read 0
+and ignore writes, and ``CONTROL`` and ``ERROR_CLEAR`` read 0. Registers
+marked core are core-domain registers.
 
 .. list-table::
    :header-rows: 1
@@ -349,16 +356,19 @@ Registers marked core are core-domain registers.
      - WO
      - core
      - Bit 0 ``COMMIT``: writing 1 commits the configuration registers. Bit 1
-       ``BIST_START``: writing 1 starts the memory BIST. Reads 0.
+       ``BIST_START``: writing 1 starts the memory BIST.
    * - 0x008
      - ``STATUS``
      - RO
      - core
      - Bit 0 ``COMMIT_PENDING``, bit 1 ``RELOAD_PENDING``, bit 2
        ``BIST_RUNNING``, bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``, bit 5
-       ``DRAINED`` (every accepted descriptor has been issued and its batch has
-       left the block), bits 11:8 ``SEQ_ERROR`` (sticky, one per engine).
-       Reset 0 but for ``RELOAD_PENDING``.
+       ``DRAINED`` (no command waits in the splitter's input buffer and every
+       issued batch has been read out of its partition, though its last beats
+       can still be on their way to ``rast_``), bits 11:8 ``SEQ_ERROR``
+       (sticky, one per engine). Reset 0 but for ``RELOAD_PENDING``, and
+       ``DRAINED`` reads 1 once the core has left reset with nothing
+       accepted.
    * - 0x00C
      - ``ERROR_CLEAR``
      - WO
@@ -391,7 +401,12 @@ Registers marked core are core-domain registers.
      - Bits 3:0: fail bit of macros 32 to 35
 
 Core-domain status reaches APB through synchronizers, so a read of
-``STATUS`` shows the core's state of up to 4 ``apb_pclk`` cycles earlier.
+``STATUS`` shows the core's state of up to 4 ``apb_pclk`` cycles earlier. A
+read shows ``BIST_DONE`` only together with its ``BIST_FAIL``, and
+``BIST_RUNNING`` falls in the cycle in which ``BIST_DONE`` rises. The other
+bits from the core cross one synchronizer each, so two of them that change
+in one core cycle (two engines' ``SEQ_ERROR`` bits, for example) can show
+one read apart.
 ``COMMIT_PENDING`` and ``RELOAD_PENDING`` rise in the cycle after the write
 that starts them. Macro n is in partition n div 8 for n below 32, in bank
 (n mod 8) div 4 and slice n mod 4, and macros 32 to 35 are the state-bundle
@@ -409,10 +424,13 @@ and ``test_bist_done`` rise when every macro has finished, within 1,600
 cycles of the start, and ``BIST_FAIL``, ``test_bist_fail`` and the fail map
 show which macros read a wrong bit. They hold until the next core reset.
 ``test_bist_mode`` hands every macro to the BIST muxes for the whole test
-session. It doesn't start the test. It may change only while the block is
-drained and no BIST runs, and it is held for the whole session, because the
-BIST muxes' select is timed over two cycles and every macro port must be idle
-in the cycle after it changes.
+session. It doesn't start the test. It may change only while no command is
+offered on ``cmd_``, ``DRAINED`` reads 1, every trailing state word has gone
+out on ``rast_`` and no BIST runs, and it is held for the whole session. The BIST
+muxes' select is timed over two cycles, so every macro port must be idle in
+the cycle after it changes. ``DRAINED`` alone is not enough, because trailing
+state words still pass through the state-bundle FIFO's macros while it
+reads 1.
 
 Partition ports
 ---------------
@@ -501,8 +519,13 @@ captured by a flip-flop inside the partition except ``rd_en``.
      - Scan, four chains
 
 ``pair_ready``, ``last_pair``, ``head_valid`` and ``head_gap`` come straight
-from flip-flops and describe the cycle in which they are seen, so the top can
-read them in the same cycle as it raises ``rd_en``. A read with ``last_pair``
-high retires the batch and ``batch_retire`` pulses in the next cycle.
+from flip-flops, so the top can read them in the same cycle as it raises
+``rd_en``. They describe the cycle in which they are seen, except just after
+a retire. A read with ``last_pair`` high retires the batch, and
+``batch_retire`` pulses in the next cycle. After that read, ``pair_ready``
+and ``last_pair`` are low for two cycles and ``head_valid`` for one while the
+head registers reload from the batch table, and ``head_gap`` follows with
+``head_valid``. The top never needs them then, because each of the other
+three partitions takes at least one read before the head returns.
 ``pair_ready`` is high with both lanes empty for a complete oldest batch that
 has nothing left to read.

@@ -221,7 +221,7 @@ Clocks, resets and modes
 ------------------------
 
 ``clk`` clocks everything except the APB slave, which runs on ``apb_pclk``
-(100 MHz, asynchronous). Configuration crosses into ``clk`` by a toggle
+(up to 100 MHz, asynchronous). Configuration crosses into ``clk`` by a toggle
 handshake that copies held shadow registers, and status comes back the same
 way. Clock gates and synchronizers are always ``clock_gate`` and
 ``sync_2ff`` instances.
@@ -488,12 +488,12 @@ Size
 
 We plan about 20,000 cells per partition and 14,000 of the top's own, about
 94,000 placed cells in all, with 36 macros. The batch table is built from
-flip-flops, so ``BATCH_TABLE_DEPTH`` moves the partition's size most. It is
-planned at 48 and any value from 32 to 60 is accepted. At 48 the table limits
-issue only when a partition's outstanding batches average fewer than about
-five primitives (256 / 48). At most 4 x 60 = 240 batches are outstanding,
-well inside the 1,024 sequence numbers, so a sequence compare is never
-ambiguous.
+flip-flops, so ``BATCH_TABLE_DEPTH`` moves the partition's size most. Any
+value from 32 to 60 is accepted, and the design is built with 60. The table
+then limits issue only when a partition's outstanding batches average fewer
+than about four primitives (256 / 60). At most 4 x 60 = 240 batches are
+outstanding, well inside the 1,024 sequence numbers, so a sequence compare
+is never ambiguous.
 
 Status
 ------

@@ -64,7 +64,7 @@ million.
      - 2
      - 2
    * - batch-table entries a partition
-     - 48
+     - 60
      - 1
      - 1
    * - link credits an engine
@@ -185,7 +185,11 @@ follow them.
   ``vis >= 2`` or the batch is complete with ``vis = rem``, and
   ``last_pair`` is ``pair_ready`` with the batch complete and ``rem <= 2``.
   A read takes ``min(2, rem)`` entries, so a complete batch with ``rem = 0``
-  gives the empty beat.
+  gives the empty beat. After a read with ``last_pair`` the design instead
+  holds the flags low for a cycle or two while the head registers reload
+  from the table (Scamper-PD interface, Partition ports). The merge model,
+  with two partitions, has no such cycles. With four partitions the head
+  never comes back during them.
 * A read of a batch with nothing left still takes an output credit, because
   the merge cannot tell it from a full pair when it raises ``rd_en``. The
   credit comes back when the empty beat is dropped at the AND stage.
@@ -196,7 +200,8 @@ follow them.
   cycle's reads, so an entry is written no earlier than the cycle after its
   read.
 * APB holds the shadow registers while a commit or reload is outstanding.
-  A write to them in that time waits.
+  A write to them in that time is refused with ``apb_pslverr``, without a
+  wait state.
 * The core samples the APB reset and the request toggle together. The toggle
   is reset at least one ``apb_pclk`` cycle before the APB reset is released,
   so the core never sees the release with a stale toggle.

@@ -237,6 +237,18 @@ seed (seed 1 mixed traffic, 2 full buffers, 3 sequence wrap).
        slice 3) stuck at 0; a BIST from APB with bit 0 of macro 34 (state
        FIFO row 1, slice 0) stuck at 0; traffic after each core reset
      -
+   * - ``+test=reorder_fill``
+     - Engine 0 is paused on batch 0, so partition 1 is never read while
+       engine 1 returns the 400 primitives of batch 1, one in every cycle
+       with ``eng1_prim_ready`` high. Under a scissor that ends at x = 32,766
+       every fourth primitive lies at x = 32,767 and is culled, and the
+       others survive. ``eng1_prim_ready`` must stay high until the 256th
+       survivor has been taken, except in the two cycles after a culled beat
+       is taken, and then stay low for 1,500 cycles with no further
+       survivor taken. Engine 0 is then released and the rest of batch 1 is
+       checked on ``rast_``. The same batch follows under the full-range
+       scissor, where all 400 survive
+     -
 
 Faults are planted through the macro model's ``fakeregfile_fault`` package.
 Its target is a dotted list of instance names
@@ -359,7 +371,7 @@ signoff supplies the kit's cells on its own.
 Results
 -------
 
-All eight runs pass on the RTL. Figures from ``make bench``:
+All nine runs pass on the RTL. Figures from ``make bench``:
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +566,9 @@ Known gaps
 - BIST results are judged with ``test_bist_mode`` high. With it low only the
   wait for the drain and ``test_bist_done`` are checked.
 - The exact cycles of ``cmd_ready`` and ``engN_prim_ready`` outside reset
-  are not checked, only that no data is lost or reordered.
+  are not checked, only that no data is lost or reordered. The one
+  exception is ``eng1_prim_ready`` while partition 1 fills in
+  ``+test=reorder_fill``.
 - ``STATUS`` is read only at rest, since it shows the core's state of up to
   four ``apb_pclk`` cycles earlier.
 - The partition is tested only through the top, so reads that the merge

@@ -1,7 +1,6 @@
 # reorder_part clock tree, macro clock taps and timing repair at both corners
 source flow/scripts/corners.tcl
 source flow/scripts/reports.tcl
-source flow/scripts/hold_repair.tcl
 set part_dir $::env(PART_DIR)
 set report_dir $part_dir/cts
 file mkdir $report_dir
@@ -407,7 +406,7 @@ estimate_parasitics -placement
 # Electrical and timing repair at both corners
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_hold -hold_margin 10
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -96,13 +96,13 @@ SYNTH_SETTINGS := $(VT_FLAVORS) $(DONT_USE) $(CLOCK_PERIOD_PS)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scripts/platform.tcl flow/scripts/scan_swap.tcl \
     flow/scripts/pins.tcl $(PART_SDC) $(STD_LEFS) $(MACRO_LEFS) $(TECH_LEF)
 PDN_INPUTS := flow/pdn.tcl flow/scripts/strap_offset.tcl flow/scripts/platform.tcl
-PLACE_INPUTS := flow/place.tcl flow/scripts/fanout_tree.tcl flow/scripts/platform.tcl flow/scripts/pins.tcl $(PART_SDC) \
+PLACE_INPUTS := flow/place.tcl flow/scripts/platform.tcl flow/scripts/pins.tcl $(PART_SDC) \
     $(PLATFORM_DIR)/setRC.tcl
 PLACE_SETTINGS := $(PLACE_DONT_USE)
 SCAN_INPUTS := flow/scan.tcl flow/scripts/scan_common.tcl flow/scripts/platform.tcl
-CTS_INPUTS := flow/scripts/reports.tcl flow/scripts/hold_repair.tcl flow/cts.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
-ROUTE_INPUTS := flow/scripts/reports.tcl flow/scripts/hold_repair.tcl flow/scripts/routing_layers.tcl flow/route.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
-ECO_INPUTS := flow/scripts/reports.tcl flow/scripts/hold_repair.tcl flow/scripts/routing_layers.tcl flow/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_incremental.tcl flow/scripts/eco_markers.tcl flow/scripts/write_final.tcl flow/scripts/corners.tcl \
+CTS_INPUTS := flow/scripts/reports.tcl flow/cts.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
+ROUTE_INPUTS := flow/scripts/reports.tcl flow/scripts/routing_layers.tcl flow/route.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
+ECO_INPUTS := flow/scripts/reports.tcl flow/scripts/routing_layers.tcl flow/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_incremental.tcl flow/scripts/eco_markers.tcl flow/scripts/write_final.tcl flow/scripts/corners.tcl \
     $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(FAST_LIBS)
 GDS_INPUTS := $(CELL_KLAYOUT_TECH) $(CELL_GDS_FILES)
 

@@ -44,10 +44,6 @@ source flow/scripts/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 global_placement -timing_driven -density $density
 
-# Scan enable as a tree, ahead of the electrical repair that would chain it
-source flow/scripts/fanout_tree.tcl
-puts [join [build_fanout_tree [port_fanout_net test_scan_en] scan_enable_tree] \n]
-
 # Electrical repair and legal positions. Wires are cut at 60 um: a buffer
 # whose 17 loads spread over 36 by 40 um kept 529 ps of slew after routing,
 # because its routed wire came to twice the placement estimate.

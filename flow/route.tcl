@@ -1,7 +1,6 @@
 # reorder_part global and detailed routing
 source flow/scripts/corners.tcl
 source flow/scripts/reports.tcl
-source flow/scripts/hold_repair.tcl
 set part_dir $::env(PART_DIR)
 set report_dir $part_dir/route
 file mkdir $report_dir
@@ -33,7 +32,7 @@ tee -quiet -file $report_dir/global_route_hold_before.txt {report_checks -path_d
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_hold -hold_margin 8
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 check_placement -verbose

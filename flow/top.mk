@@ -58,11 +58,8 @@ TOP_ENV := DESIGN=$(TOP) TOP_DIR=$(TOP_DIR) THREADS=$(TOP_THREADS) DONT_USE="$(T
     MACRO_LIBS="$(MACRO_LIBS) $(VIEW_DIR)/reorder_part_slow.lib"
 
 # From the clock tree on, the fast corner too, with the partition's fast view
-# and the hold margin that its clk pins take
-PART_HOLD_MARGIN := $(VIEW_DIR)/reorder_part_hold_margin.txt
 TOP_CORNER_ENV := FAST_MACRO_LIBS="$(MACRO_LIBS) $(VIEW_DIR)/reorder_part_fast.lib" \
-    PART_SLOW_LIB=$(VIEW_DIR)/reorder_part_slow.lib PART_FAST_LIB=$(VIEW_DIR)/reorder_part_fast.lib \
-    PART_HOLD_MARGIN=$(PART_HOLD_MARGIN)
+    PART_SLOW_LIB=$(VIEW_DIR)/reorder_part_slow.lib PART_FAST_LIB=$(VIEW_DIR)/reorder_part_fast.lib
 
 # The partition's own layout goes into the top's GDS once it is routed. Until
 # then the partition stays an empty cell, as the register file always does.
@@ -88,12 +85,12 @@ TOP_SYNTH_INPUTS := flow/top/synth.tcl flow/scripts/merge_libs.py $(TOP_RTL) $(S
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/scripts/platform.tcl flow/scripts/scan_swap.tcl \
     $(TOP_SDC_FUNC) $(STD_LEFS) $(MACRO_LEFS) $(TECH_LEF)
 TOP_PDN_INPUTS := flow/top/pdn.tcl flow/top/power_sources.tcl flow/scripts/platform.tcl
-TOP_PLACE_INPUTS := flow/top/place.tcl flow/scripts/fanout_tree.tcl flow/top/pins.tcl flow/scripts/platform.tcl $(TOP_SDC_FUNC) \
+TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/pins.tcl flow/scripts/platform.tcl $(TOP_SDC_FUNC) \
     $(PLATFORM_DIR)/setRC.tcl
 TOP_SCAN_INPUTS := flow/top/scan.tcl flow/scripts/scan_common.tcl flow/scripts/platform.tcl
-TOP_CTS_INPUTS := flow/scripts/reports.tcl flow/scripts/hold_repair.tcl flow/top/clock_balance.tcl flow/top/cts.tcl flow/top/corners.tcl $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
-TOP_ROUTE_INPUTS := flow/scripts/reports.tcl flow/scripts/hold_repair.tcl flow/top/clock_balance.tcl flow/top/handoff.tcl flow/top/route.tcl flow/top/route_repair.tcl flow/top/corners.tcl $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
-TOP_ECO_INPUTS := flow/scripts/reports.tcl flow/scripts/hold_repair.tcl flow/top/eco.tcl flow/scripts/eco_route.tcl flow/scripts/write_final.tcl flow/top/corners.tcl \
+TOP_CTS_INPUTS := flow/scripts/reports.tcl flow/top/clock_balance.tcl flow/top/cts.tcl flow/top/corners.tcl $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
+TOP_ROUTE_INPUTS := flow/scripts/reports.tcl flow/top/clock_balance.tcl flow/top/handoff.tcl flow/top/route.tcl flow/top/route_repair.tcl flow/top/corners.tcl $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
+TOP_ECO_INPUTS := flow/scripts/reports.tcl flow/top/eco.tcl flow/scripts/eco_route.tcl flow/scripts/write_final.tcl flow/top/corners.tcl \
     $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(FAST_LIBS)
 TOP_GDS_INPUTS := $(CELL_KLAYOUT_TECH) $(CELL_GDS_FILES)
 
@@ -102,9 +99,9 @@ $(eval $(call top_stamp,$(TOP_STAMP_DIR)/floorplan.hash,$(TOP_FLOORPLAN_INPUTS),
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/pdn.hash,$(TOP_PDN_INPUTS),,))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/place.hash,$(TOP_PLACE_INPUTS),,$(PLACE_DONT_USE)))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/scan.hash,$(TOP_SCAN_INPUTS),,))
-$(eval $(call top_stamp,$(TOP_STAMP_DIR)/cts.hash,$(TOP_CTS_INPUTS) $(PART_HOLD_MARGIN),$(FAST_LIBS) $(PART_HOLD_MARGIN),$(PLACE_DONT_USE)))
-$(eval $(call top_stamp,$(TOP_STAMP_DIR)/route.hash,$(TOP_ROUTE_INPUTS) $(PART_HOLD_MARGIN),$(FAST_LIBS) $(PART_HOLD_MARGIN),$(PLACE_DONT_USE)))
-$(eval $(call top_stamp,$(TOP_STAMP_DIR)/eco.hash,$(TOP_ECO_INPUTS) $(PART_HOLD_MARGIN),$(FAST_LIBS) $(PART_HOLD_MARGIN),$(PLACE_DONT_USE) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)))
+$(eval $(call top_stamp,$(TOP_STAMP_DIR)/cts.hash,$(TOP_CTS_INPUTS),$(FAST_LIBS),$(PLACE_DONT_USE)))
+$(eval $(call top_stamp,$(TOP_STAMP_DIR)/route.hash,$(TOP_ROUTE_INPUTS),$(FAST_LIBS),$(PLACE_DONT_USE)))
+$(eval $(call top_stamp,$(TOP_STAMP_DIR)/eco.hash,$(TOP_ECO_INPUTS),$(FAST_LIBS),$(PLACE_DONT_USE) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)))
 $(eval $(call top_stamp,$(TOP_STAMP_DIR)/gds.hash,$(TOP_GDS_INPUTS),,$(TOP_GDS_ALLOW_EMPTY)))
 
 # Partition views, one OpenROAD session each
@@ -119,17 +116,6 @@ $(VIEW_DIR)/reorder_part_%.lib: $(PART_VIEW_DB) $(VIEW_STAMP_DIR)/%.hash
 	VIEW=$* VIEW_DIR=$(VIEW_DIR) PART_DB=$(PART_VIEW_DB) VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	    $(TOP_OPENROAD) flow/scripts/part_views.tcl > $(VIEW_DIR)/logs/$*.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/logs/$*.log; exit 1; }
-
-# Hold margin for the partitions' clk pins, from the routed partition at the fast corner
-# A final database's SPEF lies beside it, and no other database has one, so
-# the margin can't be measured before the partition is routed
-spef_of = $(if $(filter %/final.odb,$(1)),$(dir $(1))final.spef)
-$(PART_HOLD_MARGIN): $(PART_VIEW_DB) $(call spef_of,$(PART_VIEW_DB)) flow/scripts/part_hold_margin.tcl $(VIEW_LIBS_fast)
-	@mkdir -p $(VIEW_DIR)/logs
-	PART_DB=$(PART_VIEW_DB) PART_SPEF="$(call spef_of,$(PART_VIEW_DB))" VIEW_LIBS="$(VIEW_LIBS_fast)" MARGIN_FILE=$@ \
-	    $(TOP_OPENROAD) flow/scripts/part_hold_margin.tcl > $(VIEW_DIR)/logs/hold_margin.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/logs/hold_margin.log; exit 1; }
-	@grep '^part_hold_margin:' $(VIEW_DIR)/logs/hold_margin.log
 
 # Top stages
 # Synthesis takes only the partition's ports from its slow view, and
@@ -165,7 +151,7 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/place.odb $(TOP_STAMP_DIR)/scan.hash
 	    || { tail -20 $(TOP_LOG_DIR)/scan.log; exit 1; }
 	@grep '^scan: [0-9]* core' $(TOP_LOG_DIR)/scan.log
 
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/scan.odb $(VIEW_DIR)/reorder_part_fast.lib $(PART_HOLD_MARGIN) $(TOP_STAMP_DIR)/cts.hash
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/scan.odb $(VIEW_DIR)/reorder_part_fast.lib $(TOP_STAMP_DIR)/cts.hash
 	$(TOP_ENV) $(TOP_CORNER_ENV) $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOG_DIR)/cts.log 2>&1 \
 	    || { tail -20 $(TOP_LOG_DIR)/cts.log; exit 1; }
 	@cat $(TOP_DIR)/cts/summary.txt

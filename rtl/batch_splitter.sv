@@ -204,8 +204,8 @@ module batch_splitter
 
   assign drained_next = fence & ~cmd_ready & ~buffer_valid_next[0] & tables_empty_next;
 
-  // Every accepted descriptor issued and its batch retired, fence or not, for
-  // the DRAINED status bit
+  // No command, state word or descriptor, left in the input buffer and every
+  // issued batch retired, fence or not, for the DRAINED status bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drained <= 1'b0;

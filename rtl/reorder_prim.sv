@@ -401,15 +401,15 @@ module reorder_prim
   assign room_gain = ENTRY_WIDTH'(stage1_drop) + ENTRY_WIDTH'(freed[1]) + ENTRY_WIDTH'(freed[0]);
   assign room_next = room + room_gain - ENTRY_WIDTH'(in_valid);
 
-  // The ready seen in a cycle does not yet count the beat taken at its start
-  // edge, nor one taken at its end, so two entries are held back.
+  // room_next does not count a beat taken at the end of this cycle, so the
+  // next cycle's ready needs two free entries after a take and one without.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= ENTRY_WIDTH'(BUFFER_ENTRIES);
       eng_prim_ready <= 1'b0;
     end else begin
       room <= room_next;
-      eng_prim_ready <= |room_next[ENTRY_WIDTH-1:1];
+      eng_prim_ready <= (|room_next[ENTRY_WIDTH-1:1]) | (room_next[0] & ~in_take);
     end
   end
 

@@ -4,7 +4,10 @@
 // toggle to commit or reload it. The core raises the fence, waits for drained,
 // copies the held shadows in one cycle and echoes the toggle back. Status bits
 // return through one synchronizer each, and the BIST is started and gathered
-// on clk. While either side is in reset the core copies nothing.
+// on clk. The BIST state crosses as a started and a done bit, both of which
+// only rise until a core reset, and APB shows done and fail together from
+// the capture that waits for done. While either side is in reset the core
+// copies nothing.
 module scamper_control
   import scamper_pkg::*;
 (
@@ -84,6 +87,7 @@ module scamper_control
   logic ack_toggle;
   logic drained_q;
   logic bist_active;
+  logic bist_started;
   logic bist_done_q;
   logic bist_fail_q;
   logic [ENGINE_COUNT-1:0] seq_sticky;
@@ -93,9 +97,8 @@ module scamper_control
   logic reload_needed_apb;
   logic ack_toggle_apb;
   logic drained_apb;
-  logic bist_active_apb;
+  logic bist_started_apb;
   logic bist_done_apb;
-  logic bist_fail_apb;
   logic [ENGINE_COUNT-1:0] seq_sticky_apb;
 
   sync_2ff u_core_running_sync (
@@ -126,11 +129,11 @@ module scamper_control
     .data_out (drained_apb)
   );
 
-  sync_2ff u_bist_active_sync (
+  sync_2ff u_bist_started_sync (
     .clk      (apb_pclk),
     .rst_n    (1'b1),
-    .data_in  (bist_active),
-    .data_out (bist_active_apb)
+    .data_in  (bist_started),
+    .data_out (bist_started_apb)
   );
 
   sync_2ff u_bist_done_sync (
@@ -138,13 +141,6 @@ module scamper_control
     .rst_n    (1'b1),
     .data_in  (bist_done_q),
     .data_out (bist_done_apb)
-  );
-
-  sync_2ff u_bist_fail_sync (
-    .clk      (apb_pclk),
-    .rst_n    (1'b1),
-    .data_in  (bist_fail_q),
-    .data_out (bist_fail_apb)
   );
 
   for (genvar engine = 0; engine < ENGINE_COUNT; engine++) begin : g_seq_error_sync
@@ -189,12 +185,20 @@ module scamper_control
   logic [31:0] read_value;
   logic [31:0] status_word;
   logic [MACRO_COUNT-1:0] fail_capture;
+  logic bist_done_seen;
+  logic bist_running_apb;
+  logic bist_fail_apb;
 
   assign setup_phase = apb_psel & ~apb_penable;
   assign access_phase = apb_psel & apb_penable;
 
-  assign status_word = {20'b0, seq_sticky_apb, 2'b0, drained_apb, bist_fail_apb, bist_done_apb,
-                        bist_active_apb, reload_needed_apb, commit_pending};
+  // BIST_DONE waits for the fail map's capture, and BIST_RUNNING ends with it.
+  // A core reset clears bist_done_seen no later than bist_started_apb, so the
+  // reads after one never show BIST_RUNNING.
+  assign bist_running_apb = bist_started_apb & ~bist_done_seen;
+  assign bist_fail_apb = |fail_capture;
+  assign status_word = {20'b0, seq_sticky_apb, 2'b0, drained_apb, bist_fail_apb, bist_done_seen,
+                        bist_running_apb, reload_needed_apb, commit_pending};
 
   always_comb begin
     address_known = 1'b1;
@@ -368,9 +372,7 @@ module scamper_control
     end
   end
 
-  // BIST fail map, captured once BIST_DONE is seen
-  logic bist_done_seen;
-
+  // BIST fail map, captured once the done bit has crossed
   always_ff @(posedge apb_pclk) begin
     if (!apb_running) begin
       bist_done_seen <= 1'b0;
@@ -509,6 +511,7 @@ module scamper_control
       fifo_done_q <= 1'b0;
       bist_request <= 1'b0;
       bist_active <= 1'b0;
+      bist_started <= 1'b0;
       bist_arm <= '0;
       bist_start_q <= 1'b0;
       bist_mode_q <= 1'b0;
@@ -531,6 +534,9 @@ module scamper_control
         bist_active <= 1'b1;
       end else if (bist_finish) begin
         bist_active <= 1'b0;
+      end
+      if (bist_launch) begin
+        bist_started <= 1'b1;
       end
       if (bist_finish) begin
         bist_done_q <= 1'b1;

@@ -22,7 +22,7 @@ $(CHECK_DIR)/netlists/$(PART).v: $(PART_DB) scripts/write_netlist.tcl
 
 .PHONY: checks checks-faults xcheck xcheck-fault
 
-checks: xcheck targets flat-timing liberty-vs-flat scan-shift bist-netlist ir-split pin-edges
+checks: xcheck targets flat-timing liberty-vs-flat scan-shift bist-netlist ir-split pin-edges control-crossing
 checks-faults: xcheck-fault targets-fault liberty-vs-flat-fault handoff-fault handoff-flat-fault scan-shift-fault bist-netlist-fault ir-split-fault pin-edges-fault
 
 # Kit cell models, one copy per flavour. The kit ships RVT only, so each copy
@@ -70,6 +70,7 @@ xcheck-fault: tests/faults/xcheck_unreset_flop.py $(TOP_NETLIST) $(PART_NETLIST)
 
 # Floorplan, Vt and clock targets of each level, from its latest database
 TARGETS_DIR := $(CHECK_DIR)/targets
+spef_of = $(if $(filter %/final.odb,$(1)),$(dir $(1))final.spef)
 PART_TARGETS_ENV = CHECK_ODB=$(PART_DB) CHECK_SDC=constraints/$(PART).func.sdc \
     CHECK_LIBS="$(STD_LIBS) $(MACRO_LIBS)" CHECK_SPEF=$(call spef_of,$(PART_DB))
 TOP_TARGETS_ENV = CHECK_ODB=$(TOP_DB) CHECK_SDC=constraints/$(TOP).func.sdc \

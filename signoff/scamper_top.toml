@@ -39,9 +39,8 @@ sdc = ["constraints/scamper_top.bist.sdc", "constraints/scamper_top.io.sdc"]
 
 # Clock-domain crossings between clk and apb_pclk, and the core reset pin
 # (chapter Control and clock crossings, Crossings). Every synchronizer is a
-# sync_2ff with its reset tied high. BIST_DONE and BIST_FAIL come from the
-# output registers test_bist_done and test_bist_fail, with which synthesis
-# merged bist_done_q and bist_fail_q.
+# sync_2ff with its reset tied high. The BIST done bit comes from the output
+# register test_bist_done, with which synthesis merged bist_done_q.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -57,7 +56,7 @@ reason = "apb_pclk to clk: the APB reset state and the request, BIST and error-c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.core_running", "u_control.reload_needed", "u_control.ack_toggle", "u_control.drained_q", "u_control.bist_active", "test_bist_done", "test_bist_fail", "u_control.g_seq_error_sync[*].u_sync.data_in"]
+from = ["u_control.core_running", "u_control.reload_needed", "u_control.ack_toggle", "u_control.drained_q", "u_control.bist_started", "test_bist_done", "u_control.g_seq_error_sync[*].u_sync.data_in"]
 modes = ["func", "bist"]
 reason = "clk to apb_pclk: core reset state, reload request, acknowledge toggle, drain, BIST state and the sticky sequence errors, each through its own sync_2ff"
 

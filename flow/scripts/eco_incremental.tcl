@@ -17,11 +17,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design {*}$design_args
-# Hold buffers keep setup repair's 5 ps beyond their own delay, since an
-# HB4xp67 takes 103 ps at the slow corner. Buffer removal is left out, as in
-# the first round (eco_route.tcl).
-repair_hold -hold_margin 10 -setup_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Drivers that are still over the slew limit get the next stronger cell of
 # their family, or a BUFx4 beside them where the family has none. Three

@@ -5,7 +5,6 @@
 # must be cut.
 
 source flow/scripts/reports.tcl
-source flow/scripts/hold_repair.tcl
 define_process_corner -ext_model_index 0 X
 read_extracted $eco_spef $eco_report_dir before
 
@@ -23,12 +22,8 @@ if {[info exists eco_max_wire_length]} {
 # to -63.0 ps after it, against the +10 ps the repair had aimed at.
 global_route -start_incremental
 repair_design {*}$design_args
-repair_hold -hold_margin 10
-# Buffer removal is left out. On the partition of the first release 1.2
-# trial, setup repair's first move, a removal, stopped the incremental route
-# (GRT-0703, no routed segment at a pin), as removals that join two routed
-# nets can.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Nets that timing repair made or changed are judged by placement estimates,
 # which came out at half the routed wire on long nets, so they are repaired

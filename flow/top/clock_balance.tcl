@@ -112,8 +112,7 @@ proc register_tree_input {} {
         }
     }
     if {[llength $inputs] != 1} {
-        set names [lmap iterm $inputs {[$iterm getInst] getName}]
-        error "clock_balance: clk feeds [llength $inputs] loads besides the spine ([join $names {, }]), not the register tree alone"
+        error "clock_balance: clk feeds [llength $inputs] loads besides the spine, not the register tree alone"
     }
     return [lindex $inputs 0]
 }

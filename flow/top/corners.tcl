@@ -57,18 +57,13 @@ proc read_constraints {} {
     # Partition inputs. Flat timing derates the partition's own clock tree
     # late and its input paths early by 5%, which its views leave out, and
     # missed hold by 1.8 ps from eng2_bat_credit into u_part2 (record Release
-    # 1.0). The partitions' clock pins therefore take that derate as extra
-    # hold uncertainty, so that hold repair puts delay on the input paths
-    # ahead of the partition pins. It is measured on the routed partition,
-    # as 5% of the capture clock latency and of the data path inside for
-    # each input's worst hold path, and the largest is taken (15.4 ps at
-    # eng_bat_credit in release 1.1; engine-link data needed 11.5 to 12.3
-    # ps), where release 1.1 took 10% of the fast view's longest insertion
-    # delay, 21 ps.
+    # 1.0). The partitions' clock pins therefore take 10% of the fast view's
+    # longest insertion delay as extra hold uncertainty here, so that hold
+    # repair puts delay on the input paths ahead of the partition pins.
     # A pin's uncertainty replaces the clock's for both checks, and a check
     # that the pin leaves unset gets none, so setup keeps the clock's 30 ps
     # (the functional SDC's) by name.
-    set margin [part_hold_margin $::env(PART_HOLD_MARGIN)]
+    set margin [expr {0.1 * [view_clock_tree_path $::env(PART_FAST_LIB) max]}]
     set_clock_uncertainty -setup 30 [get_pins u_part*/clk]
     set_clock_uncertainty -hold [expr {8.0 + $margin}] [get_pins u_part*/clk]
 
@@ -159,17 +154,6 @@ proc loop_registers {} {
         error "loop_registers: no top register is reached from the partitions' pair_ready or last_pair"
     }
     return $registers
-}
-
-# The measured hold margin of the partitions' clk pins, in ps
-proc part_hold_margin {file_name} {
-    set file [open $file_name r]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^hold_margin ([0-9.]+)$} $text -> margin]} {
-        error "part_hold_margin: $file_name gives no hold margin"
-    }
-    return $margin
 }
 
 # The partition view's min or max clock tree path on clk, rising, in ps

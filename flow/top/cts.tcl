@@ -1,7 +1,6 @@
 # scamper_top clock trees, macro and partition clock taps, and timing repair at both corners
 source flow/top/corners.tcl
 source flow/scripts/reports.tcl
-source flow/scripts/hold_repair.tcl
 source flow/top/clock_balance.tcl
 set top_dir $::env(TOP_DIR)
 set report_dir $top_dir/cts
@@ -200,9 +199,9 @@ estimate_parasitics -placement
 # clk pin (about 105 ps at the fast corner in the routed partition's views),
 # which is more than the top's tree leaves between its root and its
 # registers. So the partitions hang on a spine of their own from the clk
-# port, and either the register tree is delayed behind the port or the
-# partitions at their pins, until the partitions' registers line up with
-# the top's.
+# port, one BUFx12 under each partition's clk pin driving that pin and the
+# next, and the register tree is delayed behind the port until the
+# partitions' registers line up with the top's.
 set clock_port_net [$block findNet clk]
 
 # Port buffer. The clk port drove the spine's first buffers and the register
@@ -225,77 +224,36 @@ foreach iterm [$clock_port_net getITerms] {
 [$port_buffer findITerm Y] connect $buffered_net
 global_connect
 set clock_port_net $buffered_net
-
-# One input for the register tree. With the port under the middle of the
-# strip, the builder balanced its root against a branch of its own delay
-# buffers (clkbuf_0_clk beside delaybuf_14_clk, both on the port net), so a
-# BUFx12 beside the port buffer takes whatever the builder left there.
-set tree_loads [lmap iterm [$clock_port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-if {[llength $tree_loads] > 1} {
-    set tree_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_register_root]
-    $tree_root setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2 + 2 * $dbu}] \
-        [expr {[[$block getCoreArea] yMin] + 3 * $dbu}]
-    $tree_root setPlacementStatus PLACED
-    set tree_net [odb::dbNet_create $block clock_register_root]
-    $tree_net setSigType CLOCK
-    foreach iterm $tree_loads {
-        $iterm disconnect
-        $iterm connect $tree_net
-    }
-    [$tree_root findITerm A] connect $clock_port_net
-    [$tree_root findITerm Y] connect $tree_net
-    global_connect
-}
+# The tree's root buffer, the only load on the clk port net so far
 set root_iterm [register_tree_input]
-
-# The spine runs from the row's centre as a balanced tree: one BUFx12
-# midway between the four clk pins, one midway between each pair, and one
-# under each pin. Release 1.1 chained the partitions from u_part1 to u_part3,
-# so u_part3's pin came last and every other partition and the whole
-# register tree were delayed to it (16 delay buffers ahead of partitions and
-# 5 ahead of the register tree at this stage).
-proc spine_buffer {name x y source} {
-    set block [ord::get_db_block]
+set spine_source $clock_port_net
+foreach name [lsort [dict keys $partition_pins]] {
+    set iterm [dict get $partition_pins $name]
+    set pin_box [$iterm getBBox]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_spine_buffer_$name]
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - 3 * $dbu}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_spine_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    return $net
-}
-set pin_x [dict create]
-set pin_y {}
-foreach name [dict keys $partition_pins] {
-    set pin_box [[dict get $partition_pins $name] getBBox]
-    dict set pin_x $name [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    lappend pin_y [$pin_box yMin]
-}
-set spine_y [expr {[tcl::mathfunc::min {*}$pin_y] - 3 * $dbu}]
-set partition_order [lsort [dict keys $partition_pins]]
-if {[llength $partition_order] != 4} {
-    error "cts: [llength $partition_order] partitions, the spine is laid out for four"
-}
-set centre [expr {round([tcl::mathop::+ {*}[dict values $pin_x]] / 4.0)}]
-set root_net [spine_buffer root $centre $spine_y $clock_port_net]
-foreach {side first second} [list west {*}[lrange $partition_order 0 1] east {*}[lrange $partition_order 2 3]] {
-    set x [expr {([dict get $pin_x $first] + [dict get $pin_x $second]) / 2}]
-    set side_net [spine_buffer $side $x $spine_y $root_net]
-    foreach name [list $first $second] {
-        set spine_net [spine_buffer $name [dict get $pin_x $name] $spine_y $side_net]
-        [dict get $partition_pins $name] connect $spine_net
+    set spine_net [odb::dbNet_create $block clock_spine_$name]
+    $spine_net setSigType CLOCK
+    # u_part1's buffer hangs on the clk port net, like u_part0's, and not on
+    # u_part0's spine net: that link ran through the 5 um between the state
+    # FIFO macros and the partition row, where global routing gave it 500 um
+    # of detour and over 300 ps (record Top level, first route)
+    if {$name eq "u_part1"} {
+        set spine_source $clock_port_net
     }
+    [$buffer findITerm A] connect $spine_source
+    [$buffer findITerm Y] connect $spine_net
+    $iterm connect $spine_net
+    set spine_source $spine_net
 }
 global_connect
 
-# Each partition gets delay buffers ahead of its pin, up to the latest
-# one's arrival or to the registers' mean less its insertion delay,
-# whichever is later
+# Each partition but the last on the spine gets delay buffers ahead of its
+# pin, up to the last one's arrival
 estimate_parasitics -placement
 set partition_names [lsort [dict keys $partition_pins]]
 set latest [tcl::mathfunc::max {*}[lmap name $partition_names {pin_arrival $name/clk fast}]]
-set latest [expr {max($latest, [register_mean fast] - [dict get $insertion fast])}]
 set delay_count 0
 foreach name $partition_names {
     set step 0
@@ -514,7 +472,7 @@ estimate_parasitics -placement
 # Electrical and timing repair at both corners
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_hold -hold_margin 10
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

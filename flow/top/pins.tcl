@@ -26,9 +26,7 @@ foreach bterm [$block getBTerms] {
         dict lappend groups west $name
     } elseif {[regexp {^rast_} $name]} {
         dict lappend groups east $name
-    } elseif {$name eq "clk"} {
-        continue
-    } elseif {[regexp {^(test_|rst_n$)} $name]} {
+    } elseif {[regexp {^(test_|clk$|rst_n$)} $name]} {
         dict lappend groups south $name
     } else {
         error "pins: port $name belongs to no edge"
@@ -46,11 +44,3 @@ foreach n {0 1 2 3} {
 set_io_pin_constraint -pin_names [dict get $groups west] -region left:$strip_span
 set_io_pin_constraint -pin_names [dict get $groups east] -region right:$strip_span
 set_io_pin_constraint -pin_names [dict get $groups south] -region bottom:*
-
-# clk at the middle of the south edge, under the partition spine's root.
-# Placed at the west end, its port buffer reached the spine's root over
-# 200 um, which took 54 ps of the spine's 168 ps at the fast corner on
-# placement estimates (record Release 1.2).
-set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set_io_pin_constraint -pin_names clk -region [format "bottom:%.3f-%.3f" [expr {$middle - 2.0}] [expr {$middle + 2.0}]]

@@ -53,10 +53,6 @@ global_placement -timing_driven -routability_driven -density $density
 # deleting that tie cell.
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
-# Scan enable as a tree, ahead of the electrical repair that would chain it
-source flow/scripts/fanout_tree.tcl
-puts [join [build_fanout_tree [port_fanout_net test_scan_en] scan_enable_tree] \n]
-
 # Electrical repair, one setup pass, and legal positions. Wires are cut at
 # 100 um: placement buffers that drove longer wires along the strip came out
 # of routing with up to 467 ps of slew.

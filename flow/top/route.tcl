@@ -1,7 +1,6 @@
 # scamper_top global and detailed routing
 source flow/top/corners.tcl
 source flow/scripts/reports.tcl
-source flow/scripts/hold_repair.tcl
 source flow/top/clock_balance.tcl
 source flow/top/handoff.tcl
 set top_dir $::env(TOP_DIR)
@@ -241,7 +240,7 @@ tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -min -
 global_route -start_incremental
 repair_design -max_wire_length 100 -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 40 -repair_tns 100
-repair_hold -hold_margin 15 -setup_margin 40 -max_buffer_percent 100
+repair_timing -hold -hold_margin 15 -setup_margin 40 -max_buffer_percent 100
 repair_design -max_wire_length 100 -slew_margin 40 -cap_margin 20
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt

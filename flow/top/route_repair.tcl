@@ -27,7 +27,7 @@ proc repair_and_route {report_dir first_drc setup_margin} {
     global_route -start_incremental
     repair_design {*}$design_args
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-    repair_hold -hold_margin 10 -setup_margin $setup_margin
+    repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
     repair_design {*}$design_args
 
     # Only new and resized cells may move in legalization
