@@ -610,3 +610,9 @@ corners. The summary names the revision and the checksum of every input,
 and stops unless each level's sign-off report names the database that it
 measures. ``make measure-fault`` shows it failing on a power table that no
 longer adds up and on a netlist whose hold buffers were renamed.
+
+``make measure-macro-hold`` reports, at each level, the worst hold path into
+a data, address or enable pin of a register file at the fast corner in the
+func mode, in full with the clock paths expanded. Its library hold time line
+shows the derated requirement (55 ps for the 50 ps of the view). It stops when
+a level has no register file or none of their inputs is timed.

@@ -175,10 +175,12 @@ follow them.
 * The descriptor broadcast writes the partition's table entry before the
   engine can return the batch's first beat. The message model issues a batch
   to the table and to the engine queue in one step.
-* ``head_gap`` is used only while the head partition shows ``pair_ready``,
-  because only then is its oldest table entry certain to exist. The state
-  words of a batch therefore wait for the first readable pair of their
-  batch, or for the batch to complete.
+* ``head_gap`` is used only once the head partition's oldest table entry
+  is certain to exist. The merge model takes ``pair_ready`` for that, so its
+  state words wait for the first readable pair of their batch, or for the
+  batch to complete. The design takes ``head_valid``, which says directly
+  that the entry exists, so its leading words can go out before the batch's
+  first pair is readable.
 * A partition's flags for the next cycle are computed from the read of this
   cycle. With ``rem`` the entries of the oldest batch not yet read and
   ``vis`` those of them written in an earlier cycle, ``pair_ready`` is

@@ -110,3 +110,20 @@ measure-fault: $(MEASURE_ITEMS) scripts/measure_summary.py
 	    > $(MEASURE_FAULT_DIR)/hold.log; then echo "measure passed a netlist without hold buffers"; exit 1; fi
 	grep -E '^measure: hold top: FAIL \(.*no_hold.v has 0 hold buffers' $(MEASURE_FAULT_DIR)/hold.log
 	@echo "measure-fault: failed as it should"
+
+# Worst hold path into a register file at each level, fast corner, func mode
+$(MEASURE_DIR)/macro_hold_part.txt: scripts/measure_macro_hold.tcl $(PART_SDC) $(MEASURE_PART_FILES)
+	@mkdir -p $(MEASURE_DIR)
+	MEASURE_ODB=$(PART_DIR)/final.odb MEASURE_SPEF=$(PART_DIR)/final.spef \
+	    MEASURE_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" MEASURE_SDC="$(PART_SDC)" \
+	    $(MEASURE_OPENROAD) scripts/measure_macro_hold.tcl $(call measure_log,$@)
+
+$(MEASURE_DIR)/macro_hold_top.txt: scripts/measure_macro_hold.tcl $(TOP_SDC_FUNC) $(MEASURE_TOP_FILES)
+	@mkdir -p $(MEASURE_DIR)
+	MEASURE_ODB=$(TOP_DIR)/final.odb MEASURE_SPEF=$(TOP_DIR)/final.spef \
+	    MEASURE_LIBS="$(FAST_LIBS) $(MACRO_LIBS) $(VIEW_DIR)/$(PART)_fast.lib" MEASURE_SDC="$(TOP_SDC_FUNC)" \
+	    $(MEASURE_OPENROAD) scripts/measure_macro_hold.tcl $(call measure_log,$@)
+
+.PHONY: measure-macro-hold
+measure-macro-hold: $(MEASURE_DIR)/macro_hold_part.txt $(MEASURE_DIR)/macro_hold_top.txt
+	@grep -h '^measure: macro hold' $^
