@@ -13,6 +13,7 @@ include flow/top.mk
 include flow/handoff.mk
 include tb/tb.mk
 include tb/control.mk
+include formal/mutants/mutants.mk
 include model/model.mk
 include ci.mk
 include scripts/checks.mk

@@ -488,16 +488,15 @@ specification, so we answer them with the reasoning rather than a test.
        power-up, which fall inside the required core reset, where clear
        events are masked. ``+test=commit`` sets and clears bit 3 twice and
        passes with this mutant.
-   * - ``write_tile_shift`` set instead of cleared at the end of a transfer
-       or while ``apb_psel`` is low (``rtl/scamper_control.sv``)
-     - The flag is read only at the end of a transfer, which needs
-       ``captured`` set. Every edge that sets ``captured`` also loads the
-       flag from the address decode, and the mutated branch clears
-       ``captured``, so the wrong value is always replaced before it is
-       read. This holds for back-to-back transfers with ``apb_psel`` held
-       high, whose setup phase passes through the capture branch, and for an
-       access phase cut short by ``apb_psel`` falling, which ends in the
-       mutated branch itself.
+   * - ``write_tile_shift`` inverted where it holds, after the clearing
+       branch (``rtl/scamper_control.sv``)
+     - No branch of the APB register block applies when ``apb_psel`` is
+       high, ``captured`` is set and ``apb_penable`` is low, and the mutant
+       then toggles the flag instead of holding it. That state needs a setup
+       phase of two cycles, or an access phase that drops ``apb_penable``
+       before ``apb_pready``, and APB3 allows neither. In every legal
+       transfer the flag is loaded in the capture cycle, read at the end of
+       the access phase and cleared after it.
    * - ``gap_open`` stuck at 1 in ``trail_emit`` (``rtl/inorder_merge.sv``)
      - A word becomes readable in the state FIFO two cycles after it is
        counted into the open gap, and the count falls only with a trailing
@@ -555,6 +554,134 @@ primitive beat swapped. The other three survive, and no port can show them:
        high and both enables low. The first address that BIST uses is formed
        after the start, so a BIST started in the first cycles after a core
        reset runs exactly as any other.
+
+Equivalence proofs
+^^^^^^^^^^^^^^^^^^
+
+We back each survivor above with a formal check of the mutated unit against
+the original, run by ``make mutant-proofs``. The mutant is applied to a copy
+of the RTL from its patch in ``tests/cases/mutants``, and a patch that needs
+an offset or fuzz is an error. Both copies are elaborated with
+``read_slang``, flattened and placed side by side in a wrapper that holds
+the assumptions and compares the outputs in every cycle. Both copies power
+up in one arbitrary state, and the required reset then follows. Where a unit
+contains macros, both copies read one shared value from each macro and must
+drive the same enables, and the same address and data while an enable is
+high. Clock gates on ``clk`` are modelled as enables.
+
+The proofs are unbounded, by PDR (``abc pdr``) or by k-induction with
+``smtbmc``. For k-induction the invariants that the induction needs are
+assertions in the wrapper, so they are proved with the rest. A counterexample
+at the unit's ports is a non-equivalence. A time-out, a failing invariant or
+a bounded pass is undecided, and an undecided proof counts as a miss. The
+target prints one line for each proof with its verdict and run time, and it
+fails unless every verdict is the expected one.
+
+The assumptions come from the interface rules. Every reset is held low from
+power-up for two cycles of its own clock. The APB ports follow APB3, with a
+one-cycle setup phase and an access phase that lasts until ``apb_pready``.
+``test_mode`` and ``test_scan_en`` are held at 0. ``rd_en`` is raised only
+while ``pair_ready`` is high, and a descriptor is issued only into a free
+batch-table entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 22 14 12
+
+   * - Survivor
+     - Change
+     - Proof and unit
+     - Verdict
+     - Time
+   * - Top 12
+     - ``u_control.g_clear_sync[3].u_sync.stage1`` inverted
+     - ``clear_sync_stage``, ``scamper_control``
+     - Equivalent (PDR)
+     - 15 s
+   * - Top 91
+     - ``write_tile_shift`` toggles where it would hold
+     - ``tile_shift_hold``, ``scamper_control``
+     - Equivalent (PDR)
+     - 25 s
+   * - Top 96
+     - ``gap_open`` stuck at 1 in ``trail_emit``
+     - ``trail_gap_open``, ``scamper_top``
+     - Undecided (PDR time-out at 300 s)
+     - 309 s
+   * - Partition 12
+     - ``clk`` inverted at the clock gate of entry 59's end pointer
+     - ``end_gate_clock``, ``reorder_part``
+     - Equivalent (k-induction)
+     - 449 s
+   * - Partition 15
+     - ``last`` forced to 0 in ``view_fresh``
+     - ``fresh_last_port``, ``reorder_part``
+     - Not equivalent (BMC), as expected
+     - 337 s
+   * - Partition 15
+     - As above, in context
+     - ``fresh_last_spacing``, ``inorder_merge``
+     - Property proved (k-induction)
+     - 1 s
+   * - Partition 15
+     - As above, in context
+     - ``fresh_last_merge``, ``inorder_merge`` against itself
+     - Equivalent (k-induction)
+     - 466 s
+   * - Partition 15
+     - As above, in context
+     - ``fresh_last_read``, ``reorder_table`` with ``reorder_read``
+     - Equivalent (k-induction)
+     - 148 s
+   * - Partition 106
+     - Reset value of the March element 4 instead of 0
+     - ``march_element_reset``, ``mbist_march``
+     - Equivalent (PDR)
+     - 1 s
+
+The times are from one run with ``make -j2`` on a shared machine, which took
+15 minutes. ``make mutant-proofs-fault`` checks the target itself. It runs
+the March proof on the drawn mutant with the start's reload of the element
+removed, and passes only when the proof finds the counterexample (1 s).
+
+Without the APB3 phase rule ``tile_shift_hold`` fails. In its
+counterexample a write to ``TILE_SHIFT`` starts while the APB registers are
+in reset and drops ``apb_penable`` while it waits, and only the original
+takes the write. ``clear_sync_stage`` fails without the core reset, because
+``clear_event`` differs in the cycle between the first two ``clk`` edges.
+
+``trail_gap_open`` does not close and stays a listed miss. The proof needs
+invariants that tie the splitter's open-gap count, the state FIFO's count,
+the merge's leading-word count and the gap of every batch in the four batch
+tables, and the top's miter has about 20,000 flops in each copy.
+
+In ``end_gate_clock`` the gate on the inverted clock loads entry 59's end
+pointer at the falling edge of ``clk``. Every input holds through a cycle,
+so the miter keeps that flop on the rising edge and lets its reader, the
+head register, see the new value in the cycle of the completion. The
+invariants say that every batch in the table is either complete or counted
+once in the primitive pipeline, that the done index is the head index plus
+the done count (modulo 60), and that ``last_pair`` is high only with a
+complete head. Together they show that entry 59 is never completed while it
+is the complete head.
+
+At the partition's own ports the ``view_fresh`` mutant is not equivalent,
+and ``fresh_last_port`` must find that counterexample. In it an empty batch
+retires in cycle 9, the next batch completes in cycle 11, and in cycle 12
+the original shows ``last_pair`` high where the mutant shows it low, so a
+read in cycle 12 would retire the batch in the original only. The merge
+never reads then. ``fresh_last_spacing`` proves that the merge does not
+raise ``rd_en`` for a partition in the three cycles after that partition's
+retire (it fails if four cycles are asked for). ``fresh_last_merge`` proves
+that the merge reads ``last_pair`` only together with ``rd_en``.
+``fresh_last_read`` then compares the mutated read control and the batch
+table with the originals, under the first as an assumption and with
+``last_pair`` compared only with ``rd_en``.
+
+In ``march_element_reset`` the macro pins are compared as the macros take
+them, so the read and write addresses count only while their enable is
+high. Compared raw, ``rd_addr`` differs as soon as the idle address is
+registered after the reset.
 
 Known gaps
 ----------
