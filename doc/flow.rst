@@ -294,8 +294,8 @@ SDC is read, such as a name that matches nothing, also stops the stage.
 
 Global placement runs once without the pins, the pins are placed beside their
 cells, and global placement runs again, timing driven, at a target density of
-0.60. ``repair_design`` then fixes slew and capacitance and cuts every wire
-at 60 um, ``detailed_placement`` legalizes the cells, and timing is reported with placement parasitics at the
+0.60. ``repair_design`` then fixes slew and capacitance, cuts every wire
+at 60 um and holds fanout to 24, ``detailed_placement`` legalizes the cells, and timing is reported with placement parasitics at the
 slow corner, with ideal clocks, the 5% derate and 30 ps of uncertainty.
 
 Scan stitching
@@ -362,6 +362,12 @@ rest, the partition's port skew miss. Three steps follow the builder:
    to a cousin net of the same depth under the grandparent, since a leaf
    net has no sibling across the columns. On the current netlist 20 loads
    move.
+   A leaf load that stands more than 30 um from its leaf buffer, on any
+   side, gets a ``BUFx4`` of its own at the centre of such loads, fed from
+   the leaf buffer's parent net so that it keeps the leaf's depth. The
+   builder had put eight ``bat_gap`` flops on a gated leaf 63 um from its
+   buffer, which gave them 113 ps of clock slew (run record Release 1.1.1,
+   first build).
 3. The sixteen macro clock pins (``rclk`` and ``wclk``) are taken off
    ``clk`` before the builder runs, since it would give them a tree of their
    own balanced to the flops. Each macro then gets a ``BUFx12`` beside its pin
@@ -418,7 +424,10 @@ top in ``flow/scripts/eco_route.tcl`` and ``flow/scripts/write_final.tcl``:
    both corners over them, so that a net that repair changes is estimated
    again from placement rather than left with no wire. Report the slack and
    the slew and capacitance violations before repair (``eco/before.txt``,
-   ``eco/before_slew.txt``).
+   ``eco/before_slew.txt``). Then read the constraints again, so that the
+   port budgets count from the register nearest the mean on the extracted
+   wires, as in sign-off. Chosen before the extraction, that register stood
+   17 ps later than sign-off's, and a scan input kept -7.6 ps of hold.
 2. Take the fill out and open incremental global routing. Guides are kept
    in the database, so every net starts from the guide it was routed on.
 3. Repair slew and capacitance (20% slew and 10% capacitance margin, wires
@@ -432,7 +441,8 @@ top in ``flow/scripts/eco_route.tcl`` and ``flow/scripts/write_final.tcl``:
    rows with fillers of all three Vt flavours.
 5. A second round in the same session (``flow/scripts/eco_incremental.tcl``):
    extract the new wires, read them at both corners over placement
-   estimates, and open incremental global routing again. Repair slew and
+   estimates, read the constraints again, and open incremental global
+   routing again. Repair slew and
    capacitance, hold and setup as before. A driver that is still over the
    slew limit then gets the next stronger cell of its family, or a
    ``BUFx4`` beside it where the family has none, since ``repair_design``

@@ -47,7 +47,10 @@ global_placement -timing_driven -density $density
 # Electrical repair and legal positions. Wires are cut at 60 um: a buffer
 # whose 17 loads spread over 36 by 40 um kept 529 ps of slew after routing,
 # because its routed wire came to twice the placement estimate.
+# Fanout is held to 24 as well. A BUFx8 with 51 read-select loads over 31 by
+# 10 um passed placement and kept 453 ps of slew after the timing ECO.
 estimate_parasitics -placement
+set_max_fanout 24 [current_design]
 repair_design -max_wire_length 60
 detailed_placement
 check_placement -verbose

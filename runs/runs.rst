@@ -338,3 +338,23 @@ are given from the stage that judges them.
      - 0
      - not run
      - not judged
+   * - `Release 1.1.1, first build <release_1_1_1_first_build.rst>`__
+     - 27ac074
+     - reorder_part
+     - ``make signoff`` from a clean checkout: partition to GDS and ``--release``, SIGNOFF FAIL (slew at 37 pins, clock slew at 9, one scan-input hold path, record)
+     - +2.3 (sign-off)
+     - 0 (sign-off)
+     - -7.6 (sign-off, fast)
+     - 0
+     - sign-off DRC passes
+     - 4,811 (63%)
+   * - `Release 1.1.1, first build <release_1_1_1_first_build.rst>`__
+     - 27ac074
+     - scamper_top
+     - same run: routing stage stopped in the second detailed route, after 3,015 hold buffers in the repair of the first
+     - -56.0, +22.2 after repair (first detailed route)
+     - not judged
+     - -34.9, -0.7 after repair (first detailed route, fast)
+     - congestion in the incremental global route after that repair
+     - 26,154 router violations after four rounds, stopped
+     - not judged

@@ -8,6 +8,10 @@
 # own, left the router at 682,792 violations in its first round.
 read_extracted $eco_spef $eco_report_dir second
 
+# Port budgets on these wires, as in the first round
+read_constraints
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set placed [dict create]

@@ -8,6 +8,12 @@ source flow/scripts/reports.tcl
 define_process_corner -ext_model_index 0 X
 read_extracted $eco_spef $eco_report_dir before
 
+# The port budgets count from the register nearest the mean clock arrival,
+# as sign-off picks it on the routed wires. Read before extraction, they
+# counted from one 17 ps later, and a scan input kept -7.6 ps of hold.
+read_constraints
+set_propagated_clock [all_clocks]
+
 remove_fillers
 
 set design_args {-slew_margin 20 -cap_margin 10}

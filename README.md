@@ -19,6 +19,39 @@ and the 54.5 um strip below them with the state-FIFO macros, the APB control
 (purple) and the splitter (green) at the west end, and the in-order merge
 and output FIFO (orange) across the east half towards the `rast_` pins.
 
+## After release 1.1: repairs, not yet signed off
+
+Commit 27ac074 repairs three faults of release 1.1, with release 1.1's flow:
+
+* `engN_prim_ready` no longer falls with one reorder entry free when the
+  last beats taken were culled (bench run `+test=reorder_fill`, which fails
+  on release 1.1's RTL);
+* `STATUS` shows `BIST_DONE` only together with its `BIST_FAIL`, and
+  `BIST_RUNNING` ends as `BIST_DONE` rises, because the BIST state crosses
+  as a started and a done bit and APB forms the bits from one capture
+  (`make control-crossing`, a simulation of the control block with random
+  synchronizer input delays, which fails on release 1.1's RTL);
+* hold at the 36 register-file macros is checked with the 10% early check
+  derate (55 ps plus the 8 ps uncertainty), which the mode files lacked.
+
+Its first build from a clean checkout did not pass sign-off (record
+[Release 1.1.1, first build](runs/release_1_1_1_first_build.rst)): the
+partition failed on one net's slew (37 pins, 0.453 ns), on one clock leaf's
+slew (113 ps) and on one scan input's hold (-7.6 ps), and the top's routing
+stage was stopped after its repair needed 3,015 hold buffers following the
+first detailed route. The flow at the head of the main branch answers
+those three partition misses; a scratch build of the partition with it
+passes setup and hold but leaves one pin 3.5 ps over the slew limit and one
+port register 6.4 ps beyond the skew limit. The open misses stand in
+`signoff/pending`. **Release 1.1 below remains the signed-off
+design.**
+
+The area and power flow that was tried after release 1.1 (scan-enable tree,
+`HB` hold cells, a measured hold margin at the partitions' clock pins and a
+centred partition spine; record
+[Release 1.2, first trial](runs/release_1_2_trial.rst)) is not part of the
+repairs. It runs from commit 0822580.
+
 ## Release 1.1
 
 Release 1.1 is commit 48bcacc. Its figures come from one `make signoff`
@@ -91,15 +124,6 @@ and sign-off verdicts, and its hand-off model failed `make liberty-vs-flat`
 at `rst_n` (+41.0 ps) and twelve scan outputs; it stays buildable from its
 commit.
 
-## After release 1.1
-
-The flow on the main branch since commit dd6d16b builds `test_scan_en` as a
-buffered tree at both levels, repairs hold with the kit's `HB` delay cells,
-gives the partitions' clock pins a measured hold margin, and feeds the
-partition spine from the middle of the row. It has been run only as far as
-the top's clock tree (record [Release 1.2, first trial](runs/release_1_2_trial.rst))
-and is not signed off. Release 1.1 above is the signed-off design.
-
 ## Release 1.0
 
 Release 1.0 is commit 821b84c (record [Release 1.0](runs/release_1_0.rst)),
@@ -128,11 +152,13 @@ the limits files there are the specification's and are never edited.
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` | the landing test: `make ci` (function sign-off with mutants at both levels, the partition through global placement, the floorplan check and its planted fault, early sign-off at both levels) |
+| `.ci/run` | the landing test: `make ci` (function sign-off with mutants at both levels, the partition through global placement, the floorplan check and its planted fault, the BIST status crossing simulation and its planted fault, early sign-off at both levels) |
 | `make bench` | every testbench run on Verilator |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make place` | both levels through global placement |
-| `make checks` | the project's own checks: four-state reset simulation, scan shift, memory BIST on the netlists, flat timing (with the scan-enable arrival in shift mode), the top's Liberty against flat timing, floorplan and Vt targets, the IR split between the levels, and the pins by edge of each level's hand-off LEF |
+| `make checks` | the project's own checks: four-state reset simulation, scan shift, memory BIST on the netlists, flat timing (with the scan-enable arrival in shift mode), the top's Liberty against flat timing, floorplan and Vt targets, the IR split between the levels, the pins by edge of each level's hand-off LEF, and the BIST status crossing simulation |
+| `make mutant-proofs` | formal equivalence of each surviving mutant's unit against the original (outside CI; fails while one proof is undecided, chapter Verification, Mutants) |
+| `make measure`, `make measure-macro-hold` | figures of the final databases for the run records: hold buffers by class, power by group, clock arrivals, scan-enable arrival, and the worst hold path into a register file |
 | `make handoff` | the hand-off views of both levels from their final databases: GDS, LEF, netlists with and without physical cells, SPEF, Liberty at three corners and SDC for each mode (integration notes, Hand-off views) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` at each level, then `make checks` (hours, outside CI; `SIGNOFF_CORES=12 SIGNOFF_ARGS=--record` for the release) |
 | `signoff run signoff/reorder_part.toml` | sign-off of the partition |
