@@ -187,11 +187,36 @@ signoff/reorder_part.toml``) gave:
      - FAIL: slack, clocks, electrical, record
      - FAIL: clocks, electrical, record
 
+The top on these views, run by ``make route-top`` as far as the repair after
+its first detailed route and then stopped for the landing, repeated the
+top's pattern of the build of 27ac074:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup, slow
+     - Hold, fast
+   * - clock tree
+     - +3.1 ps
+     - +9.0 ps
+   * - global route, before and after repair (4,684 hold buffers)
+     - -186.0, -55.7 ps
+     - -38.7, +10.1 ps
+   * - first detailed route (0 router violations), before and after repair
+     - -142.2, +29.2 ps (worst before at ``u_merge.head_seq_plus[3]``)
+     - -21.0, -3.0 ps at 1,074 endpoints, area +0.3% (``RSZ-0064``)
+
+After detailed routing the paths from the partitions into the top's
+registers lose setup and the engine-link paths into the partitions lose
+hold, in both builds, which is what a top register tree that runs earlier
+against the partitions' clock pins than on the global-route wires gives.
+Release 1.1's build lost far less at this point. The cause is the next
+thing to read.
+
 The constraints read again after the extraction moved the ECO's port
 budgets enough to remove most of the apparent setup miss at the start of
 the ECO as well (-87.6 ps with the first reading, -9.7 ps after it). The
 new misses are one pin 3.5 ps over the slew limit after the ECO's second
 round, whose driver upsizing takes one size step only, and one port
-register 6.4 ps beyond the skew limit, whose cause was not read. The top
-was started on this partition's views, and its figures are in the section
-below if it reached them.
+register 6.4 ps beyond the skew limit, whose cause was not read.

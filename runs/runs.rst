@@ -358,3 +358,13 @@ are given from the stage that judges them.
      - congestion in the incremental global route after that repair
      - 26,154 router violations after four rounds, stopped
      - not judged
+   * - `Release 1.1.1, first build <release_1_1_1_first_build.rst>`__
+     - ac9d4e9
+     - both
+     - scratch build: partition with the fanout limit, far-leaf clock buffers and constraints read after extraction, to GDS and sign-off (FAIL: one slew pin, one port register's skew, record); top to the repair after its first detailed route, stopped
+     - partition +8.4 (sign-off); top -142.2, +29.2 after repair (first detailed route)
+     - partition 0 (sign-off)
+     - partition +9.5 (sign-off, fast); top -21.0, -3.0 after repair (first detailed route, fast)
+     - 0
+     - partition: sign-off DRC passes; top: 0 router violations after the first detailed route
+     - partition 4,851 (63%)
