@@ -362,9 +362,8 @@ rest, the partition's port skew miss. Three steps follow the builder:
    to a cousin net of the same depth under the grandparent, since a leaf
    net has no sibling across the columns. On the current netlist 20 loads
    move.
-   A leaf load that stands more than 30 um from its leaf buffer, on any
-   side, gets a ``BUFx4`` of its own at the centre of such loads, fed from
-   the leaf buffer's parent net so that it keeps the leaf's depth. The
+   Registers more than 40 um from their leaf buffer then go through the
+   top's far-sink step (``flow/scripts/far_sinks.tcl``, Top-level flow). The
    builder had put eight ``bat_gap`` flops on a gated leaf 63 um from its
    buffer, which gave them 113 ps of clock slew (run record Release 1.1.1,
    first build).

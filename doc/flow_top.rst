@@ -676,14 +676,18 @@ A tree is traced up through the builder's ``clkbuf_*`` buffers to the cell
 that roots it, and clock gates stay where the builder put them: traced
 through every buffer, the register tree and the clock gates' tree had one
 root, and a payload clock gate moved onto a register leaf took the clock
-70 ps late (run record Top level, fourth closure build). A register with no
-nearer leaf in its tree leaves its leaf buffer where it is, and that buffer
-moves to the centre of its sinks' bounding box instead. The builder leaves a
+70 ps late (run record Top level, fourth closure build). A register that
+is still more than 40 um from its leaf buffer, moved or not, has that buffer
+moved to the centre of its sinks' bounding box instead. In the partition
+the nearest other leaf of the gated descriptor clock still stood 50 um from
+the ``bat_gap`` flops. The builder leaves a
 leaf buffer at its branch point, which can lie at one end of its sinks: the
 leaf of one payload clock gate stood at the west end of its six registers,
 48.3 um from ``rast_data[0]``, which saw 64.3 ps of clock slew at the typical
 corner (run record Top level, fifth closure build). Moved, its farthest
-register was 24.5 um away. The moves go to ``cts/far_sinks.txt``.
+register was 24.5 um away. The moves go to ``cts/far_sinks.txt``. The
+step is ``flow/scripts/far_sinks.tcl``, and the partition's clock-tree stage
+runs it too.
 
 Partition spine
 ~~~~~~~~~~~~~~~

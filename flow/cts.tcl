@@ -268,55 +268,8 @@ foreach {iterm net} $moves {
 }
 puts "cts: [expr {[llength $moves] / 2}] tree loads moved to a sibling or cousin net on their side of the middle columns"
 
-# Leaf loads more than 30 um from their buffer get a leaf buffer of their
-# own, fed from the same parent net and placed at their centre. The builder
-# put eight bat_gap flops on a gated leaf 63 um from its buffer, and they saw
-# 113 ps of clock slew at the typical corner.
-set far_reach [expr {30 * $dbu}]
-set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set far_groups {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [centre [$driver getInst]] driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load_master [[$iterm getInst] getMaster]
-        if {[$load_master getType] eq "BLOCK" || [string match BUF* [$load_master getName]] || [string match INV* [$load_master getName]]} continue
-        lassign [centre [$iterm getInst]] load_x load_y
-        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $far_reach} {
-            lappend far $iterm
-        }
-    }
-    if {[llength $far]} {
-        lappend far_groups [[[$driver getInst] findITerm A] getNet] $far
-    }
-}
-set far_count 0
-foreach {parent far} $far_groups {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-        lassign [centre [$iterm getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    incr far_count
-    set buffer [odb::dbInst_create $block $far_master clock_far_buffer_$far_count]
-    set leaf [odb::dbNet_create $block clock_far_net_$far_count]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $leaf
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $leaf
-    }
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-}
-puts "cts: $far_count leaf buffers for loads over 30 um from their own"
+source flow/scripts/far_sinks.tcl
+estimate_parasitics -placement
 
 # Ungated tree nets, found from the root through buffers alone
 set tree_nets {}

@@ -143,7 +143,7 @@ Three flow changes answer the partition's misses:
   (``flow/place.tcl``);
 * the clock-tree stage gives leaf loads more than 30 um from their buffer a
   leaf buffer of their own, fed from the same parent net
-  (``flow/cts.tcl``);
+  (``flow/cts.tcl``; replaced after this build, see below);
 * both ECO rounds read the constraints again after reading the extracted
   wires, so that their hold repair counts the port budgets from the register
   that sign-off will pick (``flow/scripts/eco_route.tcl``,
@@ -220,3 +220,31 @@ the ECO as well (-87.6 ps with the first reading, -9.7 ps after it). The
 new misses are one pin 3.5 ps over the slew limit after the ECO's second
 round, whose driver upsizing takes one size step only, and one port
 register 6.4 ps beyond the skew limit, whose cause was not read.
+
+Far sinks at both levels
+------------------------
+
+The partition's own far-load buffers repeated in another form what the top
+already had: its far-sink step, which moves a register more than 40 um from
+its leaf to a nearer leaf of the same tree, or else moves the leaf buffer to
+the centre of its sinks. That step is now ``flow/scripts/far_sinks.tcl``,
+run by both clock-tree stages, and a leaf whose moved register is still more
+than 40 um away is centred too. In the partition the nearest other leaf of
+the descriptor clock stood 50 um from the ``bat_gap`` flops, and the centred
+leaf reaches its farthest sink at 26.1 um. A scratch build of the partition
+from its clock tree on (placement as above) then gave:
+
+.. code-block:: text
+
+    PASS  slack        54 of 54 items passed
+    FAIL  electrical   19 of 20 items passed
+            fail pending/*: nothing fails under the pending row reorder_part:electrical: remove the row
+    OPEN  clocks       12 of 15 items passed
+            fail slew/func/TT: 106.1 ps (at most 60), rd_data[351]$_DFF_P_/CLK; 1 of 3406 pins over
+    OPEN  record       26 of 27 items passed
+
+Setup is +4.5 ps and hold +9.9 ps, no pin is over the slew limit, and port
+skew passes. The electrical row was removed from the pending list. One
+``rd_data`` register's clock slew is the partition's last miss in this
+build, and its cause was not read.
+

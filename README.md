@@ -41,8 +41,8 @@ slew (113 ps) and on one scan input's hold (-7.6 ps), and the top's routing
 stage was stopped after its repair needed 3,015 hold buffers following the
 first detailed route. The flow at the head of the main branch answers
 those three partition misses; a scratch build of the partition with it
-passes setup and hold but leaves one pin 3.5 ps over the slew limit and one
-port register 6.4 ps beyond the skew limit. The open misses stand in
+passes setup, hold, slew and port skew, and leaves one register's clock
+slew at 106.1 ps against 60 ps. The open misses stand in
 `signoff/pending`. **Release 1.1 below remains the signed-off
 design.**
 
