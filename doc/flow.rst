@@ -360,8 +360,12 @@ rest, the partition's port skew miss. Three steps follow the builder:
    sibling net, one driven from the same parent net, whose driver stands on
    the load's own side or north of the columns, the nearest one, or else
    to a cousin net of the same depth under the grandparent, since a leaf
-   net has no sibling across the columns. On the current netlist 20 loads
-   move.
+   net has no sibling across the columns. A driver that the builder stood
+   over the columns counts on the side of their nearer edge, where
+   legalizing puts it: a leaf built at the east edge and legalized just east
+   of it kept one ``rd_data`` flop 25 um west across the columns, with
+   106.1 ps of clock slew at the typical corner (run record Release 1.1.1,
+   second build). The step logs how many loads it moves.
    Registers more than 40 um from their leaf buffer then go through the
    top's far-sink step (``flow/scripts/far_sinks.tcl``, Top-level flow). The
    builder had put eight ``bat_gap`` flops on a gated leaf 63 um from its

@@ -860,7 +860,18 @@ Repair after detailed routing
 
 ``flow/top/route_repair.tcl`` runs in the routing session, right after
 detailed routing. It extracts the wires, writes and reads back the SPEF over
-placement estimates, and repairs inside an incremental global route: slew
+placement estimates, and opens an incremental global route. The clock is
+balanced again first: extraction of the detailed routes put the register
+tree's mean 38.5 ps (slow) and 26.3 ps (fast) earlier than global routing
+had, while the partitions' ``clk`` pins moved less, so the partitions' registers
+came out 14 to 49 ps after the top's mean where global routing had left them
+within 16 ps (run record Release 1.1.1, second build). Delay buffers go
+ahead of the register tree and the partitions as the global-route balance
+places them (Clock balance after global routing), counted from the lags on
+the extracted wires with the buffer delay of the balance's last round, and
+put in by ``insert_buffer``, so that the nets they change are estimated from
+placement until routed. The lags and counts are appended to
+``route/clock_balance.txt``. Repair follows: slew
 and capacitance (20% and 10% margins), setup with a 20 ps margin and no
 buffer removal, hold with 10 ps where setup keeps the same margin, and slew
 again. Only new and resized cells may move in legalization. Global routing
@@ -874,8 +885,11 @@ routed, and routed they came out slower: setup read +20.4 ps after repair
 and +0.1 ps once extracted in run record Top level, fourth closure build.
 A second round therefore extracts the first round's routes and, where a pin
 is over the slew or capacitance limit or setup is under 10 ps, repairs with
-a 10 ps setup margin and routes the changed nets once more. The stage logs
-the figures that decided it (``route: after the first round ...``).
+a 10 ps setup margin and routes the changed nets once more. The round also
+runs where the balance on the new extraction asks for a delay buffer, and it
+balances again before its repair. The stage logs the figures that decided it
+(``route: after the first round ...``), and the partitions' lags on that
+extraction go to ``route/clock_balance.txt`` as ``detailed_second``.
 
 The order matters. Clearing the wires before global routing closed crashed
 OpenROAD (signal 11) in run record Top level, closure build. A routed

@@ -168,7 +168,12 @@ puts "cts: removed $removed balancing delay buffers"
 # routed wire from one band to the other went round the north end of the
 # columns: the leaf of three bist_fail flops came out 67 ps after the port
 # registers' mean, and a write-data flop on a leaf across the columns saw
-# 148 ps of clock slew.
+# 148 ps of clock slew. A driver that the builder stood over the columns
+# counts on the side of their nearer edge, where legalizing puts it: the
+# leaf of three rd_data flops, built at the columns' east edge, was
+# legalized just east of them, and the fourth flop, 25 um west across the
+# columns, saw 106.1 ps of clock slew at the typical corner (record Release
+# 1.1.1, second build).
 set middle_west Inf
 set middle_east -Inf
 set middle_north -Inf
@@ -192,6 +197,10 @@ proc side {inst} {
     if {$x < $::middle_west} { return west }
     if {$x > $::middle_east} { return east }
     return middle
+}
+proc nearer_edge {inst} {
+    lassign [centre $inst] x y
+    return [expr {$x < ($::middle_west + $::middle_east) / 2 ? "west" : "east"}]
 }
 
 # Nets driven by buffers on a net
@@ -232,6 +241,9 @@ foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set driver_side [side [$driver getInst]]
+    if {$driver_side eq "middle"} {
+        set driver_side [nearer_edge [$driver getInst]]
+    }
     if {$driver_side ni {west east}} continue
     set families ""
     foreach iterm [$net getITerms] {

@@ -69,6 +69,28 @@ proc partition_lags_both {partition_names insertion} {
     return $lags
 }
 
+# Delay buffers for the lags of partition_lags_both, as a list of the lags,
+# the count ahead of the register tree, and a dict from partition to its
+# count. Where a partition runs later than the registers, the register tree
+# takes whole buffers for the latest, up to root_cap, and every partition
+# then takes whole buffers for what it lacks, up to partition_cap.
+proc balance_counts {partition_names insertion buffer_delay root_cap partition_cap} {
+    set lags [partition_lags_both $partition_names $insertion]
+    set latest [tcl::mathfunc::min {*}[dict values $lags]]
+    set root_count 0
+    if {$latest < -$buffer_delay / 2} {
+        set root_count [expr {min(round(-$latest / $buffer_delay), $root_cap)}]
+    }
+    set counts [dict create]
+    dict for {name lag} $lags {
+        set lack [expr {$lag + $root_count * $buffer_delay}]
+        if {$lack >= $buffer_delay / 2} {
+            dict set counts $name [expr {min(round($lack / $buffer_delay), $partition_cap)}]
+        }
+    }
+    return [list $lags $root_count $counts]
+}
+
 proc register_mean_both {} {
     return [expr {([register_mean slow] + [register_mean fast]) / 2}]
 }

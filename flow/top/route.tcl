@@ -77,19 +77,7 @@ set buffer_delay 13.0
 set placed 0
 set root_iterm [register_tree_input]
 for {set round 0} {$round < 4} {incr round} {
-    set lags [partition_lags_both $partition_names $insertion]
-    set latest [tcl::mathfunc::min {*}[dict values $lags]]
-    set root_count 0
-    if {$latest < -$buffer_delay / 2} {
-        set root_count [expr {min(round(-$latest / $buffer_delay), 16)}]
-    }
-    set counts [dict create]
-    dict for {name lag} $lags {
-        set lack [expr {$lag + $root_count * $buffer_delay}]
-        if {$lack >= $buffer_delay / 2} {
-            dict set counts $name [expr {min(round($lack / $buffer_delay), 12)}]
-        }
-    }
+    lassign [balance_counts $partition_names $insertion $buffer_delay 16 12] lags root_count counts
     if {[dict size $counts] == 0 && $root_count == 0} break
     set mean_before [register_mean_both]
     global_route -start_incremental

@@ -9,10 +9,63 @@
 
 define_process_corner -ext_model_index 0 X
 
-# One round: repair on the extracted wires that the session holds, place
-# what changed, and route its nets again. The first router report of the
-# round is kept under first_drc.
-proc repair_and_route {report_dir first_drc setup_margin} {
+# Clock balance again, on the extracted wires. The routing stage balances
+# the partitions against the top's registers on global-route wires, and
+# extraction of the detailed routes took the register tree's mean 38.5 ps
+# earlier at the slow corner and 26.3 ps earlier at the fast one, while the
+# partitions' clk pins moved less: the partitions' registers came out 34.3
+# to 48.5 ps (slow) and 14.3 to 37.7 ps (fast) after the top's mean, against
+# -9.5 to +15.9 ps at global route. The first detailed route then read
+# -142.2 ps of setup into the top's registers and -21.0 ps of hold at 1,074
+# engine-link endpoints before repair (record Release 1.1.1, second build).
+# Delay buffers go ahead of the register tree and the partitions as the
+# routing stage's balance places them, by the lags on the extracted wires
+# and the buffer delay that its last round measured. The caller has global
+# routing open for incremental work. The buffers go in by insert_buffer, so
+# that the nets they change are estimated from placement until they are
+# routed: put in by the database calls of the routing stage's balance, a
+# root buffer on these extracted wires read as +7.6 ps at the slow corner
+# and -1.8 ps at the fast one, since the changed nets kept their extracted
+# networks, and by insert_buffer as +30.9 and +18.4 ps.
+proc insert_clock_delay {iterm name x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+        -load_pins [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+}
+
+proc balance_extracted {report_dir label} {
+    global partition_names insertion buffer_delay root_iterm
+    set lines [partition_balance_lines $partition_names $insertion $label]
+    lassign [balance_counts $partition_names $insertion $buffer_delay 4 4] - root_count counts
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    dict for {name count} $counts {
+        set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+        set pin_box [$iterm getBBox]
+        for {set step 0} {$step < $count} {incr step} {
+            insert_clock_delay $iterm clock_spine_${label}_delay_${name}_$step \
+                [expr {[$pin_box xMin] + (2 + $step) * $dbu}] [expr {[$pin_box yMin] - 5 * $dbu}]
+        }
+    }
+    set root_box [[$root_iterm getInst] getBBox]
+    for {set step 0} {$step < $root_count} {incr step} {
+        insert_clock_delay $root_iterm clock_root_${label}_delay_$step \
+            [expr {[$root_box xMin] + (2 + $step) * $dbu}] [expr {[$root_box yMin] + 2 * $dbu}]
+    }
+    set partition_added [tcl::mathop::+ 0 {*}[dict values $counts]]
+    lappend lines [format "%s: %d delay buffers ahead of the register tree, %d ahead of partitions, %.1f ps a buffer" \
+        $label $root_count $partition_added $buffer_delay]
+    set file [open $report_dir/clock_balance.txt a]
+    puts $file [join $lines \n]
+    close $file
+    puts [join $lines \n]
+}
+
+# One round: balance the clock and repair on the extracted wires that the
+# session holds, place what changed, and route its nets again. The first
+# router report of the round is kept under first_drc.
+proc repair_and_route {report_dir first_drc setup_margin label} {
     set block [ord::get_db_block]
     set placed [dict create]
     foreach inst [$block getInsts] {
@@ -25,6 +78,7 @@ proc repair_and_route {report_dir first_drc setup_margin} {
     # buffers keep the same setup margin beyond their own delay.
     set design_args {-slew_margin 20 -cap_margin 10}
     global_route -start_incremental
+    balance_extracted $report_dir $label
     repair_design {*}$design_args
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
@@ -83,7 +137,7 @@ proc repair_and_route {report_dir first_drc setup_margin} {
 # after repair and -36.2 ps once those nets were routed and extracted
 # (record Top level, second closure build), so setup aims 20 ps high.
 read_extracted $report_dir/detailed.spef $report_dir detailed
-repair_and_route $report_dir drc_first.rpt 20
+repair_and_route $report_dir drc_first.rpt 20 repair1
 
 # A second round on the extraction of the first round's routes, where they
 # left a pin over the slew or capacitance limit or setup under 10 ps. The
@@ -91,13 +145,20 @@ repair_and_route $report_dir drc_first.rpt 20
 # placed on estimated wires, and routed they left 23 pins at up to 376 ps
 # against 320, with setup at +0.1 ps after its +20.4 ps estimate (record
 # Top level, fourth closure build). This round's changes are few, so its
-# estimates weigh little.
+# estimates weigh little. It also runs where the clock balance on the new
+# extraction asks for a delay buffer.
 read_extracted $report_dir/detailed_second.spef $report_dir detailed_second
+set file [open $report_dir/clock_balance.txt a]
+puts $file [join [partition_balance_lines $partition_names $insertion detailed_second] \n]
+close $file
 set over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set setup_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "route: after the first round %d pins over the slew or capacitance limit, setup %.1f ps" $over_limits $setup_ps]
-if {$over_limits > 0 || $setup_ps < 10.0} {
-    repair_and_route $report_dir drc_round1.rpt 10
+lassign [balance_counts $partition_names $insertion $buffer_delay 4 4] - root_count counts
+set balance_buffers [expr {$root_count + [tcl::mathop::+ 0 {*}[dict values $counts]]}]
+puts [format "route: after the first round %d pins over the slew or capacitance limit, setup %.1f ps, %d clock delay buffers wanted" \
+    $over_limits $setup_ps $balance_buffers]
+if {$over_limits > 0 || $setup_ps < 10.0 || $balance_buffers > 0} {
+    repair_and_route $report_dir drc_round1.rpt 10 repair2
 } else {
     file copy -force $report_dir/drc.rpt $report_dir/drc_round1.rpt
 }
