@@ -294,9 +294,19 @@ SDC is read, such as a name that matches nothing, also stops the stage.
 
 Global placement runs once without the pins, the pins are placed beside their
 cells, and global placement runs again, timing driven, at a target density of
-0.60. ``repair_design`` then fixes slew and capacitance, cuts every wire
-at 60 um and holds fanout to 24, ``detailed_placement`` legalizes the cells, and timing is reported with placement parasitics at the
-slow corner, with ideal clocks, the 5% derate and 30 ps of uncertainty.
+0.60. Each input port whose single load is a buffer (the port buffer, or a
+buffer from synthesis) then has that buffer moved beside its pin, ``clk``
+aside. The timing-driven placer had pulled them towards their loads, and
+with the port's wire cut only at 60 um the top's driver carried up to 60 um
+of the partition's wire: ``rd_en``, whose pin stands under the west middle
+column, reached its first buffer 53 um away, east of the columns, and
+sign-off found -44.4 ps on that route after the timing ECO had judged it on
+a placement estimate (run record Release 1.1.1, second build). On the
+current netlist 487 buffers move. ``repair_design`` then fixes slew and
+capacitance, cuts every wire at 60 um and holds fanout to 24,
+``detailed_placement`` legalizes the cells, and timing is reported with
+placement parasitics at the slow corner, with ideal clocks, the 5% derate
+and 30 ps of uncertainty.
 
 Scan stitching
 ~~~~~~~~~~~~~~

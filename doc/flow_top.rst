@@ -1116,7 +1116,7 @@ capacity after 3 rounds (run record Top level, wider strip).
 Open items
 ----------
 
-No miss is open at release 1.1, so there is no ``signoff/pending``. A miss
+No miss is open, so there is no ``signoff/pending``. A miss
 would be listed there with its figure and cause, and the README gives the
 state of each target.
 

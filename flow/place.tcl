@@ -44,6 +44,39 @@ source flow/scripts/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 global_placement -timing_driven -density $density
 
+# Each input port's first buffer goes beside its pin. The timing-driven
+# placer pulls it towards its loads, and repair_design then cut the port's
+# own wire only at 60 um, so the top's driver carried up to 60 um of the
+# partition's wire. rd_en's pin stands under the west middle column, and
+# its first buffer was legalized east of the columns, 53 um away: the
+# timing ECO upsized that buffer on a placement estimate of the port's net
+# (+15.0 ps), and sign-off found -44.4 ps on the routed wire, rd_en to a
+# macro's ren_in (record Release 1.1.1, second build). From the pin the
+# buffer drives the long wire, which repair_design below cuts as any other.
+# The clock keeps its tree, and a port whose single load is not a buffer
+# keeps its gate.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"
+        || [$net getSigType] in {POWER GROUND}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$box getDX]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax] - [$box getDY]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "place: $moved input port buffers moved beside their pins"
+
 # Electrical repair and legal positions. Wires are cut at 60 um: a buffer
 # whose 17 loads spread over 36 by 40 um kept 529 ps of slew after routing,
 # because its routed wire came to twice the placement estimate.

@@ -33,6 +33,31 @@ edge. In a scratch partition from the clock tree on (the scratch build of
 aa33f5e's placement and scan, with this one change), the step moved 39
 loads instead of 32, and ``rd_data[351]`` is on ``clknet_leaf_17`` at 1 um.
 
+That scratch partition, routed and taken through its timing ECO (8
+threads), passed clock slew and the electrical check, and failed setup at
+the slow corner in sign-off (``--only slack,clocks,electrical``):
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.044428 ns (at least 0), rd_en to u_buffer.u_bank1_slice3.u_macro/ren_in; 20 of 7579 endpoints miss
+    fail setup/bist/SS: -0.031406 ns (at least 0), rd_en to u_read.read_ptr[8]$_SDFFE_PN0P_/D; 12 of 7579 endpoints miss
+
+The scratch build of aa33f5e met the same path at +11.9 ps. The ``rd_en``
+pin stands on the south edge at x = 27.3 um, under the west middle column,
+and the port drove one buffer, ``wire2102``, at (45.5, 35.4) um: east of the
+columns and 53 um away, where placement had put it (``repair_design`` cuts
+a wire only at 60 um). The ECO's first round found the path at -59.9 ps,
+upsized that buffer from ``BUFx4f`` to ``BUFx12f`` and counted +15.0 ps,
+with the nets that it touched estimated from placement. Routed, the port's
+own net then carried 32.1 fF (25.1 fF before) and took 82.7 ps against
+52.6, and the path ended at -46.6 ps in the ECO's report and -44.4 ps in
+sign-off. The same placement left 487 input ports driving their first cell
+at up to 60 um (``desc_data[126]`` to a wire buffer 60.1 um away).
+
+Placement now moves each input port's single buffer beside its pin before
+``repair_design``, which then cuts the long wire inside the partition as any
+other (Implementation flow, Placement).
+
 The top's clock after detailed routing
 --------------------------------------
 
