@@ -1116,9 +1116,8 @@ capacity after 3 rounds (run record Top level, wider strip).
 Open items
 ----------
 
-No miss is open, so there is no ``signoff/pending``. A miss
-would be listed there with its figure and cause, and the README gives the
-state of each target.
+The open misses are listed in ``signoff/pending``, each with its figure
+and cause, and the README gives the state of each target.
 
 The top is repaired in ``func`` only, with the test pins free. In ``shift``
 the output FIFO's registers behind clock gates are untimed by OpenSTA,

@@ -112,3 +112,135 @@ The repair after detailed routing now balances the clock first, on the
 extracted wires, by the global-route balance's rule and its last measured
 buffer delay, with ``insert_buffer``; its second round also runs where the
 balance asks for a buffer (Top-level flow, Repair after detailed routing).
+
+The clean build
+---------------
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` from a clean
+checkout of 3030588 with an empty build folder ran from 05:49 to 08:26 (2 h
+37 min). The partition came out as in the scratch partition of that
+commit (ECO: setup +4.9 ps, hold +9.9 ps, 0 router violations). Sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - reorder_part
+     - scamper_top
+   * - ``make signoff`` (``--record``)
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``--release``
+     - SIGNOFF PASS, 29 passed
+     - see below
+   * - setup, slow
+     - +4.9 ps (``head_index[0]`` to ``head_gap[6]``)
+     - +7.5 ps (``cmd_valid`` to ``u_splitter.buffer_data[231]``)
+   * - hold
+     - +9.9 ps (fast)
+     - +9.8 ps (fast, ``eng3_prim_valid`` to ``u_part3/eng_prim_valid``)
+   * - port skew, clock slew (typical)
+     - 46.3 ps, 26.5 ps
+     - 31.6 ps, 46.6 ps
+   * - static IR drop, worst rail
+     - 0.550% (VDD)
+     - 1.174% (VSS)
+
+The top's routing stage, on the views of this partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup, slow
+     - Hold, fast
+   * - clock tree
+     - +5.7 ps
+     - +9.4 ps
+   * - global route: balance (four rounds, 28 delay buffers), then repair (4,706 hold buffers)
+     - -93.4, then -66.7 ps
+     - -35.1, then -17.4 ps
+   * - first detailed route, before repair
+     - -139.9 ps
+     - -34.2 ps
+   * - balance on the extraction: 2 buffers ahead of the register tree, 3 ahead of partitions; repair (169 hold buffers, 435 nets routed again)
+     - -1.3 ps on the next extraction
+     - -12.0 ps on the next extraction
+   * - second round: 1 and 3 delay buffers, 69 hold buffers, 159 nets routed again; 0 router violations
+     - -12.7 ps (flow's own margins)
+     - -2.3 ps (flow's own margins)
+
+On the first detailed route's extraction the register tree's mean moved
+from 709.3 to 670.7 ps (slow) and from 444.9 to 418.6 ps (fast), and the
+partitions, +15.3 ps late at most after the global-route balance, came out
++25.2 to +43.5 ps (slow) and +9.5 to +41.3 ps (fast) late, as in the
+scratch top. After the new balance and repair, the second extraction read
+-4.9 to +17.3 ps. The repair after the first detailed route needed 169
+hold buffers, against 3,015 in the first build. The flow's final figures
+carry its own margins (45 ps of setup uncertainty at the hand-off loop's
+registers, extra hold uncertainty at the partitions' clock pins), which
+sign-off does not add.
+
+The project's checks
+--------------------
+
+Every check but flat timing passed: four-state reset (34 control outputs,
+none unknown), scan shift (17 chains, 0 failed), memory BIST on the
+netlists (done after 787 cycles, fail map 0), the IR split (VDD 2.15% and
+VSS 2.10% at the partition cells at 1.25 times, against 3%), the targets
+(SLVT 0.7% and 0.6%, partition utilization 63.1%), the pin edges, the
+top's Liberty against flat timing (setup +7.2 ps, hold -14.2 ps at most,
+against 20 ps) and the BIST status crossing (3,000 trials).
+
+Flat timing of both levels fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - func and bist, slow
+     - -78.1 ps (TNS -1,451.6 ps)
+     - +23.3 ps
+   * - func and bist, fast
+     - +192.4 ps
+     - -5.0 ps
+   * - shift, slow
+     - +782.2 ps
+     - +33.3 ps
+   * - shift, fast
+     - +889.4 ps
+     - -12.4 ps
+
+The setup miss is the hand-off loop of ``u_part3``: its ``pair_ready``
+register (clock at 819.7 ps, 5% late derate), the partition's output
+buffer ``output646`` 46.7 um from its pin (131.2 ps into 40.1 fF), the
+top's wire buffer (186.6 ps), the hand-off gate and its buffers beside the
+partition, then ``rd_en`` through eight cells inside the partition to the
+read enable of ``u_buffer.u_bank1_slice3.u_macro``, whose clock comes 180
+ps before the launching register's (639.5 ps, 5% early derate). The top
+timed the same path through the partition's views at +18.8 ps with its
+flow constraints. The views leave out the partition's own derate, and on
+this path the launching clock and data run about 1.3 ns and the capturing
+clock 0.64 ns, of which reconvergence gives back 53.9 ps: flat timing
+reads the path 97 ps worse. Inside the partition both halves sit at their
+budgets (``pair_ready`` +8.6 ps against its 600 ps output delay, ``rd_en``
+to ``ren_in`` +9.4 ps against its 500 ps input delay), and the two budgets
+leave the loop no room for that derate. In release 1.1's build the batch
+hand-off loop read +1.9 ps flat. This build's partition gives ``rd_en`` a
+setup arc of 128.8 ps in its slow view (the first one the view lists for the
+pin), against 86.3 ps in the build of 27ac074,
+since the port's wire to its first buffer now lies inside the partition
+(Implementation flow, Placement), where the view counts it.
+
+The hold misses are one path, ``eng3_prim_valid`` into
+``u_part3/u_prim.in_valid``: the port's budget counts from the top's
+reference register (433.1 ps with the early derate, func), and the
+partition's register takes the clock at 516.4 ps with the late derate, with
+no reconvergence credit between an input delay and a register. The top's
+sign-off reads the same path through the views at +9.8 ps.
+
+Neither miss is in a check that ``signoff`` makes, and both levels pass
+it. The flat miss blocks the release: the design is not signed off as a
+whole, and release 1.1 stays the signed-off design.

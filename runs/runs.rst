@@ -368,3 +368,33 @@ are given from the stage that judges them.
      - 0
      - partition: sign-off DRC passes; top: 0 router violations after the first detailed route
      - partition 4,851 (63%)
+   * - `Release 1.1.1, second build <release_1_1_1_second_build.rst>`__
+     - bc0a597
+     - reorder_part
+     - scratch build from the clock tree with the cross-column step's new side rule: routed, ECO and ``--only slack,clocks,electrical`` (FAIL: setup at ``rd_en``)
+     - -44.4 (sign-off)
+     - not judged
+     - +9.7 (ECO, fast)
+     - 0
+     - 0 router violations
+     - not judged
+   * - `Release 1.1.1, second build <release_1_1_1_second_build.rst>`__
+     - 3030588
+     - reorder_part
+     - ``make signoff`` from a clean checkout: partition to GDS, SIGNOFF PASS, and ``--release`` SIGNOFF PASS
+     - +4.9 (sign-off)
+     - 0 (sign-off)
+     - +9.9 (sign-off, fast)
+     - 0
+     - sign-off DRC passes
+     - 4,834 (63.1%)
+   * - `Release 1.1.1, second build <release_1_1_1_second_build.rst>`__
+     - 3030588
+     - scamper_top
+     - same run: top to GDS, SIGNOFF PASS; flat timing of both levels FAIL (setup -78.1 on the hand-off loop, hold -5.0 and -12.4 at one engine input)
+     - +7.5 (sign-off); flat -78.1
+     - 0 (sign-off); flat -1,451.6
+     - +9.8 (sign-off, fast); flat -5.0 (func), -12.4 (shift)
+     - 0
+     - sign-off DRC passes
+     - not judged

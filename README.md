@@ -34,17 +34,26 @@ Commit 27ac074 repairs three faults of release 1.1, with release 1.1's flow:
 * hold at the 36 register-file macros is checked with the 10% early check
   derate (55 ps plus the 8 ps uncertainty), which the mode files lacked.
 
-Its first build from a clean checkout did not pass sign-off (record
-[Release 1.1.1, first build](runs/release_1_1_1_first_build.rst)): the
-partition failed on one net's slew (37 pins, 0.453 ns), on one clock leaf's
-slew (113 ps) and on one scan input's hold (-7.6 ps), and the top's routing
-stage was stopped after its repair needed 3,015 hold buffers following the
-first detailed route. The flow at the head of the main branch answers
-those three partition misses; a scratch build of the partition with it
-passes setup, hold, slew and port skew, and leaves one register's clock
-slew at 106.1 ps against 60 ps. The open misses stand in
-`signoff/pending`. **Release 1.1 below remains the signed-off
-design.**
+Its first build from a clean checkout failed sign-off at the partition and
+was stopped in the top's routing (record
+[Release 1.1.1, first build](runs/release_1_1_1_first_build.rst)). The flow
+changes since then (placement's fanout limit and input port buffers beside
+their pins, the clock tree's far-sink and cross-column steps, constraints
+read again in the ECO, and a clock balance of the top on the extracted
+wires after detailed routing) answer those misses.
+
+The second build, `make signoff SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`
+from a clean checkout of commit 3030588 (record
+[Release 1.1.1, second build](runs/release_1_1_1_second_build.rst)), gave
+**SIGNOFF PASS at both levels** (`reorder_part` 28 checks passed, and 29 in
+its `--release` run; `scamper_top` 29 passed), and every project check
+passed but one: **flat timing of both levels fails**, setup -78.1 ps at the
+slow corner on `u_part3`'s hand-off loop (`pair_ready` out, `rd_en` back in
+to a register file's read enable), which the top's views time at +18.8 ps
+because they leave out the partition's own 5% derate, and hold -5.0 ps
+(func, fast) and -12.4 ps (shift, fast) at `eng3_prim_valid` into `u_part3`.
+The miss stands in `signoff/pending`. `runs/signoff.csv` holds that build's
+figures. **Release 1.1 below remains the signed-off design.**
 
 The area and power flow that was tried after release 1.1 (scan-enable tree,
 `HB` hold cells, a measured hold margin at the partitions' clock pins and a
