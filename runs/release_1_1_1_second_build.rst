@@ -132,7 +132,7 @@ commit (ECO: setup +4.9 ps, hold +9.9 ps, 0 router violations). Sign-off:
      - SIGNOFF PASS, 29 passed
    * - ``--release``
      - SIGNOFF PASS, 29 passed
-     - see below
+     - SIGNOFF PASS, 30 passed
    * - setup, slow
      - +4.9 ps (``head_index[0]`` to ``head_gap[6]``)
      - +7.5 ps (``cmd_valid`` to ``u_splitter.buffer_data[231]``)
@@ -244,3 +244,66 @@ sign-off reads the same path through the views at +9.8 ps.
 Neither miss is in a check that ``signoff`` makes, and both levels pass
 it. The flat miss blocks the release: the design is not signed off as a
 whole, and release 1.1 stays the signed-off design.
+
+Tighter loop budgets in the partition
+-------------------------------------
+
+A scratch partition of 3030588 with the loop pins' budgets 50 ps tighter
+(``rd_en`` input delay 550 ps, ``pair_ready`` and ``last_pair`` output
+delay 650 ps) met them at the clock tree (+10.9 ps), but not on routed
+wires: the ECO began at -89.7 ps and found ``pair_ready`` at -66.6 ps in
+its second round, where OpenROAD then crashed (signal 11) in the
+incremental global route's pin access. The budgets were left as they are:
+the ``pair_ready`` path's time is in its placement, not in its cells.
+
+The loop register beside its pin
+--------------------------------
+
+In the partition of the clean build, ``pair_ready`` leaves 333 ps after
+the clock pin at the slow corner (341.2 ps of clock to its register, then
+the register, an inverter carrying 25.8 fF and the output buffer
+``output646`` carrying 25.8 fF): the register stood with the logic that
+feeds it, and both cells after it drove long wires to the pin. Placement
+was tried with the register, the inverter and the output buffer moved
+beside the pin after global placement, in scratch partitions of the
+clean build's synthesis and floorplan (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scratch partition
+     - ``pair_ready`` at the port, slow
+     - ECO's final setup, slow
+     - Slow view, clock to ``pair_ready``
+   * - clean build (nothing moved)
+     - 674.1 ps (+8.6 ps against 600 ps)
+     - +4.9 ps
+     - 567.0 ps
+   * - ``pair_ready`` and ``last_pair`` moved
+     - 444.8 ps (+232.5 ps)
+     - -52.6 ps, ``rd_en`` to ``last_pair``'s register
+     - 383.6 ps
+   * - ``pair_ready`` alone moved
+     - 509.4 ps (+164.7 ps)
+     - -4.9 ps, ``rd_en`` to ``u_read.read_ptr[8]``, and one pin 7.1 ps over the slew limit
+     - not read
+
+``last_pair``'s register takes ``rd_en``, so beside its own pin that path
+grew by more than the budget. With ``pair_ready`` alone moved, the loop's
+launching half comes about 165 ps earlier, more than the 97 ps by which
+flat timing reads the loop worse than the views, while the ``rd_en`` half
+inside the partition stays at its budget and missed it by 4.9 ps in this
+build (it met it by 9.4 ps in the clean build).
+
+A third scratch partition moved ``pair_ready`` alone and shared the loop's
+budgets anew (``pair_ready`` output delay 700 ps, ``rd_en`` input delay 450
+ps, ``last_pair`` at 600 ps). Its ECO began at -45.8 ps and stopped in its
+second round with ``GRT-0703`` (no routed segment reaches a pin position),
+at -24.6 ps setup and -17.8 ps hold before that round's repair, so it
+decides nothing.
+
+Neither the move nor new budgets is in the flow: the flow at the head stays
+the one that the clean build ran. The next build needs a loop that leaves
+room for the partition's derate, and the ``pair_ready`` register beside its
+pin is the change that gives it, once the ``rd_en`` half keeps its budget in
+every build.
