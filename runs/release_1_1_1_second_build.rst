@@ -4,8 +4,8 @@ Release 1.1.1, second build
 The first build of the release 1.1 repairs (run record Release 1.1.1, first
 build) left the partition with one clock-slew miss and the top with a loss
 of setup and hold after its first detailed route. This record reads both
-causes, gives the two flow changes that answer them, and the clean build
-that followed.
+causes and a third found on the way, gives the three flow changes that
+answer them, and the clean build that followed.
 
 The partition's last clock-slew miss
 ------------------------------------
@@ -42,7 +42,8 @@ the slow corner in sign-off (``--only slack,clocks,electrical``):
     fail setup/func/SS: -0.044428 ns (at least 0), rd_en to u_buffer.u_bank1_slice3.u_macro/ren_in; 20 of 7579 endpoints miss
     fail setup/bist/SS: -0.031406 ns (at least 0), rd_en to u_read.read_ptr[8]$_SDFFE_PN0P_/D; 12 of 7579 endpoints miss
 
-The scratch build of aa33f5e met the same path at +11.9 ps. The ``rd_en``
+The scratch build of aa33f5e met the same path at +11.9 ps in its ECO's
+report. The ``rd_en``
 pin stands on the south edge at x = 27.3 um, under the west middle column,
 and the port drove one buffer, ``wire2102``, at (45.5, 35.4) um: east of the
 columns and 53 um away, where placement had put it (``repair_design`` cuts
@@ -97,7 +98,8 @@ port paths, +6.5 to +26.2 ps on them).
 One ``BUFx4`` ahead of the register tree, put in by ``insert_buffer`` on the
 same extraction, moved the mean to 602.4 ps (slow) and 380.0 ps (fast), the
 partitions to -3.0 to +8.1 ps and -3.8 to +10.9 ps, hold from -21.0 to +2.35
-ps and setup from -134.5 to -103.1 ps before any repair. The same buffer put
+ps and setup from -142.2 to -103.1 ps before any repair (the routing stage's
+own figures before the buffer). The same buffer put
 in by the database calls that the global-route balance uses read as +7.6 ps
 (slow) and -1.8 ps (fast), since the nets it changed kept their extracted
 networks.
@@ -172,10 +174,11 @@ The top's routing stage, on the views of this partition:
 
 On the first detailed route's extraction the register tree's mean moved
 from 709.3 to 670.7 ps (slow) and from 444.9 to 418.6 ps (fast), and the
-partitions, +15.3 ps late at most after the global-route balance, came out
+partitions, at most +15.3 ps (slow) and +22.9 ps (fast) late after the
+global-route balance, came out
 +25.2 to +43.5 ps (slow) and +9.5 to +41.3 ps (fast) late, as in the
 scratch top. After the new balance and repair, the second extraction read
--4.9 to +17.3 ps. The repair after the first detailed route needed 169
+-0.4 to +12.5 ps (slow) and -4.9 to +17.3 ps (fast). The repair after the first detailed route needed 169
 hold buffers, against 3,015 in the first build. The flow's final figures
 carry its own margins (45 ps of setup uncertainty at the hand-off loop's
 registers, extra hold uncertainty at the partitions' clock pins), which

@@ -49,8 +49,9 @@ from a clean checkout of commit 3030588 (record
 its `--release` run; `scamper_top` 29 passed), and every project check
 passed but one: **flat timing of both levels fails**, setup -78.1 ps at the
 slow corner on `u_part3`'s hand-off loop (`pair_ready` out, `rd_en` back in
-to a register file's read enable), which the top's views time at +18.8 ps
-because they leave out the partition's own 5% derate, and hold -5.0 ps
+to a register file's read enable), which the top's flow constraints time
+through the partition's views at +18.8 ps because the views leave out the
+partition's own 5% derate, and hold -5.0 ps
 (func, fast) and -12.4 ps (shift, fast) at `eng3_prim_valid` into `u_part3`.
 The miss stands in `signoff/pending`. `runs/signoff.csv` holds that build's
 figures. **Release 1.1 below remains the signed-off design.**
