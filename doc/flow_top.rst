@@ -1116,8 +1116,8 @@ capacity after 3 rounds (run record Top level, wider strip).
 Open items
 ----------
 
-The open misses are listed in ``signoff/pending``, each with its figure
-and cause, and the README gives the state of each target.
+An open miss is listed in ``signoff/pending`` with its figure and cause,
+and the README gives the state of each target.
 
 The top is repaired in ``func`` only, with the test pins free. In ``shift``
 the output FIFO's registers behind clock gates are untimed by OpenSTA,

@@ -80,8 +80,10 @@ made.
 **Flat timing of both levels passes** on the build of 047d03e (its top
 routed and written, then `make flat-timing`): setup +14.9 ps (func and
 bist, slow), hold +4.7 ps (fast) and +10.1 ps (shift, fast), against
--78.1, -5.0 and -12.4 ps in the second build. The misses stand in
-`signoff/pending`. **Release 1.1 below remains the signed-off design.**
+-78.1, -5.0 and -12.4 ps in the second build. The partition misses of
+those builds are listed with their figures in that record; `signoff/pending`
+is empty until a clean build of the present flow shows a miss.
+**Release 1.1 below remains the signed-off design.**
 
 The area and power flow that was tried after release 1.1 (scan-enable tree,
 `HB` hold cells, a measured hold margin at the partitions' clock pins and a
