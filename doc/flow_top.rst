@@ -880,11 +880,27 @@ cleared, and detailed routing runs again (12 rounds at most). The router
 keeps its own copy of every other wire from the first route, so only the
 cleared nets are routed anew.
 
+Before each round's repair, the port budgets are checked against the
+extracted wires. The routing stage reads its constraints on global-route
+wires, so the budgets count from the register that was nearest the mean
+arrival there, while sign-off picks the register nearest the mean on the
+final wires, one corner at a time. An input delay with a reference pin
+can't be set again in OpenSTA, so the stage measures how far its reference
+register has drifted from the one that sign-off would pick and adds the
+drift as uncertainty at the registers behind each clock's inputs: the part
+by which the reference is late at the fast corner to hold, and the part by
+which it is early at the slow corner to setup. In the build of 9a25672 the
+reference lay in the subtree of the command inputs' own registers, the
+flow read their hold at +10.0 ps, and sign-off found 19 of them short by up
+to 3.4 ps (run record Release 1.1.1, fourth build). The drift of each round goes to
+``route/reference_drift.txt``. Output budgets are not corrected this way.
+
 The nets that repair changes are estimated from placement until they are
 routed, and routed they came out slower: setup read +20.4 ps after repair
 and +0.1 ps once extracted in run record Top level, fourth closure build.
 A second round therefore extracts the first round's routes and, where a pin
-is over the slew or capacitance limit or setup is under 10 ps, repairs with
+is over the slew or capacitance limit, setup is under 10 ps or hold under
+0 ps (with the drift counted), repairs with
 a 10 ps setup margin and routes the changed nets once more. The round also
 runs where the balance on the new extraction asks for a delay buffer, and it
 balances again before its repair. The stage logs the figures that decided it

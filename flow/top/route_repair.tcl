@@ -62,6 +62,82 @@ proc balance_extracted {report_dir label} {
     puts [join $lines \n]
 }
 
+# Port budgets on the extracted wires. The budgets count from the register
+# that was nearest the mean arrival on global-route wires, and sign-off
+# picks again on the final wires, one corner at a time. In the build of
+# 9a25672 the routing stage counted from u_splitter.buffer_data[123], in
+# the same subtree as the command inputs' registers, and read their hold
+# at +10.0 ps, while sign-off counted from u_merge.merged_data[377] at the
+# fast corner and found 19 of them short, by up to 3.4 ps (record Release
+# 1.1.1, fourth build). An input delay with a reference pin
+# can't be set again in OpenSTA, so the registers behind each clock's
+# inputs take the drift as extra uncertainty: hold by how much later the
+# flow's reference takes the clock than the register nearest the fast
+# mean, and setup by how much earlier than the one nearest the slow mean.
+proc reference_drift {report_dir label} {
+    set loop_names [lmap entry [dict values [loop_registers]] {get_full_name [lindex $entry 1]}]
+    set core_inputs [get_ports {cmd_valid cmd_kind cmd_data* rast_ready test_bist_start eng*_bat_credit
+        eng*_prim_valid eng*_prim_data* eng*_prim_seq* eng*_prim_last eng*_prim_empty}]
+    for {set chain 0} {$chain < 16} {incr chain} {
+        lappend core_inputs [get_ports "test_scan_in\[$chain\]"]
+    }
+    set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* test_scan_in[16]}]
+    set lines {}
+    foreach {clock inputs} [list clk $core_inputs apb_pclk $apb_inputs] {
+        set chosen [array names ::clock_arrival::chosen "$clock,*"]
+        if {[llength $chosen] != 1} {
+            error "reference_drift: [llength $chosen] reference registers for $clock"
+        }
+        set reference $::clock_arrival::chosen([lindex $chosen 0])
+        lassign [::clock_arrival::measure $clock] - arrivals means
+        if {![dict exists $arrivals $reference]} {
+            error "reference_drift: no arrival at [get_full_name $reference]"
+        }
+        set drift {}
+        foreach corner {slow fast} {
+            set mean [dict get $means $corner]
+            set nearest ""
+            dict for {pin corners} $arrivals {
+                set offset [expr {abs([dict get $corners $corner] - $mean)}]
+                if {$nearest eq "" || $offset < [lindex $nearest 0]} {
+                    set nearest [list $offset [dict get $corners $corner] $pin]
+                }
+            }
+            set reference_time [dict get $arrivals $reference $corner]
+            dict set drift $corner [expr {($reference_time - [lindex $nearest 1]) * 1e12}]
+            lappend lines [format "%s: %s reference %s %.1f ps %s, sign-off's nearest %s %.1f ps" $label $clock \
+                [get_full_name $reference] [expr {$reference_time * 1e12}] $corner \
+                [get_full_name [lindex $nearest 2]] [expr {[lindex $nearest 1] * 1e12}]]
+        }
+        set hold_extra [expr {max(0.0, [dict get $drift fast])}]
+        set setup_extra [expr {max(0.0, -[dict get $drift slow])}]
+
+        # Registers only: a clock gate's uncertainty would reach every
+        # register behind it, and the partitions' pins keep their own
+        set clock_pins {}
+        foreach end [get_fanout -from $inputs -endpoints_only] {
+            if {[get_property $end is_port]} continue
+            if {[get_property $end lib_pin_name] ni {D SI}} continue
+            set cell [get_cells -of_objects $end]
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$clock_pin ne ""} {
+                dict set clock_pins [get_full_name $clock_pin] $clock_pin
+            }
+        }
+        foreach {name pin} $clock_pins {
+            set setup_base [expr {$name in $loop_names ? 45.0 : 30.0}]
+            set_clock_uncertainty -setup [expr {$setup_base + $setup_extra}] $pin
+            set_clock_uncertainty -hold [expr {8.0 + $hold_extra}] $pin
+        }
+        lappend lines [format "%s: %s inputs, %d registers, %.1f ps more hold uncertainty, %.1f ps more setup" \
+            $label $clock [dict size $clock_pins] $hold_extra $setup_extra]
+    }
+    set file [open $report_dir/reference_drift.txt a]
+    puts $file [join $lines \n]
+    close $file
+    puts [join $lines \n]
+}
+
 # One round: balance the clock and repair on the extracted wires that the
 # session holds, place what changed, and route its nets again. The first
 # router report of the round is kept under first_drc.
@@ -137,10 +213,13 @@ proc repair_and_route {report_dir first_drc setup_margin label} {
 # after repair and -36.2 ps once those nets were routed and extracted
 # (record Top level, second closure build), so setup aims 20 ps high.
 read_extracted $report_dir/detailed.spef $report_dir detailed
+file delete $report_dir/reference_drift.txt
+reference_drift $report_dir detailed
 repair_and_route $report_dir drc_first.rpt 20 repair1
 
 # A second round on the extraction of the first round's routes, where they
-# left a pin over the slew or capacitance limit or setup under 10 ps. The
+# left a pin over the slew or capacitance limit, setup under 10 ps or hold
+# under 0 with the reference drift counted. The
 # first round's buffers on the net from u_part3's rd_lane_valid[6] were
 # placed on estimated wires, and routed they left 23 pins at up to 376 ps
 # against 320, with setup at +0.1 ps after its +20.4 ps estimate (record
@@ -148,16 +227,18 @@ repair_and_route $report_dir drc_first.rpt 20 repair1
 # estimates weigh little. It also runs where the clock balance on the new
 # extraction asks for a delay buffer.
 read_extracted $report_dir/detailed_second.spef $report_dir detailed_second
+reference_drift $report_dir detailed_second
 set file [open $report_dir/clock_balance.txt a]
 puts $file [join [partition_balance_lines $partition_names $insertion detailed_second] \n]
 close $file
 set over_limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set setup_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]
 lassign [balance_counts $partition_names $insertion $buffer_delay 4 4] - root_count counts
 set balance_buffers [expr {$root_count + [tcl::mathop::+ 0 {*}[dict values $counts]]}]
-puts [format "route: after the first round %d pins over the slew or capacitance limit, setup %.1f ps, %d clock delay buffers wanted" \
-    $over_limits $setup_ps $balance_buffers]
-if {$over_limits > 0 || $setup_ps < 10.0 || $balance_buffers > 0} {
+puts [format "route: after the first round %d pins over the slew or capacitance limit, setup %.1f ps, hold %.1f ps, %d clock delay buffers wanted" \
+    $over_limits $setup_ps $hold_ps $balance_buffers]
+if {$over_limits > 0 || $setup_ps < 10.0 || $hold_ps < 0.0 || $balance_buffers > 0} {
     repair_and_route $report_dir drc_round1.rpt 10 repair2
 } else {
     file copy -force $report_dir/drc.rpt $report_dir/drc_round1.rpt
