@@ -468,3 +468,23 @@ are given from the stage that judges them.
      - 0
      - sign-off DRC passes
      - not judged
+   * - `Release 1.1.1, fourth build <release_1_1_1_fourth_build.rst>`__
+     - 9a25672
+     - reorder_part
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS (28 passed); port skew 29.6 ps, VDD drop 0.484%
+     - +6.8 (sign-off)
+     - 0 (sign-off)
+     - +9.8 (sign-off, fast)
+     - 0
+     - sign-off DRC passes
+     - 4,804 (62.7%)
+   * - `Release 1.1.1, fourth build <release_1_1_1_fourth_build.rst>`__
+     - 9a25672
+     - scamper_top
+     - same run: SIGNOFF FAIL (hold at 19 ``cmd_data`` registers); flat timing fails hold on the same path, every other project check passes
+     - +18.7 (sign-off); flat +9.3
+     - 0 (sign-off); flat 0
+     - -3.4 (sign-off, fast, TNS -37.5); flat -3.9 (func), -4.6 (shift)
+     - 0
+     - sign-off DRC passes
+     - not judged

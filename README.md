@@ -81,9 +81,17 @@ made.
 routed and written, then `make flat-timing`): setup +14.9 ps (func and
 bist, slow), hold +4.7 ps (fast) and +10.1 ps (shift, fast), against
 -78.1, -5.0 and -12.4 ps in the second build. The partition misses of
-those builds are listed with their figures in that record; `signoff/pending`
-is empty until a clean build of the present flow shows a miss.
-**Release 1.1 below remains the signed-off design.**
+those builds are listed with their figures in that record.
+
+The clean build of commit 9a25672, the flow of 471ccc2 (record
+[Release 1.1.1, fourth build](runs/release_1_1_1_fourth_build.rst)), gave
+**SIGNOFF PASS for `reorder_part`** (port skew 29.6 ps, VDD drop 0.484%,
+setup +6.8 ps, hold +9.8 ps) and missed hold at the top by 3.4 ps at 19
+`cmd_data` registers, which flat timing shows too (-3.9 ps). The top's
+routing stage had counted the input budgets from a register 15.9 ps late
+on the final wires; its repair now adds that drift to the inputs'
+registers (commit 5d1d24d). **Release 1.1 below remains the signed-off
+design.**
 
 The area and power flow that was tried after release 1.1 (scan-enable tree,
 `HB` hold cells, a measured hold margin at the partitions' clock pins and a
