@@ -487,8 +487,9 @@ top in ``flow/scripts/eco_route.tcl`` and ``flow/scripts/write_final.tcl``:
    extract the new wires, read them at both corners over placement
    estimates, read the constraints again, and open incremental global
    routing again. Repair slew and
-   capacitance, hold and setup as before. A driver that is still over the
-   slew limit then gets the next stronger cell of its family, or a
+   capacitance, hold and setup as before. In the slew step
+   (``flow/scripts/slew_step.tcl``, which the top's repair shares), a
+   driver that is still over the slew limit gets the next stronger cell of its family, or a
    ``BUFx4`` beside it where the family has none, since ``repair_design``
    buffers along a straight line over the middle columns, where no cell can
    stand. A resized driver keeps its net's extracted wire, so its loads are

@@ -872,9 +872,16 @@ the extracted wires with the buffer delay of the balance's last round, and
 put in by ``insert_buffer``, so that the nets they change are estimated from
 placement until routed. The lags and counts are appended to
 ``route/clock_balance.txt``. Repair follows: slew
-and capacitance (20% and 10% margins), setup with a 20 ps margin and no
-buffer removal, hold with 10 ps where setup keeps the same margin, and slew
-again. Only new and resized cells may move in legalization. Global routing
+and capacitance (20% and 10% margins), then the slew step of the
+partition's ECO (``flow/scripts/slew_step.tcl``) on the extracted wires of
+both corners, setup with a 20 ps margin and no buffer removal, hold with 10
+ps where setup keeps the same margin, and slew again. ``repair_design``
+judges a net by its estimated wire, so in the build of 5d1d24d it left a
+``BUFx3`` on a long wire at 366.8 ps and a ``BUFx16f`` whose far loads read
+327.1 ps at the fast corner (run record Release 1.1.1, fifth build). The
+step gives such a driver the next stronger cell of its family, and where
+there is none it puts a ``BUFx8`` at the centre of the pins over the limit
+to drive them. Its passes go to ``route/repairN_slew_left_PASS.txt``. Only new and resized cells may move in legalization. Global routing
 then closes, the wires of every net of a new, resized or moved cell are
 cleared, and detailed routing runs again (12 rounds at most). The router
 keeps its own copy of every other wire from the first route, so only the

@@ -102,7 +102,7 @@ PLACE_SETTINGS := $(PLACE_DONT_USE)
 SCAN_INPUTS := flow/scan.tcl flow/scripts/scan_common.tcl flow/scripts/platform.tcl
 CTS_INPUTS := flow/scripts/reports.tcl flow/cts.tcl flow/scripts/far_sinks.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
 ROUTE_INPUTS := flow/scripts/reports.tcl flow/scripts/routing_layers.tcl flow/route.tcl flow/scripts/corners.tcl $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
-ECO_INPUTS := flow/scripts/reports.tcl flow/scripts/routing_layers.tcl flow/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_incremental.tcl flow/scripts/eco_markers.tcl flow/scripts/write_final.tcl flow/scripts/corners.tcl \
+ECO_INPUTS := flow/scripts/reports.tcl flow/scripts/routing_layers.tcl flow/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_incremental.tcl flow/scripts/slew_step.tcl flow/scripts/eco_markers.tcl flow/scripts/write_final.tcl flow/scripts/corners.tcl \
     $(PART_SDC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(FAST_LIBS)
 GDS_INPUTS := $(CELL_KLAYOUT_TECH) $(CELL_GDS_FILES)
 

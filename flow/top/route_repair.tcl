@@ -8,6 +8,7 @@
 # of every wire and routes only what changed.
 
 define_process_corner -ext_model_index 0 X
+source flow/scripts/slew_step.tcl
 
 # Clock balance again, on the extracted wires. The routing stage balances
 # the partitions against the top's registers on global-route wires, and
@@ -149,13 +150,17 @@ proc repair_and_route {report_dir first_drc setup_margin label} {
     }
 
     # Buffer removal is left out, because each removed buffer joins two
-    # routed nets into one that must be routed again. Setup goes before
+    # routed nets into one that must be routed again. repair_design judges
+    # a net by its estimated wire, so the slew step follows it on the
+    # extracted ones, ahead of timing repair so that hold repair sees the
+    # stepped drivers and new buffers. Setup goes before
     # hold, so that hold buffers go only where setup leaves room, and hold
     # buffers keep the same setup margin beyond their own delay.
     set design_args {-slew_margin 20 -cap_margin 10}
     global_route -start_incremental
     balance_extracted $report_dir $label
     repair_design {*}$design_args
+    step_slew_drivers $report_dir/${label}_slew_left {slow fast} $label ${label}_slew loads
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
     repair_design {*}$design_args
