@@ -488,3 +488,23 @@ are given from the stage that judges them.
      - 0
      - sign-off DRC passes
      - not judged
+   * - `Release 1.1.1, fifth build <release_1_1_1_fifth_build.rst>`__
+     - 5d1d24d
+     - reorder_part
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS (28 passed), final DEF identical to the fourth build's
+     - +6.8 (sign-off)
+     - 0 (sign-off)
+     - +9.8 (sign-off, fast)
+     - 0
+     - sign-off DRC passes
+     - 4,804 (62.7%)
+   * - `Release 1.1.1, fifth build <release_1_1_1_fifth_build.rst>`__
+     - 5d1d24d
+     - scamper_top
+     - same run, with the reference-drift step (15.8 ps): SIGNOFF FAIL on electrical alone (one pin at 366.8 ps slow, 16 at up to 327.1 ps fast); flat timing passes
+     - +23.9 (sign-off); flat +3.2
+     - 0 (sign-off); flat 0
+     - +8.8 (sign-off); flat +5.2 (func), +6.3 (shift)
+     - 0
+     - sign-off DRC passes
+     - not judged

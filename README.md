@@ -90,8 +90,20 @@ setup +6.8 ps, hold +9.8 ps) and missed hold at the top by 3.4 ps at 19
 `cmd_data` registers, which flat timing shows too (-3.9 ps). The top's
 routing stage had counted the input budgets from a register 15.9 ps late
 on the final wires; its repair now adds that drift to the inputs'
-registers (commit 5d1d24d). **Release 1.1 below remains the signed-off
-design.**
+registers (commit 5d1d24d).
+
+The clean build of 5d1d24d (record
+[Release 1.1.1, fifth build](runs/release_1_1_1_fifth_build.rst)) passed
+hold at the top (+8.8 ps), setup (+23.9 ps) and **flat timing of both
+levels in every mode** (setup +3.2 ps, hold +5.2 ps func and +6.3 ps
+shift), and the partition signed off again, but the top failed sign-off
+on slew: one pin at 366.8 ps at the slow corner and 16 at up to 327.1 ps at
+the fast one, against 320 ps, which the routing stage's `repair_design`
+had left because it judges a net by its estimated wire. The top's repair
+rounds now run the partition's slew step on the extracted wires, with a
+buffer at the loads where the driver has no stronger size; no clean build
+has been made with it, and the miss stands in `signoff/pending`.
+**Release 1.1 below remains the signed-off design.**
 
 The area and power flow that was tried after release 1.1 (scan-enable tree,
 `HB` hold cells, a measured hold margin at the partitions' clock pins and a
