@@ -897,8 +897,8 @@ register has drifted from the one that sign-off would pick and adds the
 drift as uncertainty at the registers behind each clock's inputs: the part
 by which the reference is late at the fast corner to hold, and the part by
 which it is early at the slow corner to setup. In the build of 9a25672 the
-reference lay in the subtree of the command inputs' own registers, the
-flow read their hold at +10.0 ps, and sign-off found 19 of them short by up
+reference was one of the command inputs' own registers, 15.9 ps late on the
+final wires, the flow read their hold at +10.0 ps, and sign-off found 19 of them short by up
 to 3.4 ps (run record Release 1.1.1, fourth build). The drift of each round goes to
 ``route/reference_drift.txt``. Output budgets are not corrected this way.
 

@@ -66,9 +66,9 @@ proc balance_extracted {report_dir label} {
 # Port budgets on the extracted wires. The budgets count from the register
 # that was nearest the mean arrival on global-route wires, and sign-off
 # picks again on the final wires, one corner at a time. In the build of
-# 9a25672 the routing stage counted from u_splitter.buffer_data[123], in
-# the same subtree as the command inputs' registers, and read their hold
-# at +10.0 ps, while sign-off counted from u_merge.merged_data[377] at the
+# 9a25672 the routing stage counted from u_splitter.buffer_data[123], one
+# of the command inputs' own registers, 15.9 ps late on the final wires,
+# and read their hold at +10.0 ps, while sign-off counted from u_merge.merged_data[377] at the
 # fast corner and found 19 of them short, by up to 3.4 ps (record Release
 # 1.1.1, fourth build). An input delay with a reference pin
 # can't be set again in OpenSTA, so the registers behind each clock's
