@@ -94,6 +94,19 @@ partition's own use of the step is unchanged, and its ECO stage run again
 with the shared step on this build's routed partition gave a final DEF
 identical to this build's.
 
+A scratch run of the top's routing stage with the step, from this
+build's clock-tree database (same commit otherwise, 12 threads), put the
+same two changes in during its first repair round::
+
+    repair1: round 1, BUFx8 for 15 pins of wire6834 (BUFx16f_ASAP7_75t_R)
+    repair1: round 1, place5199 BUFx3_ASAP7_75t_L -> BUFx4_ASAP7_75t_L
+    repair1: round 4, place5199 BUFx8_ASAP7_75t_L -> BUFx10_ASAP7_75t_L
+    route: after the first round 0 pins over the slew or capacitance limit,
+      setup 2.6 ps, hold 8.3 ps, 3 clock delay buffers wanted
+
+The stage was stopped in its second round, so neither its final database
+nor sign-off of it exists.
+
 The project's checks
 --------------------
 
