@@ -90,7 +90,7 @@ TOP_PLACE_INPUTS := flow/top/place.tcl flow/top/pins.tcl flow/scripts/platform.t
 TOP_SCAN_INPUTS := flow/top/scan.tcl flow/scripts/scan_common.tcl flow/scripts/platform.tcl
 TOP_CTS_INPUTS := flow/scripts/reports.tcl flow/top/clock_balance.tcl flow/top/cts.tcl flow/scripts/far_sinks.tcl flow/top/corners.tcl $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
 TOP_ROUTE_INPUTS := flow/scripts/reports.tcl flow/scripts/slew_step.tcl flow/top/clock_balance.tcl flow/top/handoff.tcl flow/top/route.tcl flow/top/route_repair.tcl flow/top/corners.tcl $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(FAST_LIBS)
-TOP_ECO_INPUTS := flow/scripts/reports.tcl flow/top/eco.tcl flow/scripts/eco_route.tcl flow/scripts/write_final.tcl flow/top/corners.tcl \
+TOP_ECO_INPUTS := flow/scripts/reports.tcl flow/top/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_incremental.tcl flow/scripts/slew_step.tcl flow/scripts/eco_markers.tcl flow/scripts/write_final.tcl flow/top/corners.tcl \
     $(TOP_SDC_FUNC) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(FAST_LIBS)
 TOP_GDS_INPUTS := $(CELL_KLAYOUT_TECH) $(CELL_GDS_FILES)
 

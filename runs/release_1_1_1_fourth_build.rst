@@ -96,7 +96,7 @@ report, which reads the constraints again on the routed database, gave
 -1.7 ps.
 
 OpenSTA can't set an input delay with a reference pin again. The
-sign-off command's constraint helper stops at such an attempt, since
+sign-off command's SDC procedures stop at such an attempt, since
 OpenSTA crashes some time after such a delay is deleted, and on this
 database ``unset_input_delay`` stopped there too, so the budgets can't be
 read again on the extracted wires. The routing stage now measures the drift instead. After each

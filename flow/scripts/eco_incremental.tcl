@@ -13,7 +13,6 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
