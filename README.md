@@ -102,7 +102,7 @@ the fast one, against 320 ps, which the routing stage's `repair_design`
 had left because it judges a net by its estimated wire. The top's repair
 rounds now run the partition's slew step on the extracted wires, with a
 buffer at the loads where the driver has no stronger size; no clean build
-has been made with it, and the miss stands in `signoff/pending`.
+has been made with it.
 **Release 1.1 below remains the signed-off design.**
 
 The area and power flow that was tried after release 1.1 (scan-enable tree,
