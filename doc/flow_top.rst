@@ -919,7 +919,12 @@ OpenROAD (signal 11) in run record Top level, closure build. A routed
 database read into a session of its own can't be routed again in part: on
 the partition's routed database, with only the changed nets cleared and
 every other net's guides put back exactly as routed, the router's first
-round reached 674,945 violations. The stage writes ``route.odb`` and counts
+round reached 674,945 violations. Extraction drops the router's patches
+(the small shapes that mend end-of-line and enclosure rules) from every
+wire, so the routes of the first round are written to
+``route_round1.odb`` before their extraction, and that copy becomes
+``route.odb`` where no second round follows; after a second round the
+session is written as it was routed. The stage counts
 the router's violations before and after the repair in
 ``route/summary.txt``.
 

@@ -265,4 +265,10 @@ puts $file "route: [router_markers $report_dir/drc_round1.rpt] router violations
 puts $file "route: [router_markers $report_dir/drc.rpt] router violations"
 close $file
 
-write_db $top_dir/route.odb
+# The last detailed route's own database: written here after a second
+# round, and before the last extraction otherwise (route_repair.tcl)
+if {$routed_db ne ""} {
+    file copy -force $routed_db $top_dir/route.odb
+} else {
+    write_db $top_dir/route.odb
+}

@@ -231,6 +231,12 @@ repair_and_route $report_dir drc_first.rpt 20 repair1
 # Top level, fourth closure build). This round's changes are few, so its
 # estimates weigh little. It also runs where the clock balance on the new
 # extraction asks for a delay buffer.
+# extract_parasitics drops the router's patches from every wire, so the
+# routes are written first: where no second round follows, that copy is the
+# stage's database. A build of 4cb6528 that needed no second round wrote
+# its database after the extraction, with no patch left, and sign-off found
+# thousands of spacing and enclosure errors on its routes.
+write_db $top_dir/route_round1.odb
 read_extracted $report_dir/detailed_second.spef $report_dir detailed_second
 reference_drift $report_dir detailed_second
 set file [open $report_dir/clock_balance.txt a]
@@ -245,6 +251,8 @@ puts [format "route: after the first round %d pins over the slew or capacitance 
     $over_limits $setup_ps $hold_ps $balance_buffers]
 if {$over_limits > 0 || $setup_ps < 10.0 || $hold_ps < 0.0 || $balance_buffers > 0} {
     repair_and_route $report_dir drc_round1.rpt 10 repair2
+    set routed_db ""
 } else {
     file copy -force $report_dir/drc.rpt $report_dir/drc_round1.rpt
+    set routed_db $top_dir/route_round1.odb
 }
