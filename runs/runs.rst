@@ -508,3 +508,33 @@ are given from the stage that judges them.
      - 0
      - sign-off DRC passes
      - not judged
+   * - `Release 1.1.1 <release_1_1_1.rst>`__ (the sixth build)
+     - 4cb6528
+     - scamper_top
+     - ``make signoff`` from a clean checkout: SIGNOFF FAIL on routing, DRC and LVS alone (the routing stage's database written after an extraction, with no router patch left); slew, slack and every project check pass, and the partition signs off again with the same final DEF
+     - +25.1 (sign-off); flat +9.2
+     - 0 (sign-off); flat 0
+     - +10.2 (sign-off, fast); flat +7.5 (func), +9.3 (shift)
+     - 0
+     - sign-off: 3,323 M3 corner-spacing and 18,775 V1 enclosure errors, among others
+     - not judged
+   * - `Release 1.1.1 <release_1_1_1.rst>`__
+     - 5678529
+     - reorder_part
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS (28 passed; ``--release`` 29 passed), final DEF identical to the fourth build's
+     - +6.8 (sign-off)
+     - 0 (sign-off)
+     - +9.8 (sign-off, fast)
+     - 0
+     - sign-off DRC passes
+     - 4,804 (62.7%)
+   * - `Release 1.1.1 <release_1_1_1.rst>`__
+     - 5678529
+     - scamper_top
+     - same run: SIGNOFF PASS (29 passed; ``--release`` SIGNOFF PASS, 30 passed); flat timing and every project check pass
+     - +25.1 (sign-off); flat +9.2
+     - 0 (sign-off); flat 0
+     - +10.2 (sign-off, fast); flat +7.5 (func), +9.3 (shift)
+     - 0
+     - sign-off DRC passes
+     - not judged
