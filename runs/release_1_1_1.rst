@@ -2,7 +2,7 @@ Release 1.1.1
 =============
 
 Release 1.1.1 is commit 5678529. It repairs three faults of release 1.1
-and one constraint weaker than the specification, and adds nothing else:
+and one constraint weaker than the specification, and adds no feature:
 
 * ``engN_prim_ready`` no longer falls with one reorder entry free when the
   last beats taken were culled (bench run ``+test=reorder_fill``);
@@ -15,8 +15,10 @@ and one constraint weaker than the specification, and adds nothing else:
   plus the 8 ps uncertainty;
 * the comment on the splitter's ``retired`` count says what it counts.
 
-The tests of the first two items fail on release 1.1's RTL (run records
-Release 1.1.1, first build and third build). The flow changes that the
+The tests of the first two items fail on release 1.1's RTL: commit
+27ac074 gives ``+test=reorder_fill`` and ``make control-crossing`` on
+48bcacc's units, and run record Release 1.1.1, third build the ``bist``
+run's APB resets on the earlier RTL. The flow changes that the
 repairs needed were made and judged in six builds from a clean checkout
 before this one (run records Release 1.1.1, first to fifth build, and
 The sixth build below); none of them was signed off.
@@ -179,8 +181,8 @@ The router had ended with 0 violations. Counted on the databases, the
 routed database before the extraction (``route_detailed.odb``) holds 56,392
 patch rectangles in its wires and the stage's ``route.odb`` none, while the
 fifth build's ``route.odb``, written after a second round's detailed route,
-holds 56,740. Every earlier build had run the second round, whose router
-call lays the patches again, so the order had not shown. The stage now
+holds 56,740. The fifth build had run the second round, whose router call
+lays the patches again, so the order had not shown there. The stage now
 writes ``route_round1.odb`` before that extraction and keeps it as
 ``route.odb`` when no second round follows (commit 5678529; Top-level
 flow, Repair after detailed routing). Flat timing and every project check of this build passed

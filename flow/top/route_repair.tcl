@@ -231,11 +231,10 @@ repair_and_route $report_dir drc_first.rpt 20 repair1
 # Top level, fourth closure build). This round's changes are few, so its
 # estimates weigh little. It also runs where the clock balance on the new
 # extraction asks for a delay buffer.
-# extract_parasitics drops the router's patches from every wire, so the
-# routes are written first: where no second round follows, that copy is the
-# stage's database. A build of 4cb6528 that needed no second round wrote
-# its database after the extraction, with no patch left, and sign-off found
-# thousands of spacing and enclosure errors on its routes.
+#
+# extract_parasitics drops the router's patches from every wire (as in
+# write_final.tcl), so the routes are written first: where no second round
+# follows, that copy is the stage's database.
 write_db $top_dir/route_round1.odb
 read_extracted $report_dir/detailed_second.spef $report_dir detailed_second
 reference_drift $report_dir detailed_second

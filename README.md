@@ -21,8 +21,8 @@ and output FIFO (orange) across the east half towards the `rast_` pins.
 
 ## Release 1.1.1
 
-Release 1.1.1 is commit 5678529. It repairs release 1.1 and adds nothing
-else:
+Release 1.1.1 is commit 5678529. It repairs release 1.1 and adds no
+feature:
 
 * `engN_prim_ready` stays high until the 256th surviving primitive of a
   reorder buffer has been taken, also when the last beats taken were
